@@ -1,0 +1,349 @@
+Viborg-IRU interface
+====================
+
+This document gives what is seen at the ports of ``iru`` and in its register
+ring, fully enough to verify the block from. The arithmetic of the repair is in
+*Viborg-IRU specification*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 142 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - a sample is offered
+   * - ``in_ready``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - the block takes the sample in this cycle
+   * - ``in_data``
+     - in
+     - 32
+     - ``clk``
+     - north
+     - I in 31:16, Q in 15:0, Q1.15 each
+   * - ``in_last``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - the sample is the chirp's last (sample 511)
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - an output sample is offered
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - the receiver takes the sample in this cycle
+   * - ``out_data``
+     - out
+     - 32
+     - ``clk``
+     - south
+     - repaired sample, same format as ``in_data``
+   * - ``out_last``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - the sample is output sample 511
+   * - ``out_repaired``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - the sample was in a gap and has been replaced
+   * - ``out_overflow``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - the chirp is flagged (more than eight gaps, or a framing error)
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - east
+     - register ring clock, 25 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - east
+     - ring reset, active low
+   * - ``ring_in``
+     - in
+     - 1
+     - ``ring_clk``
+     - east
+     - serial data in
+   * - ``ring_shift``
+     - in
+     - 1
+     - ``ring_clk``
+     - east
+     - shift one bit in this cycle
+   * - ``ring_update``
+     - in
+     - 1
+     - ``ring_clk``
+     - east
+     - copy the shift register to the holding register
+   * - ``ring_out``
+     - out
+     - 1
+     - ``ring_clk``
+     - east
+     - serial data out, to the next block of the chain
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - east
+     - scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - east
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - east
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - east
+     - scan chain outputs, tied low in the RTL
+
+Inputs are sampled and outputs change on the rising edge of their clock. The
+sample ports have a budget of 2.8 ns in and out against ``clk``, and the ring
+ports 18 ns against ``ring_clk``.
+
+Sample input
+------------
+
+A sample is transferred in a cycle in which ``in_valid`` and ``in_ready`` are
+both 1. ``in_valid`` may rise and fall freely, and ``in_data`` and ``in_last``
+only matter in a transfer. The block may hold ``in_ready`` low in any cycle,
+and it does so:
+
+* while ``rst_n`` is low, and after the core reset until the settings have been
+  fetched from the ring (about 10 ``ring_clk`` cycles),
+* while a pair write or a backward rewrite into the chirp buffer is pending,
+* while no chirp buffer is free, that is while the previous chirp is still
+  being processed or read out and the next buffer is taken.
+
+At the planned rate of 2.5 MS/s (one sample every 56.8 cycles on average)
+``in_ready`` is high whenever a sample comes. Samples may also come back to
+back, and the block then takes them as fast as its rewrites allow.
+
+A chirp is 512 samples, with ``in_last`` on sample 511. ``in_last`` always ends
+a chirp. A chirp that ends early is zero-filled to 512 samples and flagged. If
+sample 511 comes without ``in_last``, the chirp is closed and flagged, and
+every further sample is taken and discarded up to and including the next one
+with ``in_last``.
+
+Sample output
+-------------
+
+Every chirp that was accepted leaves as exactly 512 samples, in order, with
+``out_last`` on sample 511. A sample is transferred when ``out_valid`` and
+``out_ready`` are both 1. While ``out_valid`` is 1 and ``out_ready`` is 0, the
+block holds ``out_data`` and the flags unchanged. ``out_ready`` may be held low
+for any time. The output side then fills both chirp buffers and ``in_ready``
+falls, but no sample is lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Value
+   * - ``out_repaired``
+     - 1 on a sample inside a recorded gap of a chirp that is not flagged and was
+       processed with ``iterations`` of 1 or more
+   * - ``out_overflow``
+     - 1 on every sample of a flagged chirp, which is passed through with its
+       gap samples zero and no repair
+
+The output of a chirp starts once its last iteration has finished, so its
+latency follows the settings and not the data. With five iterations and
+``out_ready`` high, the last output sample leaves at most 29,500 cycles after
+the last input sample.
+
+Register ring
+-------------
+
+The ring is a 61-bit shift register on ``ring_clk``. In each cycle with
+``ring_shift`` high it shifts one place toward bit 0: ``ring_in`` enters at bit
+60 and bit 0 leaves. ``ring_out`` is the register's bit 0, so it shows the bit
+that the next shift pushes out. Blocks are chained ``ring_out`` to ``ring_in``,
+and a full load takes 61 shifts per block, the last block's bits first. Within
+one block, the least significant bit of the last field (``k4[0]``) is shifted in
+first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Range and use
+     - Reset
+   * - ``threshold_multiple``
+     - 60:53
+     - unsigned, 4 fractional bits (0x40 is 4.0)
+     - 0x40
+   * - ``threshold_floor``
+     - 52:37
+     - unsigned magnitude floor of the threshold
+     - 2048
+   * - ``guard``
+     - 36:33
+     - guard width G, 0 to 15 samples
+     - 4
+   * - ``iterations``
+     - 32:30
+     - 0 passes the chirp through blanked, above 5 acts as 5
+     - 4
+   * - ``k0``
+     - 29:24
+     - K of iteration 1, above K_MAX acts as K_MAX
+     - 16
+   * - ``k1``
+     - 23:18
+     - K of iteration 2
+     - 16
+   * - ``k2``
+     - 17:12
+     - K of iteration 3
+     - 16
+   * - ``k3``
+     - 11:6
+     - K of iteration 4
+     - 16
+   * - ``k4``
+     - 5:0
+     - K of iteration 5
+     - 16
+
+The shift register resets to 0, the holding register to the values above. The
+detector arithmetic that uses the fields is in the specification.
+
+Update
+~~~~~~
+
+``ring_update`` high at a ``ring_clk`` edge, with the ring idle, copies the
+shift register into the holding register and starts a transfer into the core.
+``ring_update`` and ``ring_shift`` must not be high in the same cycle. The
+staging register in the core holds the new value within 100 ns of that edge.
+It becomes the settings in force at the next chirp's first accepted sample. A
+chirp whose first sample was accepted before that keeps its old settings to its
+last output sample.
+
+The ring is busy from a taken update until the four-phase handshake has
+returned to idle. A ``ring_update`` while busy is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ring_update`` after a taken update (``ring_clk`` cycles)
+     - Outcome
+   * - 1 to 4
+     - always ignored
+   * - 5 to 9
+     - taken or ignored
+   * - 10 or more
+     - always taken
+
+These figures hold with ``clk`` at 142 MHz. A ``ring_update`` in the first 10
+``ring_clk`` cycles after ``rst_n`` is released may also be ignored, because
+the core's own fetch uses the handshake then.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` may be asserted at any time, for at least four
+cycles of their own clock, with that clock running.
+
+Core reset alone (``rst_n``)
+  The chirp that is arriving and the chirp that is being processed or read out
+  are dropped. ``in_ready`` and ``out_valid`` are low during the reset. An
+  output chirp that was cut off ends without ``out_last``. After the release
+  the core fetches the ring's holding register, and ``in_ready`` stays low
+  until it has arrived. ``out_valid`` stays low until a new chirp has been
+  processed. The detector's average starts again from the first
+  sample. A sample that arrives in the first cycle after the release waits
+  with ``in_valid`` high and is taken as sample 0 of a new chirp once
+  ``in_ready`` rises. If the upstream was in mid-chirp, that chirp ends early
+  at its ``in_last`` and is flagged.
+
+Ring reset alone (``ring_rst_n``)
+  The shift register, the handshake and ``ring_out`` return to 0 at once, and
+  no request is sent. The holding register returns to its reset values three
+  ``ring_clk`` edges later. The core keeps its settings and every chirp in
+  flight. A transfer that was under way either completes with the whole old
+  value or does not take place. The ring's logic leaves reset through its
+  reset synchronizer, so ``ring_shift`` and ``ring_update`` are ignored at the
+  first two ``ring_clk`` edges after ``ring_rst_n`` rises and taken from the
+  third edge on.
+
+Both resets
+  At power-up both resets must be asserted together for at least four cycles
+  of each clock. The core then fetches the reset values.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - ring update and a chirp's first sample in the same ``clk`` cycle
+     - the chirp takes the old settings, the next chirp the new ones
+   * - input sample and a backward rewrite of the chirp buffer
+     - the rewrite goes first, ``in_ready`` is low until it is done
+   * - read-out of chirp c and processing of chirp c+1
+     - processing of c+1 waits until the read-out of c has finished, because
+       both use the work banks
+   * - output back-pressure and arrival
+     - the read-out waits, the buffers fill, and ``in_ready`` falls until the
+       read-out frees a buffer; no sample is lost or reordered
+   * - ring reset and a transfer into the core
+     - the core receives the whole transfer or none of it
+   * - core reset and a pending ring request
+     - the request is served after the release

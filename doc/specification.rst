@@ -1,0 +1,448 @@
+Viborg-IRU specification
+========================
+
+Viborg-IRU repairs FMCW chirps that an interfering radar has hit. One instance
+serves one receive channel of the 77 GHz traffic-radar SoC, which places four.
+Samples arrive on the north edge, a burst detector marks the stretches that the
+interferer hit (gaps) and blanks them, and the chirp is stored in one of two
+ping-pong chirp buffers. We then run a programmed number of iterative
+hard-thresholding passes over the stored chirp: a 512-point forward FFT, a
+systolic chain that keeps the K strongest bins, an inverse FFT of only those
+bins, and a merge that puts the inverse result into the gap samples and keeps the
+measured samples elsewhere. The repaired chirp leaves on the south edge.
+
+The keep-K step follows the systolic sorting chain of *An FPGA Implementation
+of Iterative Hard Thresholding* (dissertation, section 4.2.5.1, The Sorter),
+with two candidates per element per cycle in place of eight.
+
+The block is one flat hard macro named ``iru`` in IHP SG13G2, at 142 MHz, with
+about 31,000 cells and six SRAM macros. What is seen at the ports and the
+register ring is specified in the interface document (*Viborg-IRU interface*).
+This document holds the arithmetic, the internal organization, the budgets and
+the physical plan.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - ``clk``
+     - ``clk``
+     - 7.042 ns (142 MHz), 40 ns in ``shift``
+     - everything but the register ring
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - ring shift register, holding register and their handshake
+
+``rst_n`` and ``ring_rst_n`` are active low. Each is asserted asynchronously
+and released through a two-flop reset synchronizer in its own domain. In
+``scan_mode`` the synchronizers are bypassed so that the tester controls the
+resets directly.
+
+The sign-off modes are ``func`` and ``shift``. In ``func``, ``scan_en`` and
+``scan_mode`` are 0. In ``shift`` both are 1, both clocks run at 40 ns and every
+flip-flop is on one of eight scan chains. Uncertainty is 210 ps for setup and
+50 ps for hold in both modes, with 5% on-chip variation. Setup is signed off
+at slow_1p08V_125C, and hold at slow_1p08V_125C and fast_1p32V_m40C.
+
+The two domains meet only at the register ring's handshake, which is described
+under `Register ring`_.
+
+Operation
+---------
+
+Two chirps are always in flight: one arriving and one being processed or read
+out. Each chirp buffer therefore carries its own copy of the settings
+(iterations and K values), its own gap list, its length and its flag. These are
+taken when the chirp's first sample is accepted or when the chirp is closed.
+The chirp writer fills the buffers strictly in turn (0, 1, 0, ...), and the
+sequencer processes them in the same order.
+
+A chirp goes through these steps:
+
+#. The detector classifies each sample, the writer pairs samples ``2w`` and
+   ``2w+1`` in a register and writes them as word ``w`` of the chirp buffer.
+   Samples in a gap are written as zero, including those already written
+   before the gap was seen (backward blanking).
+#. When the chirp is closed, it is handed to the sequencer. The sequencer
+   starts on it as soon as the read-out of the previous chirp has finished,
+   because both use the work banks.
+#. The sequencer runs the programmed number of iterations (below), unless the
+   chirp is flagged or the count is 0.
+#. The read-out merges the stored chirp with the last inverse result and sends
+   512 samples on the output stream. The chirp buffer is then free.
+
+Burst detector
+--------------
+
+The detector works on the magnitude ``m = |I| + |Q|`` of each accepted sample
+(17 bits, with ``|-32768| = 32768``). It keeps ``A``, sixteen times an
+exponential average of ``m``, in 21 bits.
+
+Threshold and hit
+  ``T = max(threshold_floor, (threshold_multiple * A) >> 8)``.
+  ``threshold_multiple`` has four fractional bits and ``A`` has four, so the
+  shift by 8 gives an integer magnitude. A sample is a hit when ``m > T``.
+
+Average update
+  A sample that is not a hit updates ``A = A - (A >> 4) + m``. A hit leaves
+  ``A`` unchanged, so that a long burst cannot raise its own threshold and end
+  its gap early.
+
+First sample
+  The first sample accepted after a core reset is never a hit, and loads
+  ``A = m << 4``.
+
+Reload after a long hit run
+  The detector counts consecutive hits. On the 64th hit in a row it loads
+  ``A = m << 4`` from that hit and restarts the count. This ends a lock-up in
+  which the threshold stays below every sample, for example after a step to a
+  strong target or with ``threshold_floor = 0`` and an average of 0. A run of
+  64 samples (26 us) is longer than any burst that the interferer causes.
+
+The average and the hit count carry over from chirp to chirp. Samples that the
+writer discards (see framing below) do not reach the detector.
+
+Worked example. With ``A = 16000`` (average 1,000), ``threshold_multiple =
+4.0`` (0x40) and ``threshold_floor = 2048``, ``T = 4000``. A 30-sample burst of
+magnitude 10,000 is a hit throughout, because ``A`` is frozen, and a second
+such burst 20 samples later is detected too.
+
+Guard widening and gaps
+  Every hit at sample ``n`` blanks samples ``n-G`` to ``n+G`` (guard ``G``,
+  0 to 15), clipped to the chirp. A gap is a maximal run of blanked samples.
+  Widened hits that overlap or touch therefore merge into one gap. The writer
+  records up to eight gaps (first and last sample) in the buffer's gap list.
+  A chirp with more than eight gaps is flagged.
+
+Blanking backward
+  When a gap opens at sample ``n``, samples ``n-G`` to ``n-1`` have already
+  been accepted. Those still in the pairing register are cleared there. Those
+  already written are rewritten as zero with the SRAM's bit mask, one word per
+  cycle. ``in_ready`` is low while a rewrite or a pair write is pending, so no
+  sample is lost when samples arrive back to back.
+
+The chirp buffer therefore always holds the blanked chirp ``y``, with zero in
+every blanked sample. The gap list only steers the merge and the flags.
+
+Framing
+-------
+
+A chirp is exactly 512 samples, and ``in_last`` comes with sample 511.
+``in_last`` always ends a chirp.
+
+* ``in_last`` on sample ``n < 511`` (early): the chirp has length ``n+1`` and is
+  flagged. Samples ``n+1`` to 511 read as zero.
+* Sample 511 without ``in_last`` (late or missing): the chirp is closed with
+  512 samples and flagged. Every further sample is accepted and discarded up
+  to and including the next sample with ``in_last``. The sample after that
+  starts a new chirp.
+
+A core reset in mid-chirp is recovered in this way within one chirp: the rest
+of the interrupted chirp arrives as a short, flagged chirp, and the next one is
+aligned again.
+
+Repair iterations
+-----------------
+
+Let ``y`` be the stored chirp, ``gap(n)`` true for samples inside a recorded
+gap, and ``z`` the result of the previous iteration's inverse transform.
+Iteration ``t`` (1 to N) does:
+
+#. Merge: ``x[n] = z[n]`` where ``gap(n)``, else ``y[n]``. The first iteration
+   uses ``x = y``.
+#. Forward transform ``X = FFT(x) / 512`` (nine stages, each halving).
+#. Keep the ``K_t`` strongest bins of ``X`` and set the others to zero.
+#. Inverse transform ``z = IFFT(kept)``, unscaled, so that ``z`` has the scale
+   of ``x``.
+
+``N`` is the programmed ``iterations`` field, with values above 5 acting as 5.
+``K_t`` is field ``k(t-1)``, with values above ``K_MAX`` acting as ``K_MAX``.
+``K_t = 0`` keeps no bin, so ``z`` is zero.
+
+Number formats and twiddles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sample is 32 bits with I in 31:16 and Q in 15:0, each a two's-complement
+Q1.15 number. Twiddle ``W_k = exp(-j 2 pi k / 512)`` for ``k = 0 .. 255`` is
+held as two 17-bit signed integers
+
+``c_k = RNE(32768 cos(2 pi k / 512))``, ``s_k = RNE(32768 sin(2 pi k / 512))``,
+
+so that ``W_k = (c_k - j s_k) / 32768`` and ``W_0 = 1`` exactly. ``RNE`` rounds
+half to even. The table is generated by ``model/twiddle.py``.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every butterfly output component is the exact result rounded once:
+``RNE_SAT(n, m)`` divides the exact integer ``n`` by ``2^m``, rounds half to
+even (``q = floor(n / 2^m)``, ``r = n - q 2^m``, ``q + 1`` if ``r > 2^(m-1)``
+or ``r = 2^(m-1)`` and ``q`` is odd), and clamps to [-32768, 32767].
+
+Halving alone does not keep a forward value in range. A full-scale chirp of
+constant magnitude reaches 1.207 of full scale in a bin, so saturation is
+needed in both directions.
+
+Forward butterfly
+~~~~~~~~~~~~~~~~~
+
+The forward transform is radix-2 decimation in frequency, natural order in and
+bit-reversed order out. Stage ``s = 0 .. 8`` has span ``h = 256 >> s`` and pairs
+positions ``p`` and ``p + h`` (``p mod 2h < h``), with ``k = (p mod h) << s``.
+With ``u = a + b`` and ``v = a - b``:
+
+* ``x = RNE_SAT(u, 1)`` in each component,
+* ``y_re = RNE_SAT(v_re c_k + v_im s_k, 16)`` and
+  ``y_im = RNE_SAT(v_im c_k - v_re s_k, 16)``, written below as
+  ``y = RNE_SAT((a - b) W_k, 16)``.
+
+The first stage therefore pairs samples ``n`` and ``n + 256``, as every
+radix-2 first stage must.
+
+Inverse butterfly
+~~~~~~~~~~~~~~~~~
+
+The inverse transform is radix-2 decimation in time, bit-reversed order in and
+natural order out. Stage ``s = 0 .. 8`` has span ``h = 1 << s`` and pairs ``p``
+and ``p + h``, with ``k = (p mod h) << (8 - s)``. With
+``t = b conj(W_k)``, that is ``t_re = b_re c_k - b_im s_k`` and
+``t_im = b_im c_k + b_re s_k``:
+
+* ``x = RNE_SAT(a 2^15 + t, 15)`` and ``y = RNE_SAT(a 2^15 - t, 15)``.
+
+Magnitude, order and the kept set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the last forward stage, storage position ``p`` holds the bin with natural
+index ``bitrev9(p)``. Its magnitude is ``|re| + |im|``. A bin is stronger than
+another if its magnitude is larger, or if the magnitudes are equal and its
+natural index is lower. The kept set is the ``K_t`` strongest bins. Each keeps
+its value and is written back at its own storage position, and every other
+position is zero.
+
+Work banks and schedule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The four 256x32 work banks form pair P (banks 0 and 1) and pair Q (banks 2 and
+3). Within a pair, index ``i`` (nine bits) lives in bank ``XOR(i[8:0])`` at
+word ``i[8:1]``. The two operands of every butterfly differ in one index bit,
+so they always sit in different banks of a pair, in every stage and both
+directions. Every stage reads one pair and writes the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Reads
+     - Writes
+   * - forward stage 0
+     - chirp buffer, and P for the merge from the second iteration on
+     - Q
+   * - forward stages 1 to 7
+     - Q, P, Q, ... alternately
+     - the other pair
+   * - forward stage 8
+     - P
+     - zeros to Q, bins to the sorting chain
+   * - scatter of the kept bins
+     - sorting chain
+     - Q
+   * - inverse stages 0 to 8
+     - Q, P, Q, ...
+     - P, Q, P, ...; the result ends in P
+   * - read-out
+     - chirp buffer and P
+     - output stream
+
+The first forward stage reads chirp-buffer word ``w`` (samples ``2w`` and
+``2w+1``) and word ``w+128`` (samples ``2w+256`` and ``2w+257``) on alternate
+cycles, holds one word, and runs the butterflies ``(2w, 2w+256)`` and
+``(2w+1, 2w+257)``, so the chirp buffer is read once per butterfly. The merge
+reads pair P at the same words in the same cycles.
+
+SRAM read data is registered right at the macro pins, with no logic in front of
+that register, because the slow-corner clock-to-output is about 5.2 ns of the
+7.04 ns period. The bank swap, the pair select and the twiddle product follow
+that register. Address, write data and mask are registered in the SRAM wrapper
+in front of the macro.
+
+The sorting chain
+~~~~~~~~~~~~~~~~~
+
+The last forward stage streams its two outputs per cycle into a chain of
+``K_MAX`` sorting elements. Each element holds one bin (magnitude 17 bits,
+index 9 bits, I and Q 32 bits). Every cycle it receives two candidates from its
+upstream neighbour, keeps the strongest of the three, and passes the other two
+down through registers. The three compares run in parallel on registered
+values, so the loop is one compare, a three-way select and the write-back, and
+it closes in one cycle with no timing exception. Element ``k`` holds the
+``(k+1)``-th strongest bin once the last candidates have passed it. The
+sequencer reads the elements in rank order as they settle and writes the first
+``K_t`` into pair Q, each at the storage position it came from, so the scatter
+overlaps the drain. The last forward stage has already written zeros to pair
+Q.
+
+Read-out and flags
+------------------
+
+Sample ``n`` of the output is
+
+* ``y[n]`` if the chirp is flagged, if ``iterations = 0``, or if ``gap(n)`` is
+  false,
+* else ``z[n]`` of the last iteration.
+
+``out_repaired`` is 1 exactly when the second case applies. ``out_overflow`` is
+1 on every sample of a flagged chirp. A flagged chirp is not processed at all:
+it leaves with its gap samples zero and no repair.
+
+Settings
+--------
+
+The settings come from the register ring (fields and bit order in the interface
+document). The ring's holding register is copied into the core's staging
+register through a handshake. At each chirp's first accepted sample the staging
+register becomes the settings in force: the detector and writer use them for
+that chirp, and a copy of ``iterations`` and ``k0`` to ``k4`` is stored with the
+chirp buffer for the sequencer and the read-out. A chirp is processed with one
+setting throughout.
+
+Register ring
+-------------
+
+The ring shifts on ``ring_clk`` while ``ring_shift`` is 1. A ``ring_update``
+copies the shift register into the holding register and raises a request
+level. The core synchronizes it, copies the stable holding register into the
+staging register and raises an acknowledge level, which the ring synchronizes
+before lowering the request. The core then lowers the acknowledge. This
+four-phase handshake starts from 0 in both domains after reset, and a request
+that is still high after the core's reset is served, not taken as a starting
+level. After its own reset the core raises a fetch request of its own, which
+the ring serves with a request without changing the holding register. A ring
+reset drops the request at once and returns the holding register to its reset
+values three ``ring_clk`` edges later, after any copy in the core has
+finished, so the core receives a whole update or none.
+
+Crossings are these synchronized levels and the holding register, which is
+stable while the core copies it. No other signal crosses between the domains.
+
+Cycle budget
+------------
+
+One iteration takes ``4,609 + 18 L + K + 2`` cycles, where ``L`` is the
+turnaround between two stages: the number of cycles from the last read of a
+stage until the first read of the next, beyond the 256 butterflies. The 4,609
+cycles are 18 stages of 256 butterflies and the held word of the first forward
+stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - 9 forward stages of 256 butterflies
+     - 2,304
+   * - 9 inverse stages of 256 butterflies
+     - 2,304
+   * - 18 stage turnarounds
+     - 18 L
+   * - held word in the first forward stage
+     - 1
+   * - sort drain and scatter after the last turnaround
+     - K + 2
+   * - one iteration at L = 8 and K = 32
+     - 4,787 of 4,800
+
+The single-port banks rule out overlapping two stages, because both would need
+a read and a write in one bank in the same cycle. ``L = 8`` is therefore a hard
+limit, and each pipeline stage beyond it costs 18 cycles an iteration.
+
+Five iterations take at most 23,935 cycles and the read-out 512 more. A chirp
+takes 29,082 cycles to arrive (512 samples at 2.5 MS/s), so the other buffer is
+free in time whenever the processing time of a chirp, from its last input
+sample to its last output sample, stays below the chirp period of 29,500
+cycles. The testbench measures this as ``chirp_cycles`` and one iteration at
+the largest K as ``iteration_cycles``. Neither depends on ``K_MAX``.
+
+Memories and size
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2
+     - 784.48 x 118.78
+     - chirp buffers
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 4
+     - 416.64 x 118.78
+     - work banks
+
+The six macros cover 384,000 um2. Their BIST inputs are tied inactive and
+``A_DLY`` is tied to 1 inside the wrappers.
+
+``K_MAX`` moves the size most. Each sorting element has about 177 flip-flops.
+``K_MAX`` is set between 16 and 32 from the first synthesis so that the block
+comes nearest 31,000 cells. The chosen value and the counts are recorded with
+the runs.
+
+Physical plan
+-------------
+
+Outline
+  The outline is a 4:1 strip with a starting utilization of 52%, taken from
+  the synthesized cell area and the macro area. With the planned 640,000 um2
+  of cells and 384,000 um2 of macros the core is about 1.97 mm2, or about
+  2,810 by 700 um. The floorplan script derives the real figure from the
+  netlist.
+
+Macros
+  The chirp buffers sit in a row along the north edge from the west end,
+  unflipped, so their pin edge faces south into the core. The work banks sit
+  in a row along the south edge from the west end, mirrored so their pin edge
+  faces north. The engine, sequencer, chirp writer and burst detector fill the
+  band between the rows, where every SRAM bus has a short run to its pins. The
+  sorting chain starts at the east end of that band and folds east through the
+  macro-free end of the strip. The ring logic sits at the east end. Each macro
+  gets a halo of about 20 um and a pin-side channel of at least 30 um.
+
+Pins
+  The sample input, ``clk`` and ``rst_n`` are on the north edge just east of
+  the second chirp buffer, facing the decimation chain. The sample output is on
+  the south edge just east of the last work bank, facing the range FFT. The ring
+  and scan ports are at the east end. No pin sits above a macro.
+
+Power grid
+  Metal1 rails, Metal5 straps across each macro row to meet the SRAMs' Metal4
+  supply pins, and TopMetal1 straps over the whole block, which are the block's
+  supply pins. Signals route on Metal1 to Metal5. TopMetal2 is left to the SoC,
+  which feeds the TopMetal1 straps where its own straps cross them. Those
+  crossings are the sources of the IR analysis, and the static drop limit is 3%
+  per rail.
+
+Clock tree
+  The tree is rooted at the ``clk`` pin with at most eight loads per driver.
+  The SRAM clock pins are fed from an early branch, about 0.5 ns ahead of the
+  logic at the slow corner. The SRAM input hold time is about 0.85 ns at the
+  slow corner and 0.35 ns at the fast one, which is more than a flip-flop's
+  clock-to-output, and the early branch also widens the read path's margin.
+  Delay cells fix what hold is left, budgeted at 1,000 cells and 16,000 um2 in
+  the pin channels.
+
+Scan and clock gating
+  Every flip-flop is a scan flip-flop on one of eight chains, stitched by
+  location after global placement, with the ``ring_clk`` flip-flops on a chain
+  of their own. No chain ends on a synchronizer's first stage. Every register
+  group that idles sits behind a clock gate whose test enable is ``scan_en``,
+  the sorting chain above all.

@@ -1,0 +1,96 @@
+Viborg-IRU verification
+=======================
+
+The block is verified against a bit-exact reference model at chirp level
+(``model/``). The model writes each testbench run's stimulus and expected
+output into ``tests/cases/``, and the self-checking top-level testbench
+(``tb/iru_tb.sv``) drives the ports with that stimulus, with timing of its own
+for each run, and compares every output sample and flag bit for bit. The
+testbench is written from *Viborg-IRU interface* and this document, not from
+the RTL.
+
+Reference model
+---------------
+
+``model/iru_model.py`` follows *Viborg-IRU specification*: detector, blanking,
+gap list, framing, per-chirp settings, forward transform, keep-K with ties to
+the lower bin, scatter, inverse transform, merge, iterations, read-out and
+flags. ``model/test_model.py`` checks the fixed-point transform against a
+floating-point DFT on single tones and runs in CI. ``model/make_cases.py``
+writes ``tests/cases/`` and is the only writer of those files. ``K_MAX`` is read
+from the RTL's top-level parameter, so the cases follow it.
+
+Case files
+----------
+
+One file per run, ``tests/cases/NAME.txt``, one record per line, fields
+separated by spaces, numbers in hexadecimal without a prefix. Lines that start
+with ``#`` are comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Meaning
+   * - ``S value``
+     - 61-bit ring value that must be in force from the next chirp on. The
+       testbench shifts it in and pulses ``ring_update`` at a time of its
+       choice after the previous chirp's first sample and early enough that the
+       update is complete before the next chirp's first sample.
+   * - ``C n``
+     - chirp ``n`` (decimal, from 0) starts with the next ``I`` record
+   * - ``I data last``
+     - one input sample: 32-bit data and the ``in_last`` bit
+   * - ``X core``
+     - the testbench resets the core before offering the next sample
+   * - ``X ring``
+     - the testbench resets the ring before offering the next sample
+   * - ``E n``
+     - the next 512 ``O`` records are the expected output of chirp ``n``
+   * - ``O data last repaired overflow``
+     - one expected output sample
+
+Records are in input order. The ``E`` block of a chirp follows its last ``I``
+record. Samples that the block discards after a missing ``in_last`` come as
+``I`` records with no ``C`` record. A chirp cut by ``X core`` has no ``E``
+block, and the testbench also drops every chirp that had started before the
+reset and whose ``out_last`` it had not yet received.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``workload``
+     - chirps at one per 29,500 cycles, samples at 2.5 MS/s, five iterations,
+       K at its largest in some chirps, ``out_ready`` high; prints
+       ``FIGURE chirp_cycles`` and ``FIGURE iteration_cycles``
+   * - ``backpressure``
+     - random ``out_ready`` and random input gaps
+   * - ``fast_input``
+     - samples back to back, hits at samples 0, 1, 510 and 511 with guard 15
+   * - ``framing``
+     - more than eight gaps, ``in_last`` early, late and missing
+   * - ``ring``
+     - updates during arrival and during processing, back-to-back updates
+   * - ``reset_core``
+     - core reset in mid-traffic, a sample offered in the first cycle after
+       the release
+   * - ``reset_ring``
+     - ring reset in mid-traffic and during an update, ring access in the first
+       cycles after the release
+   * - ``detector``
+     - a step to a strong tone over several chirps, long bursts, and a floor of 0
+   * - ``arithmetic``
+     - tones with known kept bins, and the full-scale chirp that overflows a
+       forward stage
+   * - ``settings``
+     - iterations 0, 5, 6 and 7, K of 0 and above ``K_MAX``
+
+``chirp_cycles`` is the longest time from a chirp's last input sample to its
+last output sample. ``iteration_cycles`` is the difference between the latency
+(last input sample to first output sample) of a chirp with five iterations and
+one with four, both with every K at 63, which acts as ``K_MAX``.
