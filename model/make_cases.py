@@ -1,0 +1,466 @@
+#!/usr/bin/env python3
+"""Write the testbench cases in tests/cases/ from the reference model."""
+
+import argparse
+import re
+import sys
+import time
+from pathlib import Path
+
+import numpy as np
+
+from iru_model import (
+    BITREV,
+    DEFAULT_K_MAX,
+    POINTS,
+    IruModel,
+    forward,
+    join_sample,
+    ring_pack,
+    strongest_positions,
+)
+
+ROOT = Path(__file__).resolve().parent.parent
+SAMPLES = np.arange(POINTS)
+
+
+def read_k_max(path):
+    if not path.exists():
+        print(f"warning: {path.relative_to(ROOT)} not found, using K_MAX = {DEFAULT_K_MAX}")
+        return DEFAULT_K_MAX
+    match = re.search(r"parameter\s+int\s+K_MAX\s*=\s*(\d+)", path.read_text())
+    if match is None:
+        sys.exit(f"error: no 'parameter int K_MAX' in {path.relative_to(ROOT)}")
+    return int(match.group(1))
+
+
+# Signals
+
+def beat_signal(rng, tones, noise=20.0):
+    """Sum of tones (bin, amplitude, phase) plus Gaussian noise, as float arrays."""
+    signal = np.zeros(POINTS, dtype=complex)
+    for bin_index, amplitude, phase in tones:
+        signal += amplitude * np.exp(1j * (2 * np.pi * bin_index * SAMPLES / POINTS + phase))
+    signal += noise * (rng.standard_normal(POINTS) + 1j * rng.standard_normal(POINTS))
+    return signal
+
+
+def random_tones(rng, count=3, total=2500.0):
+    amplitudes = rng.uniform(0.3, 1.0, count)
+    amplitudes *= total / amplitudes.sum()
+    bins = rng.uniform(4, 200, count)
+    phases = rng.uniform(0, 2 * np.pi, count)
+    return list(zip(bins, amplitudes, phases))
+
+
+def add_burst(signal, start, length, amplitude=22000.0, sweep=0.35, phase=0.0):
+    """An interferer sweeping through the band: a short stretch of quadratic phase."""
+    offset = np.arange(length)
+    stop = min(start + length, POINTS)
+    burst = amplitude * np.exp(1j * (phase + np.pi * sweep * offset * offset / 8))
+    signal[start:stop] += burst[:stop - start]
+    return signal
+
+
+def to_words(signal):
+    real = np.clip(np.round(signal.real), -32768, 32767).astype(np.int64)
+    imag = np.clip(np.round(signal.imag), -32768, 32767).astype(np.int64)
+    return [join_sample(r, i) for r, i in zip(real, imag)]
+
+
+def corner_chirp(marks=()):
+    """Full-scale chirp of constant magnitude, every sample on a corner of the Q1.15 square.
+
+    The quadrant follows a quadratic phase. Samples listed in marks are set
+    to -32768 - 32768j, the only value of larger magnitude.
+    """
+    quadrant = (SAMPLES * SAMPLES // 256) % 4
+    real = np.where((quadrant == 0) | (quadrant == 3), 32767, -32767)
+    imag = np.where(quadrant < 2, 32767, -32767)
+    real[list(marks)] = -32768
+    imag[list(marks)] = -32768
+    return [join_sample(r, i) for r, i in zip(real, imag)]
+
+
+# Record stream of one run
+
+class Run:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.events = []
+        self.checks = []
+
+    def settings(self, **fields):
+        self.events.append(("S", ring_pack(**fields)))
+
+    def reset_core(self):
+        self.events.append(("X", "core"))
+
+    def reset_ring(self):
+        self.events.append(("X", "ring"))
+
+    def send(self, words, last_at=POINTS - 1):
+        """Offer the words up to the one with in_last, or all of them when last_at is None."""
+        if last_at is not None:
+            words = words[:last_at + 1]
+        for n, word in enumerate(words):
+            self.events.append(("I", word, n == last_at))
+
+    def signal(self, tones=None, bursts=(), **options):
+        signal = beat_signal(self.rng, tones if tones is not None else random_tones(self.rng), **options)
+        for burst in bursts:
+            add_burst(signal, *burst, phase=self.rng.uniform(0, 2 * np.pi))
+        return to_words(signal)
+
+    def check(self, description, test):
+        self.checks.append((description, test))
+
+
+def play(run, k_max):
+    """Feed the run through the model and return its records and closed chirps."""
+    model = IruModel(k_max)
+    records = []
+    closed = []
+    for event in run.events:
+        kind = event[0]
+        if kind == "S":
+            model.ring_update(event[1])
+            records.append(f"S {event[1]:016x}")
+        elif kind == "X":
+            if event[1] == "core":
+                model.core_reset()
+            else:
+                model.ring_reset()
+            records.append(f"X {event[1]}")
+        else:
+            _, word, last = event
+            started, chirp = model.offer(word, last)
+            if started is not None:
+                records.append(f"C {started}")
+            records.append(f"I {word:08x} {int(last)}")
+            if chirp is not None:
+                closed.append(chirp)
+                records.append(f"E {chirp.number}")
+                records.extend(f"O {data:08x} {end} {repaired} {overflow}"
+                               for data, end, repaired, overflow in chirp.output)
+    return records, closed
+
+
+# Runs
+
+def workload(k_max):
+    run = Run("workload", 101)
+    plan = [
+        (5, [16] * 5),
+        (5, [63] * 5),
+        (5, [8, 16, 24, 32, 63]),
+        (5, [63] * 5),
+        (4, [63] * 5),
+        (5, [63] * 5),
+    ]
+    for iterations, counts in plan:
+        run.settings(iterations=iterations, **{f"k{t}": k for t, k in enumerate(counts)})
+        starts = sorted(run.rng.choice(np.arange(20, 480, 40), size=3, replace=False))
+        run.send(run.signal(bursts=[(int(start), int(run.rng.integers(4, 14))) for start in starts]))
+    run.check("every chirp repaired", lambda chirps: all(c.repaired_samples > 0 for c in chirps))
+    run.check("iterations 5 then 4 at K 63",
+              lambda chirps: [c.iterations for c in chirps[3:5]] == [5, 4]
+              and chirps[4].counts == [k_max] * 4)
+    return run
+
+
+def backpressure(k_max):
+    run = Run("backpressure", 202)
+    run.settings(iterations=2, guard=5, k0=20, k1=24)
+    for chirp in range(5):
+        bursts = [(int(start), 8) for start in run.rng.choice(np.arange(10, 500, 60), size=chirp + 1, replace=False)]
+        run.send(run.signal(bursts=bursts))
+    run.check("no chirp flagged", lambda chirps: not any(c.flagged for c in chirps))
+    return run
+
+
+def fast_input(k_max):
+    run = Run("fast_input", 303)
+    run.settings(guard=15, iterations=1, k0=20)
+    run.send(run.signal(bursts=[(250, 10)]))
+    run.send(run.signal(bursts=[(0, 2), (510, 2)]))
+    run.send(run.signal(bursts=[(0, 1), (511, 1)]))
+    run.send(run.signal(bursts=[(0, 1), (1, 1), (300, 12), (510, 1)]))
+    run.send(run.signal(bursts=[(1, 1), (511, 1)]))
+    run.send(run.signal(bursts=[(int(start), 3) for start in range(20, 500, 62)]))
+    run.check("gaps at both ends",
+              lambda chirps: chirps[1].gaps == [(0, 16), (495, 511)] and chirps[2].gaps == [(0, 15), (496, 511)])
+    run.check("hits at 1 and 511 after a hit at 510",
+              lambda chirps: chirps[4].gaps[0] == (0, 16) and chirps[4].gaps[-1] == (496, 511))
+    run.check("eight wide gaps", lambda chirps: len(chirps[5].gaps) == 8 and not chirps[5].flagged)
+    return run
+
+
+def framing(k_max):
+    run = Run("framing", 404)
+    run.settings(iterations=1, guard=3)
+    run.send(run.signal(bursts=[(100, 6)]))
+    run.send(run.signal(bursts=[(30 + 52 * g, 4) for g in range(9)]))
+    run.send(run.signal(bursts=[(200, 5)]), last_at=300)
+    run.send(run.signal(bursts=[(30 + 60 * g, 4) for g in range(8)]))
+
+    # Late last: sample 511 without it, then extra samples until it comes
+    run.send(run.signal(bursts=[(400, 6)]), last_at=None)
+    run.send(run.signal()[:5], last_at=4)
+    run.send(run.signal(bursts=[(60, 6)]))
+
+    # Missing last: the upstream's next chirp is discarded whole
+    run.send(run.signal(), last_at=None)
+    run.send(run.signal(bursts=[(300, 6)]))
+    run.send(run.signal(bursts=[(450, 6)]))
+
+    run.send(run.signal()[:1], last_at=0)
+    run.send(run.signal(bursts=[(256, 8)]))
+    run.check("nine gaps flagged", lambda chirps: len(chirps[1].gaps) == 9 and chirps[1].flagged)
+    run.check("early last", lambda chirps: chirps[2].length == 301 and chirps[2].flagged)
+    run.check("eight gaps kept", lambda chirps: len(chirps[3].gaps) == 8 and not chirps[3].flagged)
+    run.check("late and missing last", lambda chirps: chirps[4].flagged and chirps[6].flagged
+              and not chirps[5].flagged and not chirps[7].flagged)
+    run.check("one-sample chirp", lambda chirps: chirps[8].length == 1 and not chirps[9].flagged)
+    return run
+
+
+def ring(k_max):
+    run = Run("ring", 505)
+    run.settings(iterations=1, guard=2, k0=10)
+    run.send(run.signal(bursts=[(120, 8)]))
+
+    # Updated back to back before the next chirp
+    run.settings(iterations=1, guard=6, k0=4)
+    run.settings(iterations=2, guard=9, threshold_multiple=0x30, k0=12, k1=6)
+    words = run.signal(bursts=[(200, 8)])
+    run.send(words[:150], last_at=None)
+
+    # Updated during arrival, for the next chirp
+    run.settings(iterations=1, guard=1, threshold_floor=6000, k0=30)
+    run.send(words[150:], last_at=361)
+    run.send(run.signal(bursts=[(60, 8), (330, 5)]))
+
+    # Updated during processing
+    run.settings(iterations=3, guard=12, threshold_multiple=0x50, k0=2, k1=20, k2=40)
+    run.send(run.signal(bursts=[(400, 10)]))
+    run.settings(iterations=1, guard=0, k0=24)
+    run.send(run.signal(bursts=[(10, 8), (90, 8)]))
+    run.check("settings follow the updates",
+              lambda chirps: [c.guard for c in chirps] == [2, 9, 1, 12, 0])
+    return run
+
+
+def reset_core(k_max):
+    run = Run("reset_core", 606)
+    run.settings(iterations=2, guard=6, k0=18, k1=18)
+    run.send(run.signal(bursts=[(80, 8)]))
+
+    # Reset at sample 200, which starts a burst. The upstream carries on,
+    # so the block sees the rest as a short chirp whose first sample is the
+    # burst and is never a hit.
+    words = run.signal(bursts=[(200, 10), (400, 6)])
+    run.send(words[:200], last_at=None)
+    run.reset_core()
+    run.send(words[200:], last_at=311)
+    run.send(run.signal(bursts=[(300, 8)]))
+
+    # Reset while the last chirp is processed
+    run.reset_core()
+    run.send(run.signal(bursts=[(30, 8)]))
+    run.send(run.signal(bursts=[(470, 8)]))
+    run.check("cut chirp flagged", lambda chirps: chirps[1].length == 312 and chirps[1].flagged)
+    run.check("settings kept", lambda chirps: all(c.guard == 6 for c in chirps))
+    return run
+
+
+def reset_ring(k_max):
+    run = Run("reset_ring", 707)
+    run.settings(iterations=2, guard=6, k0=12, k1=12)
+    run.send(run.signal(bursts=[(100, 8)]))
+
+    # Reset in mid-chirp, the core keeps its settings
+    words = run.signal(bursts=[(300, 8)])
+    run.send(words[:150], last_at=None)
+    run.reset_ring()
+    run.send(words[150:], last_at=361)
+    run.send(run.signal(bursts=[(200, 8)]))
+
+    # Access right after the release, then a reset during an update that a
+    # later one replaces
+    run.reset_ring()
+    run.settings(iterations=1, guard=10, k0=20)
+    run.send(run.signal(bursts=[(50, 8)]))
+    run.settings(iterations=1, guard=2, k0=3)
+    run.reset_ring()
+    run.settings(iterations=2, guard=8, k0=14, k1=9)
+    run.send(run.signal(bursts=[(410, 8)]))
+
+    # A core reset then fetches the holding register, which is back at its reset values
+    run.reset_ring()
+    run.reset_core()
+    run.send(run.signal(bursts=[(250, 8)]))
+    run.check("settings after the resets",
+              lambda chirps: [c.guard for c in chirps] == [6, 6, 6, 10, 8, 4]
+              and chirps[-1].iterations == 4)
+    return run
+
+
+def detector(k_max):
+    run = Run("detector", 808)
+    weak = [(37.0, 600.0, 0.2), (91.4, 300.0, 1.1)]
+    run.settings(threshold_floor=0, guard=4, iterations=1, k0=8)
+    run.send([0] * POINTS)
+    run.send(run.signal(weak, noise=10.0))
+
+    # Worked example: average magnitude near 1,000, two 30-sample bursts of 10,000
+    run.settings(guard=4, iterations=1, k0=8)
+    signal = beat_signal(run.rng, [(37.0, 800.0, 0.2)], noise=5.0)
+    signal[100:130] = 10000
+    signal[150:180] = 10000j
+    run.send(to_words(signal))
+
+    # Step to a strong tone that lasts, first with a 40-sample burst, then a 70-sample one
+    strong = [(52.0, 5000.0, 0.0), (37.0, 600.0, 0.2)]
+    signal = beat_signal(run.rng, weak, noise=10.0)
+    signal[200:] = beat_signal(run.rng, strong, noise=10.0)[200:]
+    run.send(to_words(signal))
+    run.send(run.signal(strong, bursts=[(300, 40, 30000.0)], noise=10.0))
+    run.send(run.signal(strong, bursts=[(100, 70, 30000.0)], noise=10.0))
+    run.check("floor 0 start", lambda chirps: chirps[0].gaps == [] and sum(chirps[1].hits) == 64
+              and chirps[1].gaps[0][0] == 0 and len(chirps[1].gaps) == 1)
+    run.check("bursts are one gap each", lambda chirps: chirps[2].gaps == [(96, 133), (146, 183)])
+    run.check("step reloads the average", lambda chirps: sum(chirps[3].hits) == 64 and len(chirps[3].gaps) == 1)
+    run.check("long burst", lambda chirps: len(chirps[4].gaps) == 1)
+    run.check("reload inside a burst", lambda chirps: sum(chirps[5].hits) == 64)
+    return run
+
+
+TIE_SETTINGS = dict(iterations=1, guard=2, k0=3)
+
+
+def tie_chirp(chirp):
+    """Bins 120, 392 and 38 are the three strongest, and bin 474 ties with bin 38."""
+    bins_re, bins_im = forward(*chirp.stored)
+    strength = np.abs(bins_re) + np.abs(bins_im)
+    order = BITREV[strongest_positions(bins_re, bins_im, 3)].tolist()
+    return sorted(order[:2]) == [120, 392] and order[2] == 38 and strength[BITREV == 38] == strength[BITREV == 474]
+
+
+def tie_signal(k_max):
+    """A real chirp of two cosines, at bins 38 and 120, sent first after reset.
+
+    A real signal gives pairs of bins of nearly equal magnitude. We step the
+    amplitude until bins 38 and 474 tie exactly in the blanked chirp. Bin 38
+    must then win by its natural index, although its storage position is the
+    higher of the two.
+    """
+    for amplitude in range(1500, 1700):
+        signal = amplitude * np.cos(2 * np.pi * 38 * SAMPLES / POINTS) + 0j
+        signal += 3000 * np.cos(2 * np.pi * 120 * SAMPLES / POINTS)
+        signal[240:245] += 30000
+        words = to_words(signal)
+        model = IruModel(k_max)
+        model.ring_update(ring_pack(**TIE_SETTINGS))
+        for n, word in enumerate(words):
+            _, chirp = model.offer(word, n == POINTS - 1)
+        if tie_chirp(chirp):
+            return words
+    raise RuntimeError("no amplitude gives a tie")
+
+
+def arithmetic(k_max):
+    run = Run("arithmetic", 909)
+    run.settings(**TIE_SETTINGS)
+    run.send(tie_signal(k_max))
+
+    run.settings(iterations=1, guard=2, k0=3)
+    tones = [(5.0, 2400.0, 0.0), (40.0, 1500.0, 1.0), (300.0, 900.0, 2.0)]
+    run.send(run.signal(tones, noise=0.0, bursts=[(200, 6)]))
+    run.send(run.signal(tones, noise=0.0, bursts=[(60, 6), (420, 6)]))
+
+    # Full-scale chirp. Its first 64 samples are hits until the average
+    # reloads. From then on the detector sees a constant magnitude, and at a
+    # multiple of 1.0 only the marked samples exceed it.
+    run.settings(threshold_multiple=0x10, iterations=2, guard=1, k0=16, k1=24)
+    run.send(corner_chirp())
+    run.send(corner_chirp(marks=[100, 101, 350]))
+    run.check("tie to the lower bin", lambda chirps: tie_chirp(chirps[0]))
+    run.check("tones repaired", lambda chirps: chirps[1].repaired_samples == 10)
+    run.check("tones kept", lambda chirps: all(kept_bins(chirps[n], 3) == [5, 40, 300] for n in (1, 2)))
+    run.check("average reloaded", lambda chirps: sum(chirps[3].hits) == 64)
+    run.check("full-scale chirp repaired", lambda chirps: chirps[4].gaps == [(99, 102), (349, 351)])
+    run.check("a forward stage saturates",
+              lambda chirps: forward_peak(chirps[3]) > 32767 and forward_peak(chirps[4]) > 32767)
+    return run
+
+
+def kept_bins(chirp, count):
+    return BITREV[strongest_positions(*forward(*chirp.stored), count)].tolist()
+
+
+def forward_peak(chirp):
+    peaks = []
+    forward(*chirp.stored, peaks)
+    return max(peaks)
+
+
+def settings(k_max):
+    run = Run("settings", 1010)
+    tones = random_tones(run.rng)
+    bursts = [(120, 10), (380, 6)]
+    run.settings(iterations=0, guard=4)
+    run.send(run.signal(tones, bursts=bursts))
+    run.settings(iterations=5, k0=4, k1=8, k2=12, k3=16, k4=20)
+    run.send(run.signal(tones, bursts=bursts))
+    run.settings(iterations=6, k0=4, k1=8, k2=12, k3=16, k4=20)
+    run.send(run.signal(tones, bursts=bursts))
+    run.settings(iterations=7, k0=63, k1=63, k2=k_max + 1, k3=k_max, k4=63)
+    run.send(run.signal(tones, bursts=bursts))
+    run.settings(iterations=2, k0=0, k1=k_max + 1)
+    run.send(run.signal(tones, bursts=bursts))
+    run.settings(iterations=1, k0=0)
+    run.send(run.signal(tones, bursts=bursts))
+    run.check("iterations clamp", lambda chirps: [c.iterations for c in chirps] == [0, 5, 5, 5, 2, 1])
+    run.check("iterations 0 passes through", lambda chirps: chirps[0].repaired_samples == 0 and chirps[0].gaps)
+    run.check("K 0 gives zero", lambda chirps: all(chirps[5].output[n][0] == 0 for n in range(116, 134)))
+    return run
+
+
+RUNS = [workload, backpressure, fast_input, framing, ring, reset_core, reset_ring, detector, arithmetic, settings]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", help="runs to write (all by default)")
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    arguments = parser.parse_args()
+
+    k_max = read_k_max(ROOT / "rtl" / "iru.sv")
+    selected = [build for build in RUNS if not arguments.runs or build.__name__ in arguments.runs]
+    unknown = set(arguments.runs) - {build.__name__ for build in RUNS}
+    if unknown:
+        sys.exit(f"error: unknown runs {', '.join(sorted(unknown))}")
+    arguments.out.mkdir(parents=True, exist_ok=True)
+
+    failures = 0
+    for build in selected:
+        begin = time.perf_counter()
+        run = build(k_max)
+        records, chirps = play(run, k_max)
+        for description, test in run.checks:
+            if not test(chirps):
+                print(f"error: {run.name}: {description} does not hold")
+                failures += 1
+        header = ["# Generated by model/make_cases.py. Do not edit.", f"# run {run.name}, K_MAX {k_max}"]
+        (arguments.out / f"{run.name}.txt").write_text("\n".join(header + records) + "\n")
+        print(f"{run.name:13s} chirps {len(chirps):2d}  gaps {sum(len(c.gaps) for c in chirps):3d}  "
+              f"flagged {sum(c.flagged for c in chirps):2d}  "
+              f"repaired {sum(c.repaired_samples for c in chirps):5d}  records {len(records):6d}  "
+              f"{time.perf_counter() - begin:.1f} s")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
