@@ -1,0 +1,45 @@
+Project checks on their bad inputs
+==================================
+
+The two project checks of the layout flow were run on the bad inputs kept in ``tests/cases/``, to see
+that each one rejects what it is meant to reject. ``make check-cases`` repeats both runs and passes
+only when each check ends with a finding (exit 1), not with a crash.
+
+Sorter exceptions
+-----------------
+
+``tests/cases/sorter_exception.sdc`` holds four exceptions that reach the sorter and one that keeps
+clear of it (the ring crossing). The check found all four and passed the fifth::
+
+    $ python3 flow/checks/sdc_exceptions.py tests/cases/sorter_exception.sdc
+    tests/cases/sorter_exception.sdc:4: set_multicycle_path: pattern u_sorter.gen_element[*].u_element.held*/CLK can match u_sorter
+    tests/cases/sorter_exception.sdc:7: set_false_path: pattern */RESET_B can match u_sorter
+    tests/cases/sorter_exception.sdc:10: set_max_delay: no -from, -to or -through list keeps it off paths of clk inside u_sorter
+    tests/cases/sorter_exception.sdc:14: set_false_path: pattern u_sort*/D can match u_sorter
+    5 exceptions checked against u_sorter, 4 findings
+
+The constraints of both modes give no finding: 20 exceptions were checked against the sorter's full
+path in the synthesized netlist, u_sequencer.u_sorter.
+
+Floorplan targets
+-----------------
+
+``tests/cases/floorplan_flipped_bank.def`` is a small hand-written DEF with the six SRAMs, two
+stitched scan flops and a few pins. It breaks the outline, a macro orientation in each row, a pin
+channel, the pin sides, the supply layer and the chain count. The check failed 11 of its 36 items::
+
+    FAIL  start utilization                        37.41% (target 52%)
+    FAIL  outline                                  1800.00 x 600.00 um, 3.000:1
+    FAIL  u_chirp_buffer1.u_macro orientation      FS (wanted N)
+    FAIL  u_work_bank2.u_macro orientation         N (wanted FS)
+    FAIL  u_chirp_buffer0.u_macro keep-out         1 rows and 0 cells inside
+    FAIL  north pins                               2 pins, misplaced: clk at 400.0 599.6
+    FAIL  south pins                               1 pins, misplaced: out_valid at 900.0 599.6
+    FAIL  no pin above a macro                     clk, out_valid
+    FAIL  supply pins                              ['TopMetal2']
+    FAIL  TopMetal2 unused
+    FAIL  scan chains                              1 chains: scan_in[0] 2
+    36 checks, 11 failed
+
+The five settings items passed, since the case is read with the flow's own settings. The bad input
+has no placed cell inside a keep-out, so that part of the keep-out item was not exercised.
