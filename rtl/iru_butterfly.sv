@@ -1,9 +1,9 @@
 // Radix-2 butterfly of the FFT engine, one per cycle in either direction.
 // The first stage forms the sums and the multiplicand (a - b forward, 2b
-// inverse). The second builds every output component as one exact sum of the
-// products and the scaled base, then rounds it once, half to even, and
-// saturates to Q1.15. Results appear iru_pkg::BUTTERFLY_LATENCY cycles after
-// their operands.
+// inverse), and the second the two exact product sums of the complex multiply.
+// The third adds each product sum to its scaled base, then rounds once, half
+// to even, and saturates to Q1.15. Results appear iru_pkg::BUTTERFLY_LATENCY
+// cycles after their operands.
 module iru_butterfly (
   input  logic               clk,
   input  logic               inverse,
@@ -53,22 +53,40 @@ module iru_butterfly (
     sine_q <= inverse ? -twiddle_sin : twiddle_sin;
   end
 
-  // Stage 2: exact sums
-  logic signed [33:0] product_re;
-  logic signed [33:0] product_im;
+  // Stage 2: product sums
+  //
+  // The multiplier tree ends in a register here, because the tree, its
+  // carry-propagate add and the base add with rounding do not fit one cycle
+  // at the slow corner.
+  logic               inverse_q2;
+  logic signed [16:0] x_base_re_q2;
+  logic signed [16:0] x_base_im_q2;
+  logic signed [15:0] y_base_re_q2;
+  logic signed [15:0] y_base_im_q2;
+  logic signed [33:0] product_re_q;
+  logic signed [33:0] product_im_q;
+
+  always_ff @(posedge clk) begin
+    inverse_q2 <= inverse_q;
+    x_base_re_q2 <= x_base_re_q;
+    x_base_im_q2 <= x_base_im_q;
+    y_base_re_q2 <= y_base_re_q;
+    y_base_im_q2 <= y_base_im_q;
+    product_re_q <= factor_re_q * cosine_q + factor_im_q * sine_q;
+    product_im_q <= factor_im_q * cosine_q - factor_re_q * sine_q;
+  end
+
+  // Stage 3: exact sums
   logic signed [33:0] sum_x_re;
   logic signed [33:0] sum_x_im;
   logic signed [33:0] sum_y_re;
   logic signed [33:0] sum_y_im;
 
-  assign product_re = factor_re_q * cosine_q + factor_im_q * sine_q;
-  assign product_im = factor_im_q * cosine_q - factor_re_q * sine_q;
-
   // The constant 2^15 turns the floor at bit 16 into rounding half up.
-  assign sum_x_re = (34'(x_base_re_q) <<< 15) + (inverse_q ? product_re : 34'sd0) + 34'sd32768;
-  assign sum_x_im = (34'(x_base_im_q) <<< 15) + (inverse_q ? product_im : 34'sd0) + 34'sd32768;
-  assign sum_y_re = (34'(y_base_re_q) <<< 16) + (inverse_q ? -product_re : product_re) + 34'sd32768;
-  assign sum_y_im = (34'(y_base_im_q) <<< 16) + (inverse_q ? -product_im : product_im) + 34'sd32768;
+  assign sum_x_re = (34'(x_base_re_q2) <<< 15) + (inverse_q2 ? product_re_q : 34'sd0) + 34'sd32768;
+  assign sum_x_im = (34'(x_base_im_q2) <<< 15) + (inverse_q2 ? product_im_q : 34'sd0) + 34'sd32768;
+  assign sum_y_re = (34'(y_base_re_q2) <<< 16) + (inverse_q2 ? -product_re_q : product_re_q) + 34'sd32768;
+  assign sum_y_im = (34'(y_base_im_q2) <<< 16) + (inverse_q2 ? -product_im_q : product_im_q) + 34'sd32768;
 
   // Ties and saturation
   //
