@@ -76,7 +76,63 @@ A chirp goes through these steps:
 #. The sequencer runs the programmed number of iterations (below), unless the
    chirp is flagged or the count is 0.
 #. The read-out merges the stored chirp with the last inverse result and sends
-   512 samples on the output stream. The chirp buffer is then free.
+   512 samples on the output stream. The chirp buffer is released as soon as
+   the read-out has fetched its last word, which can be up to eight samples
+   before they leave, so the next chirp may start while the output store
+   drains.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Job
+   * - ``u_writer``
+     - ``iru_chirp_writer``
+     - pairing, chirp-buffer writes and rewrites, framing, buffer hand-over,
+       per-buffer settings and gap lists
+   * - ``u_writer.u_detector``
+     - ``iru_burst_detector``
+     - magnitude, threshold, average and hits
+   * - ``u_sequencer``
+     - ``iru_sequencer``
+     - chirp and iteration control, selection of the buffer's settings and
+       gap list
+   * - ``u_sequencer.u_engine``
+     - ``iru_fft_engine``
+     - address generation, bank mapping, the merge, the scatter of the kept
+       bins, the read-out reads, twiddle ROM and butterfly
+   * - ``u_sequencer.u_engine.u_butterfly``
+     - ``iru_butterfly``
+     - complex multiply, add and subtract, halving, rounding and saturation
+   * - ``u_sequencer.u_sorter``
+     - ``iru_sorter``, ``iru_sort_element``
+     - chain of ``K_MAX`` elements that keep the strongest bins
+   * - ``u_sequencer.u_output``
+     - ``iru_output``
+     - four-word output store, flags and the output stream
+   * - ``u_ring``
+     - ``iru_ring``
+     - shift register, holding register, handshake and staging register
+   * - ``u_chirp_buffer0``, ``u_chirp_buffer1``
+     - ``iru_sram_256x64``
+     - chirp buffers
+   * - ``u_work_bank0`` to ``u_work_bank3``
+     - ``iru_sram_256x32``
+     - work banks
+   * - ``u_core_reset_sync``, ``u_ring_reset_sync``
+     - ``iru_reset_sync``
+     - reset synchronizers
+
+Clock gates (``iru_clock_gate``) sit on the sorting chain, the engine's data
+path, the output store and output register, the detector's magnitude and
+average registers, the writer's settings, sample, pairing and per-buffer
+registers, and the ring's shift, holding and staging registers. The output
+register's gate takes its enable from ``out_ready``. Synchronizers use
+``iru_sync``.
 
 Burst detector
 --------------
@@ -101,7 +157,9 @@ First sample
 
 Reload after a long hit run
   The detector counts consecutive hits. On the 64th hit in a row it loads
-  ``A = m << 4`` from that hit and restarts the count. This ends a lock-up in
+  ``A = m << 4`` from that hit and restarts the count at 0. That sample is
+  still a hit and is blanked. The first sample after a core reset leaves the
+  count at 0. This ends a lock-up in
   which the threshold stays below every sample, for example after a step to a
   strong target or with ``threshold_floor = 0`` and an average of 0. A run of
   64 samples (26 us) is longer than any burst that the interferer causes.
@@ -116,7 +174,7 @@ such burst 20 samples later is detected too.
 
 Guard widening and gaps
   Every hit at sample ``n`` blanks samples ``n-G`` to ``n+G`` (guard ``G``,
-  0 to 15), clipped to the chirp. A gap is a maximal run of blanked samples.
+  0 to 15), clipped to the samples of the chirp actually received. A gap is a maximal run of blanked samples.
   Widened hits that overlap or touch therefore merge into one gap. The writer
   records up to eight gaps (first and last sample) in the buffer's gap list.
   A chirp with more than eight gaps is flagged.
@@ -129,7 +187,14 @@ Blanking backward
   sample is lost when samples arrive back to back.
 
 The chirp buffer therefore always holds the blanked chirp ``y``, with zero in
-every blanked sample. The gap list only steers the merge and the flags.
+every blanked sample. The gap list only steers the merge and the flags. When a
+chirp has more than eight gaps, the list keeps the first eight and the chirp is
+flagged.
+
+The writer takes at least four cycles per sample, five for the second sample
+of a pair, plus one cycle per rewritten word. Back to back, the input runs at
+about one sample every 4.7 cycles. A buffer is handed over two cycles after
+its last write request, when that write is in the array.
 
 Framing
 -------
@@ -138,11 +203,13 @@ A chirp is exactly 512 samples, and ``in_last`` comes with sample 511.
 ``in_last`` always ends a chirp.
 
 * ``in_last`` on sample ``n < 511`` (early): the chirp has length ``n+1`` and is
-  flagged. Samples ``n+1`` to 511 read as zero.
+  flagged. The writer fills the rest of the buffer with zero words, one per
+  cycle, so samples ``n+1`` to 511 read as zero.
 * Sample 511 without ``in_last`` (late or missing): the chirp is closed with
   512 samples and flagged. Every further sample is accepted and discarded up
   to and including the next sample with ``in_last``. The sample after that
-  starts a new chirp.
+  starts a new chirp. Discarded samples need no buffer, so they are taken
+  even while the next buffer is still full.
 
 A core reset in mid-chirp is recovered in this way within one chirp: the rest
 of the interrupted chirp arrives as a short, flagged chirp, and the next one is
@@ -186,9 +253,11 @@ Every butterfly output component is the exact result rounded once:
 even (``q = floor(n / 2^m)``, ``r = n - q 2^m``, ``q + 1`` if ``r > 2^(m-1)``
 or ``r = 2^(m-1)`` and ``q`` is odd), and clamps to [-32768, 32767].
 
-Halving alone does not keep a forward value in range. A full-scale chirp of
-constant magnitude reaches 1.207 of full scale in a bin, so saturation is
-needed in both directions.
+Halving alone does not keep a forward value in range, because I and Q can
+both be near full scale. A chirp with every sample at a corner of the Q1.15
+square (I and Q each at +32767 or -32767, the quadrant following a quadratic
+phase) reaches 46,339 LSB, or 1.414 of full scale, in the first forward
+stages, so saturation is needed in both directions.
 
 Forward butterfly
 ~~~~~~~~~~~~~~~~~
@@ -284,7 +353,7 @@ down through registers. The three compares run in parallel on registered
 values, so the loop is one compare, a three-way select and the write-back, and
 it closes in one cycle with no timing exception. Element ``k`` holds the
 ``(k+1)``-th strongest bin once the last candidates have passed it. The
-sequencer reads the elements in rank order as they settle and writes the first
+engine reads the elements in rank order as they settle and writes the first
 ``K_t`` into pair Q, each at the storage position it came from, so the scatter
 overlaps the drain. The last forward stage has already written zeros to pair
 Q.
@@ -327,7 +396,16 @@ level. After its own reset the core raises a fetch request of its own, which
 the ring serves with a request without changing the holding register. A ring
 reset drops the request at once and returns the holding register to its reset
 values three ``ring_clk`` edges later, after any copy in the core has
-finished, so the core receives a whole update or none.
+finished, so the core receives a whole update or none. It does so only while
+the ring reset is seen at that edge and the two before, and ``ring_clk`` must
+run during the ring reset for it to happen. An update is ignored while the
+ring reset is asserted.
+
+The core's request synchronizer and its acknowledge are not reset by the core
+reset. A core reset during a transfer therefore lets the handshake finish
+normally, where clearing the acknowledge would send the ring a second
+acknowledge that it could take as the answer to its next request. Both start
+at 0 at power-up, because the ring reset holds the request low then.
 
 Crossings are these synchronized levels and the holding register, which is
 stable while the core copies it. No other signal crosses between the domains.
@@ -358,17 +436,26 @@ stage.
      - K + 2
    * - one iteration at L = 8 and K = 32
      - 4,787 of 4,800
+   * - one iteration of the RTL at L = 7 and K = 16
+     - 4,753
 
 The single-port banks rule out overlapping two stages, because both would need
 a read and a write in one bank in the same cycle. ``L = 8`` is therefore a hard
 limit, and each pipeline stage beyond it costs 18 cycles an iteration.
+
+The RTL has ``L = 7``: three cycles of bank read latency, the operand register
+and the three stages of the butterfly. The butterfly registers its two product
+sums before the final add and rounding, because the multiply, the add and the
+saturation do not fit one cycle at the slow corner.
 
 Five iterations take at most 23,935 cycles and the read-out 512 more. A chirp
 takes 29,082 cycles to arrive (512 samples at 2.5 MS/s), so the other buffer is
 free in time whenever the processing time of a chirp, from its last input
 sample to its last output sample, stays below the chirp period of 29,500
 cycles. The testbench measures this as ``chirp_cycles`` and one iteration at
-the largest K as ``iteration_cycles``. Neither depends on ``K_MAX``.
+the largest K as ``iteration_cycles``. ``K_MAX`` enters only through the
+programmed K, which it clamps, so at ``K = K_MAX`` the iteration grows by one
+cycle per element.
 
 Memories and size
 -----------------

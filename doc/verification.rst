@@ -17,7 +17,7 @@ gap list, framing, per-chirp settings, forward transform, keep-K with ties to
 the lower bin, scatter, inverse transform, merge, iterations, read-out and
 flags. ``model/test_model.py`` checks the fixed-point transform against a
 floating-point DFT on single tones and runs in CI. ``model/make_cases.py``
-writes ``tests/cases/`` and is the only writer of those files. ``K_MAX`` is read
+writes the testbench's case files in ``tests/cases/``. ``K_MAX`` is read
 from the RTL's top-level parameter, so the cases follow it.
 
 Case files
@@ -47,13 +47,15 @@ with ``#`` are comments.
      - the testbench resets the ring before offering the next sample
    * - ``E n``
      - the next 512 ``O`` records are the expected output of chirp ``n``
+       (decimal)
    * - ``O data last repaired overflow``
      - one expected output sample
 
-Records are in input order. The ``E`` block of a chirp follows its last ``I``
-record. Samples that the block discards after a missing ``in_last`` come as
+Records are in input order. The ``E`` block of a chirp follows the ``I``
+record that closes it, which for a chirp without ``in_last`` on sample 511 is
+that sample, ahead of the discarded ones. Samples that the block discards after a missing ``in_last`` come as
 ``I`` records with no ``C`` record. A chirp cut by ``X core`` has no ``E``
-block, and the testbench also drops every chirp that had started before the
+block but keeps its number, and the testbench also drops every chirp that had started before the
 reset and whose ``out_last`` it had not yet received.
 
 Runs

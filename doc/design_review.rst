@@ -1,0 +1,128 @@
+Viborg-IRU design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+got only the requirements and the plan. Each worked concrete cases through it
+and reported only faults that it could show. A second reading of the plan
+added cases S1 to S5. Every finding below is fixed in *Viborg-IRU
+specification* or *Viborg-IRU interface*, and none relaxed a requirement. The
+last column names the test or run that covers it. Bench runs are those of
+*Viborg-IRU verification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The first forward stage paired samples ``2w`` and ``2w+1`` of one word,
+       so the transform was the DFT of the bit-reversed chirp and a tone spread
+       over about 100 bins.
+     - high
+     - The first stage reads words ``w`` and ``w+128`` on alternate cycles and
+       pairs ``n`` with ``n+256``. Forward is natural in, bit-reversed out, and
+       the inverse the reverse.
+     - model test against a floating-point DFT on single tones; bench run
+       ``arithmetic`` (tones with known kept bins)
+   * - R2
+     - Read as even and odd, the bank mapping put both operands of 2,048 of
+       2,304 butterflies into one single-port bank, doubling the iteration.
+     - high
+     - Bank is the XOR of all nine index bits, word is ``i[8:1]``.
+     - RTL assertion that no bank sees two accesses in one cycle;
+       ``FIGURE iteration_cycles`` in run ``workload``
+   * - R3
+     - One settings copy and one gap list served two chirps in flight, so a
+       ring update or a burst in the arriving chirp changed the chirp being
+       processed.
+     - high
+     - Each chirp buffer has its own settings and gap list, taken at the
+       chirp's first sample.
+     - bench run ``ring`` (updates during arrival and processing, bursts in the
+       arriving chirp)
+   * - R4
+     - The core copied an unsynchronized 61-bit bus up to 29,500 cycles after
+       the update, and a reset of either domain could count as an update.
+     - high
+     - Request and acknowledge handshake with a staging register, updates
+       ignored while busy, resets send no request.
+     - bench runs ``ring``, ``reset_core`` and ``reset_ring``; sign-off
+       crossings check
+   * - R5
+     - With the average held during hits and no way out, an abrupt strong
+       target made every later chirp one whole gap.
+     - medium
+     - The average is frozen during hits and reloaded on the 64th hit in a row;
+       after reset it starts from the first sample.
+     - bench run ``detector`` (step to a strong tone over several chirps)
+   * - R6
+     - Back-to-back samples collided with backward rewrites, a hit at sample
+       511 left rewrites pending when processing began, and a rewrite of a
+       sample still in the pairing register was lost.
+     - medium
+     - ``in_ready`` is low while a rewrite or pair write is pending, a buffer
+       is handed over only when closed, and the pairing register is cleared in
+       place.
+     - bench run ``fast_input`` (hits at 0, 1, 510 and 511, guard 15)
+   * - R7
+     - A chirp with every sample at a corner of the Q1.15 square reaches
+       46,339 LSB in a forward stage, and a 16-bit word wraps.
+     - medium
+     - Every butterfly output is rounded half to even and saturated, in both
+       directions.
+     - model test and bench run ``arithmetic`` with that chirp
+   * - R8
+     - SRAM input hold (about 0.85 ns slow, 0.35 ns fast) exceeds a flip-flop's
+       clock-to-output on about 450 pins.
+     - medium
+     - SRAM clock pins on an early branch of the tree, delay cells for the
+       rest, budgeted at 1,000 cells and 16,000 um2.
+     - hold reports at both corners after the clock tree (not run yet)
+   * - R9
+     - The iteration budget closed with no spare pipeline stage.
+     - medium
+     - Budget ``4,609 + 18 L + K + 2`` with ``L = 8`` as a hard limit.
+     - ``FIGURE iteration_cycles`` at every K of 63 in run ``workload``; the
+       turnaround L stated from the RTL
+   * - S1
+     - With the average following the burst, a 30-sample burst of 10,000 over
+       an average of 1,000 stopped being a hit after six samples, and the rest
+       of the burst stayed in the data.
+     - high
+     - The average is frozen during hits, so the whole burst is one gap.
+     - model test of that case; bench run ``detector``
+   * - S2
+     - A ring request raised while the core was in reset, or a core fetch
+       raised while the ring was in reset, was taken as the edge detector's
+       starting level and never answered.
+     - high
+     - Four-phase level handshakes that start from 0; a request still high
+       after a reset is served.
+     - bench runs ``reset_core`` (update while the core is in reset) and
+       ``reset_ring`` (core fetch while the ring is in reset)
+   * - S3
+     - A core reset in mid-chirp left the writer misaligned with the upstream
+       chirps, with no rule for recovery.
+     - medium
+     - ``in_last`` always ends a chirp; a short chirp is zero-filled and
+       flagged, and input after a missing ``in_last`` is discarded through the
+       next one.
+     - bench runs ``reset_core`` and ``framing``
+   * - S4
+     - A ring reset during a transfer changed the holding register while the
+       core copied it, so the core could take reset values or a mix of bits.
+     - medium
+     - The holding register has no asynchronous reset and takes its reset
+       values three ``ring_clk`` edges after the request has dropped.
+     - bench run ``reset_ring`` (ring reset after an update); the exact race
+       window is not hit on purpose by any run
+   * - S5
+     - With ``threshold_floor = 0`` and a zero first sample, the average stayed
+       at 0 and every chirp became one gap.
+     - medium
+     - The 64-hit reload lifts the average from zero.
+     - model test of that case; bench run ``detector``
