@@ -1,6 +1,6 @@
 // Viborg-IRU interference repair unit, top level
 module iru #(
-  parameter int K_MAX = 16
+  parameter int K_MAX = 17
 ) (
   input  logic        clk,
   input  logic        rst_n,
