@@ -35,7 +35,7 @@ made again on the new RTL:
 ======== ======== ================= ============== ==========
 K_MAX    cells    without buffers   cell area um2  registers
 ======== ======== ================= ============== ==========
-16       30,522   29,571            --             5,591
+16       30,522   29,571            498,297        5,559
 17       31,473   30,657            514,222        5,736
 ======== ======== ================= ============== ==========
 
