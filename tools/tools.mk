@@ -44,3 +44,35 @@ eqcheck-synth: $(BUILD)/1_synth.v
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1800"; } > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQCHECK_RUN) job.yaml 2>&1 | tee eqcheck.log
+
+# Four-state simulation of the reset check from an X start, with the kit's cell models untimed.
+# It exits 1 on $error.
+XCHECK_RUN = $(POPPY) sim -nospecify --threads $(THREADS) --top iru_xcheck_tb
+
+# Scan shift through the stitched chains, on the bench and file list that scripts/scan_shift.py writes.
+# It exits 1 on $error.
+SCAN_SIM_RUN = $(POPPY) sim -nospecify --threads $(THREADS) --top scan_shift_tb -f
+
+# Netlist of a placed database, written from the database in $< to $@
+PNR_NETLIST = echo 'write_verilog $@' | $(PNR_RUN) -db $< /dev/stdin
+
+# Equivalence of the netlist after global placement with the RTL, scan held off by the job's constants.
+# scan_out leaves the reference and a copy of the netlist, since stitched chains drive it where the RTL
+# ties it to zero. The reference is written anew for that, with the same reading of the RTL as synthesis.
+# The job file names the libraries as copied into in/lib.
+EQCHECK_PLACED_DIR = $(realpath $(BUILD))/eqcheck_placed
+EQCHECK_LIBS = $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
+
+define EQCHECK_PLACED_RUN
+rm -rf $(EQCHECK_PLACED_DIR)
+mkdir -p $(EQCHECK_PLACED_DIR)/in/lib
+$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) --remove-port scan_out \
+    --findings $(EQCHECK_PLACED_DIR)/in/reference.found -o $(EQCHECK_PLACED_DIR)/in/reference.v $(RTL_FILES)
+sed -z -E -e 's/([(,][[:space:]]*)scan_out[[:space:]]*,/\1/' -e 's/,[[:space:]]*scan_out[[:space:]]*\)/)/' \
+    -e 's/output([[:space:]]+\[[0-9]+:[0-9]+\])?[[:space:]]+scan_out;/wire\1 scan_out;/' \
+    $(BUILD)/7_global_place.v > $(EQCHECK_PLACED_DIR)/in/7_global_place.v
+cp -r $(BUILD)/1_synth_stages $(EQCHECK_PLACED_DIR)/in/stages
+cp $(EQCHECK_LIBS) $(EQCHECK_PLACED_DIR)/in/lib/
+{ cat tools/eqcheck_placed.yaml; echo "threads: $(THREADS)"; } > $(EQCHECK_PLACED_DIR)/job.yaml
+cd $(EQCHECK_PLACED_DIR) && $(EQCHECK_RUN) job.yaml 2>&1 | tee eqcheck.log
+endef
