@@ -94,7 +94,8 @@ module iru_output (
   // The sample sits behind its own clock gate, opened whenever the register
   // is free or being taken, so that out_ready reaches only the gate's enable
   // and not a mux at every bit. With the store empty it loads a stale sample
-  // and out_valid drops. out_valid stays on the free clock with an enable of
+  // and out_valid drops. The flags are qualified with a stored word, because
+  // the store has no reset and its unwritten places are unknown after power-up. out_valid stays on the free clock with an enable of
   // its own, so that it falls during reset even in a simulation that starts
   // with the gate closed.
   always_ff @(posedge clk or negedge reset_n) begin
@@ -121,9 +122,9 @@ module iru_output (
       out_overflow <= 1'b0;
     end else begin
       out_data <= second_half ? store_data[read_pointer][63:32] : store_data[read_pointer][31:0];
-      out_last <= second_half && store_last[read_pointer];
-      out_repaired <= store_repaired[read_pointer][second_half];
-      out_overflow <= store_overflow[read_pointer];
+      out_last <= available && second_half && store_last[read_pointer];
+      out_repaired <= available && store_repaired[read_pointer][second_half];
+      out_overflow <= available && store_overflow[read_pointer];
     end
   end
 
