@@ -301,9 +301,17 @@ def reset_ring(k_max):
     run.reset_ring()
     run.reset_core()
     run.send(run.signal(bursts=[(250, 8)]))
+
+    # Bit 60 alone after a ring reset. The testbench takes it with an update at
+    # the fourth edge after the release, right after its first taken shift.
+    run.reset_ring()
+    run.settings(threshold_multiple=0x80, threshold_floor=0, guard=0, iterations=0,
+                 k0=0, k1=0, k2=0, k3=0, k4=0)
+    run.send(run.signal(bursts=[(150, 8)]))
+
     run.check("settings after the resets",
-              lambda chirps: [c.guard for c in chirps] == [6, 6, 6, 10, 8, 4]
-              and chirps[-1].iterations == 4)
+              lambda chirps: [c.guard for c in chirps] == [6, 6, 6, 10, 8, 4, 0]
+              and chirps[5].iterations == 4 and chirps[6].iterations == 0 and chirps[6].gaps)
     return run
 
 
@@ -386,6 +394,13 @@ def arithmetic(k_max):
     run.settings(threshold_multiple=0x10, iterations=2, guard=1, k0=16, k1=24)
     run.send(corner_chirp())
     run.send(corner_chirp(marks=[100, 101, 350]))
+
+    # Eighteen tones of falling strength, cut between the 13th and the 14th
+    bins = run.rng.choice(np.arange(1, POINTS - 1), 18, replace=False)
+    phases = run.rng.uniform(0, 2 * np.pi, 18)
+    dense = list(zip(bins.astype(float), np.linspace(1500.0, 400.0, 18), phases))
+    run.settings(iterations=1, guard=2, k0=13)
+    run.send(run.signal(dense, noise=0.0, bursts=[(150, 6)]))
     run.check("tie to the lower bin", lambda chirps: tie_chirp(chirps[0]))
     run.check("tones repaired", lambda chirps: chirps[1].repaired_samples == 10)
     run.check("tones kept", lambda chirps: all(kept_bins(chirps[n], 3) == [5, 40, 300] for n in (1, 2)))
@@ -393,6 +408,7 @@ def arithmetic(k_max):
     run.check("full-scale chirp repaired", lambda chirps: chirps[4].gaps == [(99, 102), (349, 351)])
     run.check("a forward stage saturates",
               lambda chirps: forward_peak(chirps[3]) > 32767 and forward_peak(chirps[4]) > 32767)
+    run.check("the thirteen strongest tones kept", lambda chirps: set(kept_bins(chirps[5], 13)) == set(bins[:13].tolist()))
     return run
 
 
