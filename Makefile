@@ -27,6 +27,8 @@ CELL_SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
 MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
+CELL_FAST_LIB := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_FAST_LIBS := $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib)
 
 # Constraints
 SDC_FUNC := constraints/iru_func.sdc
@@ -39,6 +41,7 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2
 
 export DESIGN BUILD THREADS RTL_FILES PLATFORM TECH_LEF CELL_LEF CELL_SLOW_LIB MACRO_LEFS MACRO_SLOW_LIBS
 export SYNTH_DONT_USE
+export CELL_FAST_LIB MACRO_FAST_LIBS SDC_FUNC SDC_SHIFT
 
 .PHONY: all synth floorplan place ci-flow checks check-cases clean-flow FORCE
 all: place
@@ -79,6 +82,12 @@ $(eval $(call stage,5_grid,$(BUILD)/4_pins.odb))
 $(eval $(call stage,6_scan,$(BUILD)/5_grid.odb))
 $(eval $(call stage,7_global_place,$(BUILD)/6_scan.odb $(SDC_FILES)))
 $(eval $(call stage,9_detail_place,$(BUILD)/7_global_place.odb $(SDC_FILES)))
+$(eval $(call stage,10_scan_chains,$(BUILD)/9_detail_place.odb $(SDC_FILES)))
+$(eval $(call stage,11_clock_tree,$(BUILD)/10_scan_chains.odb $(SDC_FILES)))
+$(eval $(call stage,12_repair_timing,$(BUILD)/11_clock_tree.odb $(SDC_FILES)))
+$(eval $(call stage,13_global_route,$(BUILD)/12_repair_timing.odb $(SDC_FILES)))
+$(eval $(call stage,14_detail_route,$(BUILD)/13_global_route.odb $(SDC_FILES)))
+$(eval $(call stage,15_final,$(BUILD)/14_detail_route.odb $(SDC_FILES)))
 
 # Timing after global placement, a report only
 $(BUILD)/8_timing.rpt: $(STAMPS)/8_timing.sum
@@ -116,6 +125,89 @@ $(BUILD)/iru_placed.png: $(STAMPS)/image.sum
 $(STAMPS)/image.sum: $(BUILD)/9_detail_place.odb FORCE
 	$(call stamp,flow/image.tcl $(BUILD)/9_detail_place.def)
 
+# Routed block: GDS from the final DEF with the kit's cell and SRAM layouts, and its picture
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(foreach macro,$(MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
+
+.PHONY: route
+route: $(BUILD)/$(DESIGN).gds $(BUILD)/iru_routed.png
+
+$(BUILD)/$(DESIGN).gds: $(BUILD)/15_final.odb flow/gds.py
+	python3 flow/gds.py --def $(BUILD)/15_final.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	    --gds $(CELL_GDS) $(MACRO_GDS) --map $(PLATFORM)/sg13g2.map --top $(DESIGN) --out $@ 2>&1 | tee $(LOGS)/gds.log
+
+$(BUILD)/iru_routed.png: $(BUILD)/15_final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/15_final.def IMAGE=$@ \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/image.tcl 2>&1 | tee $(LOGS)/image_routed.log
+
+# Scan shift through every chain of the final netlist, then on a copy with one flop of chain 3 bypassed,
+# which must fail
+SCAN_DIR := $(BUILD)/scan_shift
+SCAN_MODELS := $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(foreach macro,$(MACROS),$(SRAM_VIEWS)/verilog/$(macro).v) \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(BUILD)/scan_chains.txt --netlist $(BUILD)/15_final.v \
+    --cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v --models $(SCAN_MODELS)
+
+.PHONY: scan-shift scan-shift-case
+scan-shift: $(BUILD)/15_final.odb
+	$(SCAN_SHIFT) --out $(SCAN_DIR)/chains
+	$(SCAN_SIM_RUN) $(SCAN_DIR)/chains/files.f 2>&1 | tee $(SCAN_DIR)/chains.log
+	grep -q '^SCAN PASS' $(SCAN_DIR)/chains.log
+
+scan-shift-case: $(BUILD)/15_final.odb
+	$(SCAN_SHIFT) --skip 3 --out $(SCAN_DIR)/skipped
+	$(SCAN_SIM_RUN) $(SCAN_DIR)/skipped/files.f > $(SCAN_DIR)/skipped.log 2>&1; \
+	    test $$? -eq 1 && grep '^SCAN FAIL' $(SCAN_DIR)/skipped.log
+
+# Hand-off views: GDS, abstract, netlist, constraints, and parasitics and a timing model for each corner.
+# The kit's extraction rules are nominal only, so the corners' parasitics scale its capacitance by 1.12 and
+# 0.88, as sign-off does. Each model is written in a session with its own corner alone, from constraints
+# without the ports' driving cell, which the model would otherwise count into every arc.
+HANDOFF := build/handoff
+MODEL_SDC := $(HANDOFF)/model_sdc
+
+.PHONY: handoff
+handoff: $(BUILD)/$(DESIGN).gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(MODEL_SDC)/constraints
+	cp $(BUILD)/$(DESIGN).gds $(HANDOFF)/
+	cp $(BUILD)/15_final.v $(HANDOFF)/$(DESIGN).v
+	HANDOFF=$(HANDOFF) $(PNR_RUN) flow/handoff_abstract.tcl 2>&1 | tee $(LOGS)/handoff_abstract.log
+	python3 scripts/scale_spef.py $(HANDOFF)/$(DESIGN)_nominal.spef 1.12 $(HANDOFF)/$(DESIGN)_slow_1p08V_125C.spef
+	python3 scripts/scale_spef.py $(HANDOFF)/$(DESIGN)_nominal.spef 0.88 $(HANDOFF)/$(DESIGN)_fast_1p32V_m40C.spef
+	for file in $(SDC_FILES); do \
+	    grep -v '^set_driving_cell' $$file | sed 's#^source constraints/#source $(MODEL_SDC)/constraints/#' \
+	        > $(MODEL_SDC)/$$file; \
+	done
+	HANDOFF=$(HANDOFF) CORNER=slow_1p08V_125C CORNER_LIBS="$(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" \
+	    MODEL_SDC=$(MODEL_SDC)/$(SDC_FUNC) $(PNR_RUN) flow/handoff_model.tcl 2>&1 | tee $(LOGS)/handoff_slow.log
+	HANDOFF=$(HANDOFF) CORNER=fast_1p32V_m40C CORNER_LIBS="$(CELL_FAST_LIB) $(MACRO_FAST_LIBS)" \
+	    MODEL_SDC=$(MODEL_SDC)/$(SDC_FUNC) $(PNR_RUN) flow/handoff_model.tcl 2>&1 | tee $(LOGS)/handoff_fast.log
+	rm $(HANDOFF)/$(DESIGN)_nominal.spef
+	ls -l $(HANDOFF)
+
+# Feed points of the IR check, where the SoC's TopMetal2 straps cross the block's TopMetal1 straps
+signoff/iru.power.toml: $(BUILD)/15_final.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(BUILD)/15_final.def --pitch 100 --offset 25 --out $@
+
+# Whole sign-off of the routed block: the layout rebuilt as needed, the project's own checks of it, then the
+# sign-off run. Every step runs even after a failure, and any failure fails the whole.
+SIGNOFF_OUT := build/backend/signoff
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-floorplan signoff-run
+signoff:
+	$(MAKE) -k route handoff scan-shift scan-shift-case xcheck signoff-floorplan signoff-run
+
+signoff-floorplan: $(BUILD)/15_final.odb
+	python3 flow/checks/floorplan.py --start $(BUILD)/6_scan.def --placed $(BUILD)/15_final.def --legal \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+signoff-run: route signoff/iru.power.toml
+	signoff run signoff/iru.toml -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 \
+	    | tee $(LOGS)/signoff.log
+
 # Each check must reject its kept bad input, with a finding rather than a crash
 check-cases:
 	@mkdir -p $(LOGS)
@@ -127,5 +219,50 @@ check-cases:
 
 clean-flow:
 	rm -rf $(BUILD)/[2-9]_* $(STAMPS)/[2-9]_* $(BUILD)/iru_placed.png
+	rm -rf $(BUILD)/1[0-9]_* $(STAMPS)/1[0-9]_* $(BUILD)/scan_chains.txt $(BUILD)/scan_shift \
+	    $(BUILD)/$(DESIGN).gds $(BUILD)/iru_routed.png
 
 FORCE:
+
+# Four-state reset check of the RTL. The kept bad input, a copy of the output stage without the
+# reset of out_valid, must fail it first.
+XCHECK_DIR := build/verif/xcheck
+XCHECK_CASE := tests/cases/xcheck_out_valid_unreset.patch
+XCHECK_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                 $(foreach macro,$(MACROS),$(SRAM_VIEWS)/verilog/$(macro).v)
+
+.PHONY: xcheck
+xcheck:
+	rm -rf $(XCHECK_DIR)
+	mkdir -p $(XCHECK_DIR)/case
+	cp rtl/iru_output.sv $(XCHECK_DIR)/case/
+	patch -s -p1 -d $(XCHECK_DIR)/case < $(XCHECK_CASE)
+	$(XCHECK_RUN) $(XCHECK_MODELS) $(patsubst rtl/iru_output.sv,$(XCHECK_DIR)/case/iru_output.sv,$(RTL_FILES)) \
+	    tb/iru_xcheck_tb.sv > $(XCHECK_DIR)/case.log 2>&1; \
+	    test $$? -eq 1 && grep -q 'out_valid is x' $(XCHECK_DIR)/case.log && grep '^XCHECK FAIL' $(XCHECK_DIR)/case.log
+	$(XCHECK_RUN) $(XCHECK_MODELS) $(RTL_FILES) tb/iru_xcheck_tb.sv 2>&1 | tee $(XCHECK_DIR)/xcheck.log
+	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
+
+# Equivalence of the netlist after global placement with the RTL
+$(BUILD)/7_global_place.v: $(BUILD)/7_global_place.odb
+	$(PNR_NETLIST)
+
+.PHONY: eqcheck-placed ci ci-model ci-source ci-early
+eqcheck-placed: $(BUILD)/7_global_place.v $(BUILD)/1_synth.v
+	$(EQCHECK_PLACED_RUN)
+
+# Landing check. Every step runs in this order even after a failure, and any failure fails the whole.
+ci:
+	$(MAKE) -k ci-model ci-source ci-flow eqcheck-placed ci-early
+
+ci-model:
+	python3 -m pytest -q model
+
+ci-source:
+	signoff run signoff/iru.toml -j $(THREADS) --only lock,design,bench,mutants --out build/ci/source
+
+# SIGNOFF PARTIAL is the best verdict before routing
+ci-early: $(BUILD)/7_global_place.odb
+	signoff run signoff/iru.toml -j $(THREADS) --early $(BUILD)/7_global_place.def --out build/ci/early

@@ -1,0 +1,18 @@
+# Hand-off: the block's abstract, its nominal parasitics and its constraints as read
+source flow/settings.tcl
+set ::clock_tree_built 1
+set handoff $::env(HANDOFF)
+
+read_liberty $::env(CELL_SLOW_LIB)
+foreach lib $::env(MACRO_SLOW_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(BUILD)/15_final.odb
+write_abstract_lef $handoff/$::env(DESIGN).lef
+
+source $::env(PLATFORM)/setRC.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+write_spef $handoff/$::env(DESIGN)_nominal.spef
+read_spef $handoff/$::env(DESIGN)_nominal.spef
+read_sdc $::env(SDC_FUNC)
+write_sdc -map_hpins $handoff/$::env(DESIGN).sdc
