@@ -1,10 +1,14 @@
-include = "signoff/iru.limits.toml"
+include = ["signoff/iru.limits.toml", "signoff/iru.power.toml"]
 design = "design.json"
 
+# The layout's folder; a trial layout elsewhere is judged with -D build=FOLDER
+[vars]
+build = "build/iru"
+
 [files]
-synth = "build/iru/1_synth.v"
-def = "build/iru/6_final.def"
-gds = "build/iru/6_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/15_final.def"
+gds = "$build/iru.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -65,3 +69,28 @@ output_ns = [0.0, 2.8]
 module = "iru_reset_sync"
 text = ["assign reset_n_out = scan_mode ? reset_n_in : stages[1];"]
 reason = "scan_mode is 0 in functional operation, so only the tester takes the reset bypass"
+
+# Scan ports: the sample ports' budget in func, and the tester's in shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]

@@ -1,0 +1,10 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+layout_first_pass,69f4d73,signoff,0.451,0.000,0.083,0,0,652709,first whole sign-off run; failed electrical (in_valid without a port buffer) and sdc (no budget for the scan ports)
+layout_first_pass,69f4d73,signoff --only slack electrical sdc,0.524,0.000,0.068,,,,port buffers and scan port budgets fixed; all three checks pass
+sram_clock_branch,69f4d73,12_repair_timing,0.731,0.000,0.100,,,649954,SRAM branch 0.483 ns ahead; 464 delay cells (7488 um2) for hold at the SRAM inputs
+sram_clock_branch,69f4d73,15_final,0.609,0.000,0.074,0,0,650272,routed and extracted; 481 delay cells (7746 um2); SRAM input hold 0.089 ns fast
+sram_clock_branch,69f4d73,12_repair_timing,0.717,0.000,0.100,,,644783,comparison with the SRAM clock pins left on the tree (0.60 to 0.75 ns ahead): 109 delay cells
+scan_shift,69f4d73,scan-shift,,,,,,,8 chains of 800 to 801 flops and one of 131 on ring_clk; SCAN PASS
+scan_shift,69f4d73,scan-shift-case,,,,,,,chain 3 one flop short; SCAN FAIL with 38 bits out of place as intended
+layout_signoff,f92ecdd,15_final,0.706,0.000,0.065,0,0,652108,flow's own figures after extraction; SRAM branch 0.537 ns ahead; 479 delay cells (7611 um2)
+layout_signoff,f92ecdd,signoff,0.464,0.000,0.054,0,0,652108,make signoff with --record: SIGNOFF PASS with 29 checks; IR drop 0.084%; scan shift and its failing case as intended
