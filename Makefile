@@ -140,6 +140,11 @@ $(BUILD)/iru_routed.png: $(BUILD)/15_final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/15_final.def IMAGE=$@ \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/image.tcl 2>&1 | tee $(LOGS)/image_routed.log
 
+# The README's picture of the routed block, small enough to commit
+doc/iru_layout.png: $(BUILD)/15_final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/15_final.def IMAGE=$@ IMAGE_WIDTH=1200 \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/image.tcl 2>&1 | tee $(LOGS)/image_doc.log
+
 # Scan shift through every chain of the final netlist, then on a copy with one flop of chain 3 bypassed,
 # which must fail
 SCAN_DIR := $(BUILD)/scan_shift
@@ -261,7 +266,7 @@ ci-model:
 	python3 -m pytest -q model
 
 ci-source:
-	signoff run signoff/iru.toml -j $(THREADS) --only lock,design,bench,mutants --out build/ci/source
+	signoff run signoff/iru.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/source
 
 # SIGNOFF PARTIAL is the best verdict before routing
 ci-early: $(BUILD)/7_global_place.odb

@@ -5,4 +5,8 @@ foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
 read_def $::env(DEF)
-save_image -width 2400 $::env(IMAGE)
+set width 2400
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width $::env(IMAGE)
