@@ -81,7 +81,9 @@ last column names the test or run that covers it. Bench runs are those of
      - medium
      - SRAM clock pins on an early branch of the tree, delay cells for the
        rest, budgeted at 1,000 cells and 16,000 um2.
-     - hold reports at both corners after the clock tree (not run yet)
+     - hold reports at the SRAM inputs at both corners after the clock tree
+       and after routing, with the delay-cell count (run record of the SRAM
+       clock branch)
    * - R9
      - The iteration budget closed with no spare pipeline stage.
      - medium

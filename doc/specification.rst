@@ -54,6 +54,10 @@ at slow_1p08V_125C, and hold at slow_1p08V_125C and fast_1p32V_m40C.
 The two domains meet only at the register ring's handshake, which is described
 under `Register ring`_.
 
+The block is one flat level with no hardened partition, so the sign-off
+timing of the routed block is already flat timing, and there is no hierarchy
+to time across.
+
 Operation
 ---------
 
@@ -492,7 +496,9 @@ Outline
   the synthesized cell area and the macro area. With the planned 640,000 um2
   of cells and 384,000 um2 of macros the core is about 1.97 mm2, or about
   2,810 by 700 um. The floorplan script derives the real figure from the
-  netlist.
+  netlist: at ``K_MAX = 17`` the cells take 598,000 um2 once every flip-flop
+  is a scan flip-flop, the core is 2,792 by 680 um at 51.7% starting
+  utilization, and the die is 2,812 by 703 um.
 
 Macros
   The chirp buffers sit in a row along the north edge from the west end,
@@ -533,3 +539,12 @@ Scan and clock gating
   of their own. No chain ends on a synchronizer's first stage. Every register
   group that idles sits behind a clock gate whose test enable is ``scan_en``,
   the sorting chain above all.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8151635. The first full pass to GDS and the
+whole sign-off run showed no further need for RTL changes. A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, and is
+made as an engineering change order with its own sign-off configuration.
+

@@ -96,3 +96,68 @@ Runs
 last output sample. ``iteration_cycles`` is the difference between the latency
 (last input sample to first output sample) of a chirp with five iterations and
 one with four, both with every K at 63, which acts as ``K_MAX``.
+
+What every run checks
+---------------------
+
+Every run compares each output sample's data, ``out_last``, ``out_repaired``
+and ``out_overflow`` with the expected records, requires exactly 512 samples
+per chirp with ``out_last`` only on sample 511, and requires data, flags and
+``out_valid`` to hold while ``out_valid`` is 1 and ``out_ready`` is 0.
+``in_ready`` and ``out_valid`` must be low at every edge of a core reset, and
+no output may be X or Z after power-up. ``ring_out`` must equal bit 0 of the
+testbench's own copy of the shift register at every ``ring_clk`` edge, and a
+61-bit pattern shifted through must come back in order. A sample in mid-chirp
+may wait at most 13 cycles for ``in_ready``: five for the previous sample's
+pair write and up to eight rewritten words at guard 15. A watchdog ends a run
+after 100,000 cycles without progress.
+
+In ``ring``, every taken update is followed by a second ``ring_update`` two to
+four ``ring_clk`` cycles later with a different shift register, which must be
+ignored. In ``reset_ring`` the testbench shifts at the first edge after the
+release and updates at the second, which must both be ignored, shifts at the
+third, which must be taken, and updates at the fourth. The ``arithmetic`` run
+has a chirp of 18 tones kept at K = 13, so that two swapped ranks change the
+kept set.
+
+Checks beyond the testbench
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - What it shows
+   * - four-state reset check
+     - ``make xcheck``
+     - starting with every register unknown, no control output (``in_ready``,
+       ``out_valid``, ``out_last``, ``out_repaired``, ``out_overflow``,
+       ``ring_out``, ``scan_out``) is X or Z from 1,200 cycles after the
+       resets on; it must first fail on a copy of the output stage without
+       the reset of ``out_valid``
+   * - scan shift simulation
+     - ``make scan-shift``
+     - a random pattern comes out of every ``scan_out`` after exactly its
+       chain's length on the final netlist; it must first fail on a copy with
+       one flop of chain 3 bypassed
+   * - model tests
+     - ``python3 -m pytest model``
+     - the transform against a floating-point DFT on single tones, rounding,
+       saturation, twiddles, gaps, and the detector cases of the design review
+
+The sign-off command runs the testbench on the RTL, on the synthesized
+netlist and on the final netlist, measures line and branch coverage, and
+plants mutants. At RTL freeze the runs reached 100% of lines and branches,
+with two points excluded (the ``scan_mode`` bypass of the reset synchronizer,
+which only the tester takes), and caught 27 of 30 mutants over all modules and
+19 of 20 in control logic.
+
+The four survivors cannot be seen at the ports in functional operation. A
+lane-0 valid bit of sorting element 0 stuck at 1 acts only in cycles without
+candidates, and the bin it displaces reaches each element after that element
+has been read. The ``scan_mode`` bypass is taken only in test mode. The
+engine's clock gate forced open only refreshes registers whose use is
+qualified by valid bits. A read enable during a write to chirp buffer 1
+returns write-through data that nothing reads.
+

@@ -1,4 +1,7 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+trial_k24,uncommitted,9_detail_place,-0.082,-1.711,-0.651,,,,RTL of 236b244 with K_MAX 24 (40380 cells); ideal clocks; before timing repair
+trial_k16,ceba0d7,9_detail_place,-0.330,-5.822,-0.648,,,1035010,K_MAX 16 (33788 cells); 46 failing endpoints all in the butterfly second stage
+butterfly_three_stages,d07c918,9_detail_place,0.594,0.000,-0.652,,,993273,product sums registered; 30522 cells at K_MAX 16
 layout_first_pass,69f4d73,signoff,0.451,0.000,0.083,0,0,652709,first whole sign-off run; failed electrical (in_valid without a port buffer) and sdc (no budget for the scan ports)
 layout_first_pass,69f4d73,signoff --only slack electrical sdc,0.524,0.000,0.068,,,,port buffers and scan port budgets fixed; all three checks pass
 sram_clock_branch,69f4d73,12_repair_timing,0.731,0.000,0.100,,,649954,SRAM branch 0.483 ns ahead; 464 delay cells (7488 um2) for hold at the SRAM inputs

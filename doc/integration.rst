@@ -1,0 +1,94 @@
+Viborg-IRU integration notes
+============================
+
+Viborg-IRU is delivered as one flat hard macro, ``iru``, and the SoC places four
+copies, one per receive channel. Each copy is a 4:1 strip that sits between the
+decimation chain on its north side and the range FFT on its south side. This
+note lists what chip integration needs beyond the port table of *Viborg-IRU
+interface*.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/``: GDS, an abstract LEF,
+Liberty for the slow, typical and fast corners, the routed netlist, SPEF for
+each corner, and the SDC of both modes. The SRAM macros inside the block are
+the kit's RM_IHPSG13_1P_256x64_c2_bm_bist (two) and
+RM_IHPSG13_1P_256x32_c2_bm_bist (four). Their BIST ports are tied inactive
+inside the block, so the SoC's memory test does not reach them.
+
+Pins and neighbours
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Placement
+   * - ``in_*``, ``clk``, ``rst_n``
+     - north
+     - just east of the second chirp buffer, facing the decimation chain
+   * - ``out_*``
+     - south
+     - just east of the last work bank, facing the range FFT
+   * - ``ring_*``, ``scan_*``
+     - east
+     - the east end of the strip
+
+No pin sits above a macro. The sample ports are timed with 2.8 ns of the
+7.042 ns period outside the block on each side, counted from the mean clock
+arrival at the block's registers, and the ring ports with 18 ns of the 40 ns
+ring period. Every port is characterized with a ``sg13g2_buf_2`` driver and a
+20 fF load.
+
+Clocks and resets
+-----------------
+
+``clk`` (142 MHz) and ``ring_clk`` (25 MHz) are asynchronous to each other. The
+block's own clock tree starts at each clock pin, so the SoC delivers each clock
+to the pin only. Both resets are asynchronous, active low, and synchronized
+inside. They must be held for at least four cycles of their own clock with
+that clock running, and ``ring_clk`` must run during a ring reset (see the
+interface's Resets section).
+
+Register ring
+-------------
+
+The four copies are chained ``ring_out`` to ``ring_in`` on one ``ring_clk``,
+with ``ring_shift`` and ``ring_update`` shared. A full load is 4 x 61 shifts,
+the last copy's bits first, then one ``ring_update`` pulse that all copies take
+together.
+
+Scan
+----
+
+Every flip-flop is on one of eight chains, ``scan_in[n]`` to ``scan_out[n]``.
+The ``ring_clk`` flip-flops form a chain of their own. In shift mode
+``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz. With
+``scan_mode`` at 1 the reset synchronizers pass the reset pins through, so the
+tester controls both resets.
+
+Power
+-----
+
+The block's supplies are VDD and VSS on vertical TopMetal1 straps, 2.2 um wide
+at a pitch of 75.6 um, which are its supply pins. Metal5 carries straps at a
+20 um pitch across the SRAM rows and Metal1 the cell rails.
+TopMetal2 is not used inside the block and belongs to the SoC, which feeds the
+TopMetal1 straps where its own TopMetal2 straps cross them. The static IR drop
+limit of 3% per rail is the block's share. In the SoC the drop of the SoC grid
+down to the TopMetal2 crossings adds to it, so the SoC's own budget must leave
+room for the block's share.
+
+The block's IR analysis assumes horizontal SoC straps on TopMetal2 every
+100 um for each net, the first VDD strap 25 um above the block's lower edge
+and each VSS strap 50 um above a VDD strap. Their crossings with the TopMetal1
+straps, 259 for each net, are the feed points
+(``scripts/power_sources.py`` writes them into ``signoff/iru.power.toml``).
+At the workload's 25.8 mW the drop is 0.084% on VDD and 0.072% on VSS. A
+sparser SoC grid raises these figures, so the SoC's strap pitch must be
+confirmed against this assumption.
+
+Signals inside the block use Metal1 to Metal5 only. The SoC may route over the
+block on TopMetal2.
