@@ -17,6 +17,8 @@ ORIENTATION = {"north": "N", "south": "FS"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
 CHAINS = 8
+SCAN_FLOP = "sg13g2_sdf"
+RING_CLOCK = "ring_clk"
 PIN_SIDES = [("north", ["in_*", "clk", "rst_n"]), ("south", ["out_*"]), ("east", ["ring_*", "scan_*"])]
 
 
@@ -127,37 +129,109 @@ def pin_matches(name, patterns):
     return any(re.fullmatch(pattern.replace("*", ".*"), bare) for pattern in patterns)
 
 
-def chains(design):
-    """Length of the chain behind each scan_in port, through buffers, or None while none is stitched."""
-    parts = design["components"]
-    pins_of = {net: entry["pins"] for net, entry in design["nets"].items()}
-    net_of = {(instance, pin): net for net, pins in pins_of.items() for instance, pin in pins}
+class Netlist:
+    """Connectivity of a DEF, traced through the single-input cells that repair and clock tree synthesis put in."""
 
-    def scan_readers(net, seen):
-        found = []
-        for instance, pin in pins_of.get(net, []):
-            master = parts.get(instance, {}).get("master", "")
-            if pin == "SCD" and master.startswith("sg13g2_sdf"):
-                found.append(instance)
-            elif pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate")) and instance not in seen:
-                seen.add(instance)
-                found += scan_readers(net_of.get((instance, "X")), seen)
+    # Master prefix, input, output and whether the cell inverts
+    PASS_THROUGH = [("sg13g2_buf_", "A", "X", False), ("sg13g2_dlygate", "A", "X", False),
+                    ("sg13g2_inv_", "A", "Y", True)]
+    CLOCK_GATE = [("sg13g2_lgcp_", "CLK", "GCLK", False), ("sg13g2_slgcp_", "CLK", "GCLK", False)]
+
+    def __init__(self, design):
+        self.parts = design["components"]
+        self.ports = design["pins"]
+        self.pins_of = {net: entry["pins"] for net, entry in design["nets"].items()}
+        self.net_of = {(instance, pin): net for net, pins in self.pins_of.items() for instance, pin in pins}
+        self.flops = {name for name, part in self.parts.items() if part["master"].startswith(SCAN_FLOP)}
+
+    def reach(self, net, cells):
+        """Pins behind a net and its buffers, each as (instance, pin, inverted)."""
+        found, queue, seen = [], [(net, False)], {net}
+        while queue:
+            net, inverted = queue.pop()
+            for instance, pin in self.pins_of.get(net, []):
+                master = self.parts.get(instance, {}).get("master", "")
+                step = next(((output_pin, inverts) for prefix, input_pin, output_pin, inverts in cells
+                             if master.startswith(prefix) and pin == input_pin), None)
+                if step is None:
+                    found.append((instance, pin, inverted))
+                    continue
+                after = self.net_of.get((instance, step[0]))
+                if after and after not in seen:
+                    seen.add(after)
+                    queue.append((after, inverted != step[1]))
         return found
 
-    lengths = []
-    for name in sorted(design["pins"]):
-        if not name.startswith("scan_in"):
-            continue
-        length, visited = 0, set()
-        current = scan_readers(net_of.get(("PIN", name)), set())
-        while current and current[0] not in visited:
-            visited.add(current[0])
-            length += 1
-            current = scan_readers(net_of.get((current[0], "Q")), set())
-        lengths.append((name, length))
-    if not any(length for _, length in lengths):
-        return None
-    return [(name, length) for name, length in lengths if length]
+    def scan_targets(self, net):
+        """SCD pins and scan_out ports behind a net, as (name, inverted)."""
+        return [(pin if instance == "PIN" else instance, inverted)
+                for instance, pin, inverted in self.reach(net, self.PASS_THROUGH)
+                if (instance == "PIN" and pin.startswith("scan_out")) or (pin == "SCD" and instance in self.flops)]
+
+    def port_net(self, name):
+        return self.net_of.get(("PIN", name))
+
+    def chains(self):
+        """Flops from each scan_in port onwards, and where and why the walk stopped."""
+        heads = sorted((name for name in self.ports if name.startswith("scan_in")), key=port_index)
+        taken, found = set(), []
+        for head in heads:
+            flops, end, problem = [], None, None
+            targets = self.scan_targets(self.port_net(head))
+            while True:
+                here = flops[-1] if flops else head
+                if not targets:
+                    problem = f"{here} drives no SCD pin and no scan_out port"
+                elif len(targets) > 1:
+                    problem = f"{here} forks to " + ", ".join(name for name, _ in targets[:3])
+                elif targets[0][1]:
+                    problem = f"{here} reaches {targets[0][0]} inverted"
+                elif targets[0][0] in taken:
+                    problem = f"{here} leads back to {targets[0][0]}"
+                elif targets[0][0] not in self.flops:
+                    end = targets[0][0]
+                if problem or end:
+                    break
+                flops.append(targets[0][0])
+                taken.add(flops[-1])
+                targets = self.scan_targets(self.net_of.get((flops[-1], "Q")))
+            found.append({"head": head, "flops": flops, "end": end, "problem": problem})
+        return found
+
+    def holding(self):
+        """Flops whose SCD takes their own Q, as before stitching."""
+        return {name for name in self.flops if (name, False) in self.scan_targets(self.net_of.get((name, "Q")))}
+
+    def clocked_by(self, port):
+        net = self.port_net(port)
+        if net is None:
+            return set()
+        return {instance for instance, pin, _ in self.reach(net, self.PASS_THROUGH + self.CLOCK_GATE)
+                if pin == "CLK" and instance in self.flops}
+
+    def first_stages(self):
+        """First flop of each synchronizer, the one its own stages do not feed."""
+        groups = {}
+        for name in self.flops:
+            match = re.fullmatch(r"(.*_sync)\.[^.]+", name.replace("\\", ""))
+            if match:
+                groups.setdefault(match.group(1), set()).add(name)
+        firsts, unclear = {}, []
+        for group, members in sorted(groups.items()):
+            fed = {instance for member in members
+                   for instance, pin, _ in self.reach(self.net_of.get((member, "Q")), self.PASS_THROUGH)
+                   if pin == "D" and instance in members and instance != member}
+            heads = members - fed
+            if len(heads) == 1:
+                firsts[heads.pop()] = group
+            else:
+                unclear.append(group)
+        return firsts, unclear
+
+
+def port_index(name):
+    match = re.search(r"(\d+)\\?\]$", name)
+    return (int(match.group(1)) if match else -1, name)
 
 
 def main():
@@ -279,11 +353,42 @@ def main():
     check(not re.search(r"\bTop(Metal|Via)2\b", placed["text"]), "TopMetal2 unused", "")
 
     # Scan chains, once stitched
-    found = chains(placed)
-    if found is None:
-        results.append(("note", "scan chains", "not stitched yet, so the count is not checked"))
+    netlist = Netlist(placed)
+    chains = netlist.chains()
+    if not any(chain["flops"] for chain in chains):
+        held = netlist.holding()
+        check(netlist.flops and held == netlist.flops, "scan flops unstitched",
+              f"{len(held)} of {len(netlist.flops)} hold their own Q")
+        results.append(("note", "scan chains", "not stitched yet, so the chains are not checked"))
     else:
-        check(len(found) == CHAINS, "scan chains", f"{len(found)} chains: " + ", ".join(f"{head} {length}" for head, length in found))
+        problems = [f"{chain['head']} stops where {chain['problem']}" for chain in chains if chain["problem"]]
+        problems += [f"{chain['head']} ends on {chain['end']}" for chain in chains
+                     if chain["end"] and port_index(chain["end"])[0] != port_index(chain["head"])[0]]
+        check(len(chains) == CHAINS and not problems, "scan chains",
+              f"{len(chains)} chains: " + ", ".join(f"{chain['head']} {len(chain['flops'])}" for chain in chains)
+              + "".join(f"; {problem}" for problem in problems))
+
+        on_chains = [flop for chain in chains for flop in chain["flops"]]
+        missing = sorted(netlist.flops - set(on_chains))
+        check(not missing and len(on_chains) == len(netlist.flops), "scan flops on one chain each",
+              f"{len(on_chains)} of {len(netlist.flops)}"
+              + (f", missing {len(missing)}: {', '.join(missing[:3])}" if missing else ""))
+
+        ring = netlist.clocked_by(RING_CLOCK)
+        holders = [(chain["head"], len(ring & set(chain["flops"]))) for chain in chains if ring & set(chain["flops"])]
+        alone = [chain["head"] for chain in chains if ring and set(chain["flops"]) == ring]
+        spread = ", ".join(f"{head} {count}" for head, count in holders) or "no chain"
+        check(len(alone) == 1, f"{RING_CLOCK} chain",
+              f"{len(ring)} {RING_CLOCK} flops on {spread}" + ("" if alone else ", not a chain of their own"))
+
+        # A synchronizer's first stage can go metastable, so it must not end a chain.
+        firsts, unclear = netlist.first_stages()
+        ends = [(chain["head"], chain["flops"][-1]) for chain in chains if chain["flops"]]
+        wrong = [f"{head} on {flop}" for head, flop in ends if flop in firsts]
+        check(firsts and not unclear and not wrong, "scan chain ends",
+              f"{len(ends)} ends, {len(firsts)} synchronizer first stages"
+              + (f", ends {', '.join(wrong)}" if wrong else "")
+              + (f", no single first stage in {', '.join(unclear)}" if unclear else ""))
 
     for state, what, detail in results:
         print(f"{state:5} {what:40} {detail}")
