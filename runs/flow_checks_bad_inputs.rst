@@ -43,3 +43,26 @@ channel, the pin sides, the supply layer and the chain count. The check failed 1
 
 The five settings items passed, since the case is read with the flow's own settings. The bad input
 has no placed cell inside a keep-out, so that part of the keep-out item was not exercised.
+
+Scan chains in the routed design
+--------------------------------
+
+The chain item first stopped at the inverter pairs that timing repair puts
+between flops, and reported 754, 396 and 249 flops for chains of 800 and 801.
+It passed only because it counted chains. With the trace taken through
+buffers, delay cells and inverter pairs, the routed DEF of commit 0828c26
+gives the true lengths::
+
+    pass  scan chains                   8 chains: scan_in[0] 800, scan_in[1] 801, ... scan_in[7] 131
+    pass  scan flops on one chain each  5736 of 5736
+    pass  ring_clk chain                131 ring_clk flops on scan_in[7] 131
+    pass  scan chain ends               8 ends, 5 synchronizer first stages
+
+A copy of that DEF with one SCD pin moved, so that chain 0 forks after its
+100th flop, fails two items::
+
+    FAIL  scan chains                   8 chains: scan_in[0] 100, scan_in[1] 801, ...
+    FAIL  scan flops on one chain each  5036 of 5736, missing 700
+    39 checks, 2 failed
+
+The copy is not kept, because it is a 47 MB DEF.
