@@ -81,3 +81,18 @@ Not checked
 * The SRAMs inside, which sign-off takes from the kit as black boxes.
 * The IR drop holds only for the assumed TopMetal2 pitch and offset, which the SoC has not fixed.
 * The timing model and abstract in ``build/handoff/`` were written but not read back by a top level.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` on a fresh clone of commit 0828c26, with an empty build
+folder, rebuilt everything from the RTL and ended with::
+
+    SIGNOFF PASS iru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+This time ``record`` ran against the recorded figures and passed. Every
+figure came out as in the recorded run: setup slack 0.464 ns, hold slack
+0.054 ns at the fast corner, 31,431 synthesized and 36,911 placed cells,
+IR drop 0.084%, 0 DRC markers. The scan shift simulation, its failing case,
+the four-state check with its failing case and the floorplan check passed in
+the same run.
