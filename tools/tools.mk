@@ -63,7 +63,7 @@ PNR_NETLIST = echo 'write_verilog $@' | $(PNR_RUN) -db $< /dev/stdin
 EQCHECK_PLACED_DIR = $(realpath $(BUILD))/eqcheck_placed
 EQCHECK_LIBS = $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
 
-define EQCHECK_PLACED_RUN
+define EQUIVALENCE_PLACED_RUN
 rm -rf $(EQCHECK_PLACED_DIR)
 mkdir -p $(EQCHECK_PLACED_DIR)/in/lib
 $(GATESYN) ref --top $(DESIGN) $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) --remove-port scan_out \
