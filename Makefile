@@ -254,13 +254,13 @@ xcheck:
 $(BUILD)/7_global_place.v: $(BUILD)/7_global_place.odb
 	$(PNR_NETLIST)
 
-.PHONY: eqcheck-placed ci ci-model ci-source ci-early
-eqcheck-placed: $(BUILD)/7_global_place.v $(BUILD)/1_synth.v
-	$(EQCHECK_PLACED_RUN)
+.PHONY: equivalence-placed ci ci-model ci-source ci-early
+equivalence-placed: $(BUILD)/7_global_place.v $(BUILD)/1_synth.v
+	$(EQUIVALENCE_PLACED_RUN)
 
 # Landing check. Every step runs in this order even after a failure, and any failure fails the whole.
 ci:
-	$(MAKE) -k ci-model ci-source ci-flow eqcheck-placed ci-early
+	$(MAKE) -k ci-model ci-source ci-flow equivalence-placed ci-early
 
 ci-model:
 	python3 -m pytest -q model
