@@ -5,6 +5,20 @@ This document gives what is seen at the ports of ``iru`` and in its register
 ring, fully enough to verify the block from. The arithmetic of the repair is in
 *Viborg-IRU specification*.
 
+Parameter
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Use
+   * - ``K_MAX``
+     - 17
+     - length of the sorting chain, the largest number of bins that an
+       iteration keeps
+
 Ports
 -----
 
@@ -163,20 +177,31 @@ only matter in a transfer. The block may hold ``in_ready`` low in any cycle,
 and it does so:
 
 * while ``rst_n`` is low, and after the core reset until the settings have been
-  fetched from the ring (about 10 ``ring_clk`` cycles),
-* while a pair write or a backward rewrite into the chirp buffer is pending,
-* while no chirp buffer is free, that is while the previous chirp is still
-  being processed or read out and the next buffer is taken.
+  fetched from the ring (about 10 ``ring_clk`` cycles, and not before
+  ``ring_rst_n`` has been released),
+* after every accepted sample, while it is classified and written into the
+  chirp buffer together with any backward rewrite,
+* after an early ``in_last``, while the rest of the chirp buffer is filled with
+  zeros,
+* at a chirp's first sample while no chirp buffer is free, that is while the
+  previous chirp is still being processed or read out and the next buffer is
+  taken.
+
+Within a chirp, two transfers are at least 4 cycles apart, 5 when the first of
+them is an odd sample (whose pair write follows), and each word rewritten for
+backward blanking adds one cycle. A hit rewrites at most eight words (guard 15),
+so in mid-chirp a sample is taken at most 12 cycles after the one before.
 
 At the planned rate of 2.5 MS/s (one sample every 56.8 cycles on average)
 ``in_ready`` is high whenever a sample comes. Samples may also come back to
-back, and the block then takes them as fast as its rewrites allow.
+back.
 
 A chirp is 512 samples, with ``in_last`` on sample 511. ``in_last`` always ends
 a chirp. A chirp that ends early is zero-filled to 512 samples and flagged. If
 sample 511 comes without ``in_last``, the chirp is closed and flagged, and
 every further sample is taken and discarded up to and including the next one
-with ``in_last``.
+with ``in_last``. Discarded samples need no buffer, so they are taken one per
+cycle even while no chirp buffer is free.
 
 Sample output
 -------------
@@ -187,6 +212,11 @@ Every chirp that was accepted leaves as exactly 512 samples, in order, with
 block holds ``out_data`` and the flags unchanged. ``out_ready`` may be held low
 for any time. The output side then fills both chirp buffers and ``in_ready``
 falls, but no sample is lost.
+
+While ``out_valid`` is 0, ``out_last``, ``out_repaired`` and ``out_overflow``
+are 0 and ``out_data`` is undefined. ``out_data`` then holds a stale sample, or
+after power-up the contents of the unreset output store (X in a four-state
+simulation until the first chirp has left).
 
 .. list-table::
    :header-rows: 1
@@ -225,23 +255,28 @@ first.
      - Reset
    * - ``threshold_multiple``
      - 60:53
-     - unsigned, 4 fractional bits (0x40 is 4.0)
+     - multiple of the average magnitude, unsigned with 4 fractional bits
+       (0x40 is 4.0, 0 to 15.9375). At 0 the threshold is the floor alone.
      - 0x40
    * - ``threshold_floor``
      - 52:37
-     - unsigned magnitude floor of the threshold
+     - least threshold magnitude, 0 to 65535. At 0 the threshold is the
+       scaled average alone. A magnitude reaches 65536 only with I and Q
+       both -32768, so at 65535 only that sample can be a hit.
      - 2048
    * - ``guard``
      - 36:33
-     - guard width G, 0 to 15 samples
+     - guard width G, 0 to 15 samples blanked on each side of a hit, clipped
+       to the chirp. At 0 only the hit sample is blanked.
      - 4
    * - ``iterations``
      - 32:30
-     - 0 passes the chirp through blanked, above 5 acts as 5
+     - number of repair iterations, 0 to 7. At 0 the chirp is passed through
+       blanked, with ``out_repaired`` 0. 6 and 7 act as 5.
      - 4
    * - ``k0``
      - 29:24
-     - K of iteration 1, above K_MAX acts as K_MAX
+     - K of iteration 1
      - 16
    * - ``k1``
      - 23:18
@@ -260,8 +295,16 @@ first.
      - K of iteration 5
      - 16
 
-The shift register resets to 0, the holding register to the values above. The
-detector arithmetic that uses the fields is in the specification.
+Each K field holds 0 to 63. A value above ``K_MAX`` acts as ``K_MAX``. A K
+of 0 keeps no bin, so that iteration's result is zero, and when it is the last
+iteration the gap samples leave as zero with ``out_repaired`` 1. K fields of
+iterations beyond ``iterations`` are not used.
+
+The shift register resets to 0, the holding register to the values above.
+``ring_out`` always shows the shift register, never the holding register or
+the settings in force, so a readback returns the bits last shifted in. An
+update leaves the shift register unchanged. The detector arithmetic that uses
+the fields is in the specification.
 
 Update
 ~~~~~~
@@ -272,10 +315,14 @@ shift register into the holding register and starts a transfer into the core.
 staging register in the core holds the new value within 100 ns of that edge.
 It becomes the settings in force at the next chirp's first accepted sample. A
 chirp whose first sample was accepted before that keeps its old settings to its
-last output sample.
+last output sample. Seen at the ports, an update whose ``ring_update`` edge is
+100 ns or more before a chirp's first transfer is in force for that chirp, one
+whose edge is after that transfer is in force from the next chirp, and one in
+between may do either.
 
 The ring is busy from a taken update until the four-phase handshake has
-returned to idle. A ``ring_update`` while busy is ignored.
+returned to idle. A ``ring_update`` while busy is ignored, and the shift
+register keeps its value for a later update.
 
 .. list-table::
    :header-rows: 1
@@ -315,10 +362,9 @@ Ring reset alone (``ring_rst_n``)
   The shift register, the handshake and ``ring_out`` return to 0 at once, and
   no request is sent. The holding register returns to its reset values three
   ``ring_clk`` edges later. The core keeps its settings and every chirp in
-  flight. A transfer that was under way either completes with the whole old
-  value or does not take place. The ring's logic leaves reset through its
-  reset synchronizer, so ``ring_shift`` and ``ring_update`` are ignored at the
-  first two ``ring_clk`` edges after ``ring_rst_n`` rises and taken from the
+  flight. The ring's logic leaves reset through its reset synchronizer, so
+  ``ring_shift`` and ``ring_update`` are ignored while ``ring_rst_n`` is low
+  and at the first two ``ring_clk`` edges after it rises, and taken from the
   third edge on.
 
 Both resets
@@ -333,17 +379,31 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - ring update and a chirp's first sample in the same ``clk`` cycle
+   * - a ring update's copy into the staging register and a chirp's first
+       sample at the same ``clk`` edge
      - the chirp takes the old settings, the next chirp the new ones
-   * - input sample and a backward rewrite of the chirp buffer
-     - the rewrite goes first, ``in_ready`` is low until it is done
-   * - read-out of chirp c and processing of chirp c+1
-     - processing of c+1 waits until the read-out of c has finished, because
-       both use the work banks
-   * - output back-pressure and arrival
-     - the read-out waits, the buffers fill, and ``in_ready`` falls until the
-       read-out frees a buffer; no sample is lost or reordered
+   * - ring shift or readback during a transfer into the core
+     - allowed, and the transfer is not disturbed because it carries the
+       holding register
+   * - ring update during a core reset
+     - the transfer completes, and the core's fetch after the release copies
+       the holding register again, so the update is in force from the first
+       chirp after the release
    * - ring reset and a transfer into the core
      - the core receives the whole transfer or none of it
-   * - core reset and a pending ring request
-     - the request is served after the release
+   * - release of the core reset during a ring reset
+     - ``in_ready`` stays low until the ring has left its reset and served the
+       fetch, and the core takes the reset values
+   * - input sample and a backward rewrite of the chirp buffer
+     - the rewrite goes first, and ``in_ready`` is low until it is done
+   * - read-out of chirp c and processing of chirp c+1
+     - processing of c+1 waits until the read-out has read the last word of c,
+       because both use the work banks. Up to eight samples of c may still be
+       waiting to leave when c+1 starts.
+   * - output back-pressure and arrival
+     - the read-out waits, the buffers fill, and ``in_ready`` stays low at the
+       next chirp's first sample until the read-out frees a buffer. No sample
+       is lost or reordered.
+   * - output back-pressure at a chirp's last sample
+     - the sample is held with ``out_last`` 1. The chirp's buffer is already
+       free, so the next chirp is taken and processed meanwhile.
