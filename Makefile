@@ -29,6 +29,8 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
 MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
 CELL_FAST_LIB := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 MACRO_FAST_LIBS := $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib)
+CELL_TYP_LIB := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_TYP_LIBS := $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # Constraints
 SDC_FUNC := constraints/iru_func.sdc
@@ -41,7 +43,7 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2
 
 export DESIGN BUILD THREADS RTL_FILES PLATFORM TECH_LEF CELL_LEF CELL_SLOW_LIB MACRO_LEFS MACRO_SLOW_LIBS
 export SYNTH_DONT_USE
-export CELL_FAST_LIB MACRO_FAST_LIBS SDC_FUNC SDC_SHIFT
+export CELL_FAST_LIB MACRO_FAST_LIBS CELL_TYP_LIB MACRO_TYP_LIBS SDC_FUNC SDC_SHIFT
 
 .PHONY: all synth floorplan place ci-flow checks check-cases clean-flow FORCE
 all: place
@@ -165,32 +167,91 @@ scan-shift-case: $(BUILD)/15_final.odb
 	$(SCAN_SIM_RUN) $(SCAN_DIR)/skipped/files.f > $(SCAN_DIR)/skipped.log 2>&1; \
 	    test $$? -eq 1 && grep '^SCAN FAIL' $(SCAN_DIR)/skipped.log
 
-# Hand-off views: GDS, abstract, netlist, constraints, and parasitics and a timing model for each corner.
-# The kit's extraction rules are nominal only, so the corners' parasitics scale its capacitance by 1.12 and
-# 0.88, as sign-off does. Each model is written in a session with its own corner alone, from constraints
-# without the ports' driving cell, which the model would otherwise count into every arc.
+# Hand-off views: GDS, abstract, netlist, the constraints of both modes, and parasitics and a timing model
+# for each corner. The kit's extraction rules are nominal only, so the slow and fast parasitics scale its
+# capacitance by 1.12 and 0.88, and the typical corner keeps the nominal extraction, as sign-off does. Each
+# model is written in a session with its own corner alone, from constraints without the ports' driving
+# cell, which the model would otherwise count into every arc. The SoC reads each mode's constraints
+# alone, so none of them may source another file.
 HANDOFF := build/handoff
-MODEL_SDC := $(HANDOFF)/model_sdc
+MODEL_SDC := $(BUILD)/model_sdc
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CORNER_LIBS_slow_1p08V_125C := $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
+CORNER_LIBS_typ_1p20V_25C := $(CELL_TYP_LIB) $(MACRO_TYP_LIBS)
+CORNER_LIBS_fast_1p32V_m40C := $(CELL_FAST_LIB) $(MACRO_FAST_LIBS)
+
+define handoff_model
+HANDOFF=$(HANDOFF) CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" MODEL_SDC=$(MODEL_SDC)/$(SDC_FUNC) \
+    $(PNR_RUN) flow/handoff_model.tcl 2>&1 | tee $(LOGS)/handoff_$(1).log
+
+endef
 
 .PHONY: handoff
 handoff: $(BUILD)/$(DESIGN).gds
-	rm -rf $(HANDOFF)
-	mkdir -p $(MODEL_SDC)/constraints
+	rm -rf $(HANDOFF) $(MODEL_SDC)
+	mkdir -p $(HANDOFF) $(MODEL_SDC)/constraints
 	cp $(BUILD)/$(DESIGN).gds $(HANDOFF)/
 	cp $(BUILD)/15_final.v $(HANDOFF)/$(DESIGN).v
 	HANDOFF=$(HANDOFF) $(PNR_RUN) flow/handoff_abstract.tcl 2>&1 | tee $(LOGS)/handoff_abstract.log
 	python3 scripts/scale_spef.py $(HANDOFF)/$(DESIGN)_nominal.spef 1.12 $(HANDOFF)/$(DESIGN)_slow_1p08V_125C.spef
 	python3 scripts/scale_spef.py $(HANDOFF)/$(DESIGN)_nominal.spef 0.88 $(HANDOFF)/$(DESIGN)_fast_1p32V_m40C.spef
+	mv $(HANDOFF)/$(DESIGN)_nominal.spef $(HANDOFF)/$(DESIGN)_typ_1p20V_25C.spef
+	HANDOFF=$(HANDOFF) $(PNR_RUN) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc.log
+	! grep -l '^source' $(HANDOFF)/*.sdc
 	for file in $(SDC_FILES); do \
 	    grep -v '^set_driving_cell' $$file | sed 's#^source constraints/#source $(MODEL_SDC)/constraints/#' \
 	        > $(MODEL_SDC)/$$file; \
 	done
-	HANDOFF=$(HANDOFF) CORNER=slow_1p08V_125C CORNER_LIBS="$(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" \
-	    MODEL_SDC=$(MODEL_SDC)/$(SDC_FUNC) $(PNR_RUN) flow/handoff_model.tcl 2>&1 | tee $(LOGS)/handoff_slow.log
-	HANDOFF=$(HANDOFF) CORNER=fast_1p32V_m40C CORNER_LIBS="$(CELL_FAST_LIB) $(MACRO_FAST_LIBS)" \
-	    MODEL_SDC=$(MODEL_SDC)/$(SDC_FUNC) $(PNR_RUN) flow/handoff_model.tcl 2>&1 | tee $(LOGS)/handoff_fast.log
-	rm $(HANDOFF)/$(DESIGN)_nominal.spef
+	$(foreach corner,$(CORNERS),$(call handoff_model,$(corner)))
 	ls -l $(HANDOFF)
+
+# Read-back of the hand-off views as the SoC sees them: the abstract placed in a small die and timed from each
+# corner's Liberty, against the block's own timing of that corner from the routed database, and the hand-off
+# constraints against the project's. The kept bad inputs, an abstract with a pin off its edge and an
+# obstruction on TopMetal2 and a layout with a TopMetal2 shape, must fail first.
+READBACK := build/handoff_readback
+READBACK_CASE_LEF := tests/cases/readback_pin_off_edge.lef
+READBACK_CASE_GDS := tests/cases/readback_topmetal2.gdstxt
+READBACK_JUDGE = python3 flow/checks/handoff_readback.py --block $(READBACK)
+
+define readback_top
+CORNER=$(1) HANDOFF=$(HANDOFF) READBACK=$(2) READBACK_LEF=$(3) \
+    BOUNDARY_SDC=$(MODEL_SDC)/constraints/iru_boundary.sdc $(PNR_RUN) flow/handoff_readback_top.tcl \
+    > $(2)/top_$(1).log 2>&1 || { tail -5 $(2)/top_$(1).log; false; }
+
+endef
+
+define readback_corner
+CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" HANDOFF=$(HANDOFF) READBACK=$(READBACK) \
+    MODEL_SDC=$(MODEL_SDC)/$(SDC_FUNC) $(PNR_RUN) flow/handoff_readback_block.tcl \
+    > $(READBACK)/block_$(1).log 2>&1 || { tail -5 $(READBACK)/block_$(1).log; false; }
+$(call readback_top,$(1),$(READBACK),$(HANDOFF)/$(DESIGN).lef)
+$(call readback_sdc,$(1),func,project,$(SDC_FUNC))
+$(call readback_sdc,$(1),func,handoff,$(HANDOFF)/$(DESIGN)_func.sdc)
+$(call readback_sdc,$(1),shift,project,$(SDC_SHIFT))
+$(call readback_sdc,$(1),shift,handoff,$(HANDOFF)/$(DESIGN)_shift.sdc)
+endef
+
+define readback_sdc
+CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" HANDOFF=$(HANDOFF) SDC=$(4) \
+    REPORT=$(READBACK)/sdc_$(2)_$(3)_$(1).rpt $(PNR_RUN) flow/handoff_readback_sdc.tcl \
+    > $(READBACK)/sdc_$(2)_$(3)_$(1).log 2>&1 || { tail -5 $(READBACK)/sdc_$(2)_$(3)_$(1).log; false; }
+
+endef
+
+.PHONY: handoff-readback
+handoff-readback:
+	rm -rf $(READBACK)
+	mkdir -p $(READBACK)/case
+	$(foreach corner,$(CORNERS),$(call readback_corner,$(corner)))
+	$(call readback_top,slow_1p08V_125C,$(READBACK)/case,$(READBACK_CASE_LEF))
+	$(READBACK_JUDGE) --top $(READBACK)/case --corners slow_1p08V_125C --gds $(READBACK_CASE_GDS) \
+	    > $(READBACK)/case.txt; test $$? -eq 1
+	grep -F 'FAIL  pins on their edges: 97 of 98, misplaced out_valid' $(READBACK)/case.txt
+	grep -F 'FAIL  abstract clear of TopMetal2, 1 obstructions on TopMetal2' $(READBACK)/case.txt
+	grep -F 'FAIL  GDS of iru clear of TopMetal2, 1 shapes on 134/0' $(READBACK)/case.txt
+	$(READBACK_JUDGE) --top $(READBACK) --corners $(CORNERS) --constraints --gds $(HANDOFF)/$(DESIGN).gds \
+	    | tee $(READBACK)/readback.txt
 
 # Feed points of the IR check, where the SoC's TopMetal2 straps cross the block's TopMetal1 straps
 signoff/iru.power.toml: $(BUILD)/15_final.odb scripts/power_sources.py
@@ -203,7 +264,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-floorplan signoff-run
 signoff:
-	$(MAKE) -k route handoff scan-shift scan-shift-case xcheck signoff-floorplan signoff-run
+	$(MAKE) -k route handoff handoff-readback scan-shift scan-shift-case xcheck signoff-floorplan signoff-run
 
 signoff-floorplan: $(BUILD)/15_final.odb
 	python3 flow/checks/floorplan.py --start $(BUILD)/6_scan.def --placed $(BUILD)/15_final.def --legal \

@@ -10,12 +10,61 @@ interface*.
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``: GDS, an abstract LEF,
-Liberty for the slow, typical and fast corners, the routed netlist, SPEF for
-each corner, and the SDC of both modes. The SRAM macros inside the block are
-the kit's RM_IHPSG13_1P_256x64_c2_bm_bist (two) and
-RM_IHPSG13_1P_256x32_c2_bm_bist (four). Their BIST ports are tied inactive
-inside the block, so the SoC's memory test does not reach them.
+``make handoff`` writes these views of the routed block into ``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``iru.gds``
+     - layout, with the kit's cell and SRAM layouts merged in
+   * - ``iru.lef``
+     - abstract: signal pins on Metal2 and Metal3 at the edges, supply pins on
+       TopMetal1, obstructions on Metal1 to TopMetal1
+   * - ``iru.v``
+     - routed netlist, fillers left out
+   * - ``iru_func.sdc``, ``iru_shift.sdc``
+     - constraints of each mode as the timer reads them, written out whole
+   * - ``iru_slow_1p08V_125C.lib``, ``iru_typ_1p20V_25C.lib``,
+       ``iru_fast_1p32V_m40C.lib``
+     - timing model of the ``func`` mode at each corner
+   * - ``iru_slow_1p08V_125C.spef``, ``iru_typ_1p20V_25C.spef``,
+       ``iru_fast_1p32V_m40C.spef``
+     - parasitics at each corner
+
+The SRAM macros inside the block are the kit's RM_IHPSG13_1P_256x64_c2_bm_bist
+(two) and RM_IHPSG13_1P_256x32_c2_bm_bist (four). Their BIST ports are tied
+inactive inside the block, so the SoC's memory test does not reach them.
+
+The kit's extraction rules are nominal only. As in sign-off, the slow SPEF
+scales the extracted capacitance by 1.12, the fast one by 0.88, and the typical
+SPEF is the nominal extraction. Each model is written in a session that loads
+its own corner alone, from the ``func`` constraints without the ports' driving
+cell, so that the fast model keeps the fast clock-to-output.
+
+The delay arcs and clock tree delays of the models carry no derate, while
+their setup and hold checks already hold the block's own 5% derates on the
+paths inside. The SoC must therefore
+time the block with its 5% derates on cell and net delays, as the block was
+signed off, and count its own variation into the clock tree delays when it
+balances its tree against them, since the timer adds none there. The resets
+``rst_n`` and ``ring_rst_n`` appear in the models as a recovery check against
+their own clock. The constraints bound them instead by a maximum delay from
+the port that ignores the clock latency, with no hold check, and the SoC must
+time them that way.
+
+The written constraints name no other file. Every port budget counts from one
+register's clock pin (``-reference_pin``), the one nearest the mean clock
+arrival at all three corners, so the budgets follow the block's own tree.
+
+``make handoff-readback`` reads the views back as the SoC does. It places the
+abstract in a small die, checks that every pin lies on the edge that the
+floorplan gives it and that neither the abstract nor the GDS uses TopMetal2,
+times the block from each corner's model, and compares every port figure with
+the routed block's own timing of that corner. It also times the routed block
+under the written constraints and under the project's. The comparison and its
+tolerance are recorded in *Hand-off views and their read-back*.
 
 Pins and neighbours
 -------------------

@@ -1,4 +1,4 @@
-# Hand-off: the block's abstract, its nominal parasitics and its constraints as read
+# Hand-off: the block's abstract and its parasitics on the kit's nominal rules
 source flow/settings.tcl
 set ::clock_tree_built 1
 set handoff $::env(HANDOFF)
@@ -13,6 +13,3 @@ write_abstract_lef $handoff/$::env(DESIGN).lef
 source $::env(PLATFORM)/setRC.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $handoff/$::env(DESIGN)_nominal.spef
-read_spef $handoff/$::env(DESIGN)_nominal.spef
-read_sdc $::env(SDC_FUNC)
-write_sdc -map_hpins $handoff/$::env(DESIGN).sdc

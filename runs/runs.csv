@@ -11,3 +11,4 @@ scan_shift,69f4d73,scan-shift,,,,,,,8 chains of 800 to 801 flops and one of 131 
 scan_shift,69f4d73,scan-shift-case,,,,,,,chain 3 one flop short; SCAN FAIL with 38 bits out of place as intended
 layout_signoff,f92ecdd,15_final,0.706,0.000,0.065,0,0,652108,flow's own figures after extraction; SRAM branch 0.537 ns ahead; 479 delay cells (7611 um2)
 layout_signoff,f92ecdd,signoff,0.464,0.000,0.054,0,0,652108,make signoff with --record: SIGNOFF PASS with 29 checks; IR drop 0.084%; scan shift and its failing case as intended
+handoff_readback,working tree on top of 07548c0,handoff-readback,0.427,0.000,0.046,,,,slack of func at slow and fast on the hand-off SPEF; views at three corners and both modes read back: 582 port figures within 2.0 ps of the block (tolerance 5 ps); hand-off SDC slack within 0.7 ps of the project SDC; pins on their edges and no TopMetal2; bad LEF and GDS rejected
