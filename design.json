@@ -65,7 +65,8 @@
       "+test=reset_ring",
       "+test=detector",
       "+test=arithmetic",
-      "+test=settings"
+      "+test=settings",
+      "+test=reset_race"
     ],
     "timescale": "1ns/1ps"
   },

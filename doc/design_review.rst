@@ -34,7 +34,7 @@ last column names the test or run that covers it. Bench runs are those of
      - high
      - Bank is the XOR of all nine index bits, word is ``i[8:1]``.
      - RTL assertion that no bank sees two accesses in one cycle;
-       ``FIGURE iteration_cycles`` in run ``workload``
+       ``FIGURE iteration_cycles`` in run ``settings``
    * - R3
      - One settings copy and one gap list served two chirps in flight, so a
        ring update or a burst in the arriving chirp changed the chirp being
@@ -88,7 +88,7 @@ last column names the test or run that covers it. Bench runs are those of
      - The iteration budget closed with no spare pipeline stage.
      - medium
      - Budget ``4,609 + 18 L + K + 2`` with ``L = 8`` as a hard limit.
-     - ``FIGURE iteration_cycles`` at every K of 63 in run ``workload``; the
+     - ``FIGURE iteration_cycles`` at every K of 63 in run ``settings``; the
        turnaround L stated from the RTL
    * - S1
      - With the average following the burst, a 30-sample burst of 10,000 over
@@ -120,8 +120,11 @@ last column names the test or run that covers it. Bench runs are those of
      - medium
      - The holding register has no asynchronous reset and takes its reset
        values three ``ring_clk`` edges after the request has dropped.
-     - bench run ``reset_ring`` (ring reset after an update); the exact race
-       window is not hit on purpose by any run
+     - bench run ``reset_ring`` (ring reset after an update); bench run
+       ``reset_race``, which asserts the ring reset and then the core reset at
+       each ``ring_clk`` edge from a taken update until the handshake is idle,
+       at four phases against ``clk``, and checks that the next chirp runs
+       with wholly the old or wholly the new settings
    * - S5
      - With ``threshold_floor = 0`` and a zero first sample, the average stayed
        at 0 and every chirp became one gap.

@@ -362,8 +362,13 @@ Ring reset alone (``ring_rst_n``)
   The shift register, the handshake and ``ring_out`` return to 0 at once, and
   no request is sent. The holding register returns to its reset values three
   ``ring_clk`` edges later. The core keeps its settings and every chirp in
-  flight. The ring's logic leaves reset through its reset synchronizer, so
-  ``ring_shift`` and ``ring_update`` are ignored while ``ring_rst_n`` is low
+  flight. A transfer that was under way either completes with the whole
+  updated value or does not take place, and the core then keeps the settings
+  it had. Which of the two happens is settled by the time the staging register
+  must hold the new value (100 ns after the update edge), so a ring reset
+  asserted later leaves the updated value in the core. The ring's logic leaves
+  reset through its reset synchronizer, so ``ring_shift`` and ``ring_update``
+  are ignored while ``ring_rst_n`` is low
   and at the first two ``ring_clk`` edges after it rises, and taken from the
   third edge on.
 

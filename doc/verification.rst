@@ -45,9 +45,17 @@ with ``#`` are comments.
      - the testbench resets the core before offering the next sample
    * - ``X ring``
      - the testbench resets the ring before offering the next sample
+   * - ``U value reset``
+     - 61-bit ring value that the testbench shifts in and updates, then cuts
+       with a reset of the ring or the core (``reset`` is ``ring`` or
+       ``core``) at a point of the transfer of its choice
    * - ``E n``
      - the next 512 ``O`` records are the expected output of chirp ``n``
        (decimal)
+   * - ``A n``
+     - after the ``E`` block of the chirp that follows a ``U`` record, the
+       next 512 ``O`` records are its output had the core kept the settings
+       from before the update
    * - ``O data last repaired overflow``
      - one expected output sample
 
@@ -67,9 +75,10 @@ Runs
    * - Run
      - What it shows
    * - ``workload``
-     - chirps at one per 29,500 cycles, samples at 2.5 MS/s, five iterations,
-       K at its largest in some chirps, ``out_ready`` high; prints
-       ``FIGURE chirp_cycles`` and ``FIGURE iteration_cycles``
+     - eight chirps in a row at one per 29,500 cycles, samples at 2.5 MS/s,
+       five iterations with every K at ``K_MAX`` (programmed as 63 or as
+       ``K_MAX``), every other chirp with eight gaps at guard 15,
+       ``out_ready`` high; prints ``FIGURE chirp_cycles``
    * - ``backpressure``
      - random ``out_ready`` and random input gaps
    * - ``fast_input``
@@ -90,12 +99,20 @@ Runs
      - tones with known kept bins, and the full-scale chirp that overflows a
        forward stage
    * - ``settings``
-     - iterations 0, 5, 6 and 7, K of 0 and above ``K_MAX``
+     - iterations 0, 5, 6 and 7, K of 0 and above ``K_MAX``, then five against
+       four iterations at K 63, each chirp sent once the one before has left;
+       prints ``FIGURE iteration_cycles``
+   * - ``reset_race``
+     - a ring reset, then a core reset, at each ``ring_clk`` edge from a taken
+       update until the handshake is idle, at four phases of ``ring_clk``
+       against ``clk``, with old and new settings that differ in every bit
 
-``chirp_cycles`` is the longest time from a chirp's last input sample to its
-last output sample. ``iteration_cycles`` is the difference between the latency
-(last input sample to first output sample) of a chirp with five iterations and
-one with four, both with every K at 63, which acts as ``K_MAX``.
+``chirp_cycles`` is the longest time in ``workload`` from a chirp's last input
+sample to its last output sample. ``iteration_cycles`` is the difference
+between the latency (last input sample to first output sample) of a chirp with
+five iterations and the chirp after it with four, both with every K at 63,
+which acts as ``K_MAX``. It comes from ``settings``, where neither chirp waits
+for the read-out of the chirp before it.
 
 What every run checks
 ---------------------
@@ -108,9 +125,9 @@ per chirp with ``out_last`` only on sample 511, and requires data, flags and
 no output may be X or Z after power-up. ``ring_out`` must equal bit 0 of the
 testbench's own copy of the shift register at every ``ring_clk`` edge, and a
 61-bit pattern shifted through must come back in order. A sample in mid-chirp
-may wait at most 13 cycles for ``in_ready``: five for the previous sample's
-pair write and up to eight rewritten words at guard 15. A watchdog ends a run
-after 100,000 cycles without progress.
+may not be held off longer than the bound that *Viborg-IRU interface* gives
+under Sample input. A watchdog ends a run after 100,000 cycles without
+progress.
 
 In ``ring``, every taken update is followed by a second ``ring_update`` two to
 four ``ring_clk`` cycles later with a different shift register, which must be
@@ -119,6 +136,30 @@ release and updates at the second, which must both be ignored, shifts at the
 third, which must be taken, and updates at the fourth. The ``arithmetic`` run
 has a chirp of 18 tones kept at K = 13, so that two swapped ranks change the
 kept set.
+
+In ``workload`` every output sample is compared, no chirp may be dropped, and
+no input sample may be held off at all, since ``in_ready`` must be high
+whenever a sample comes at the planned rate. Every chirp must take the same
+time to its first output, because the latency follows the settings, and the
+longest processing time must stay below 29,500 cycles. The run prints one line
+per chirp (iterations, K, guard, gaps and times), the longest chirp time, an
+upper bound on the iteration time (the latency over five iterations) and the
+longest input hold-off.
+
+Each case of ``reset_race`` loads the old settings, shifts in the new ones and
+pulses ``ring_update`` at an edge chosen so that the reset edge falls at the
+wanted phase, then asserts the reset 1 ns after edge ``d`` of that update
+(``d`` from 0 to 9). The phases, the time from the reset edge to the next
+``clk`` rising edge, are 0.5, 1.5, 3.5 and 5.5 ns, so that at edge 0 a
+``clk`` edge falls between the update and the reset in the first phase only. A core reset comes before each ring case, so that the detector starts
+afresh. The next chirp is compared with the model's output for both settings,
+and the run prints which one it matched. After a ring reset either is
+accepted up to 100 ns after the update edge and only the new settings after
+that. After a core reset only the new settings are accepted, because the
+request is served after the release. A chirp that matches neither (the reset
+values, say, or a mix) fails the run. The old and new values are complements,
+so any mix differs from both, but it shows in the output only where it moves a
+hit or a gap or changes a K in use (``k4`` is used by neither).
 
 Checks beyond the testbench
 ---------------------------
@@ -151,7 +192,10 @@ netlist and on the final netlist, measures line and branch coverage, and
 plants mutants. At RTL freeze the runs reached 100% of lines and branches,
 with two points excluded (the ``scan_mode`` bypass of the reset synchronizer,
 which only the tester takes), and caught 27 of 30 mutants over all modules and
-19 of 20 in control logic.
+19 of 20 in control logic. With ``reset_race`` added and ``workload`` made
+sustained, the runs of the working tree on top of commit 07548c0 reach the
+same figures (``signoff run signoff/iru.toml --only bench,coverage,mutants``),
+with 12.7 s of RTL simulation for the twelve runs.
 
 The four survivors cannot be seen at the ports in functional operation. A
 lane-0 valid bit of sorting element 0 stuck at 1 acts only in cycles without

@@ -2,6 +2,7 @@
 """Write the testbench cases in tests/cases/ from the reference model."""
 
 import argparse
+import copy
 import re
 import sys
 import time
@@ -13,6 +14,7 @@ from iru_model import (
     BITREV,
     DEFAULT_K_MAX,
     POINTS,
+    RING_FIELDS,
     IruModel,
     forward,
     join_sample,
@@ -100,6 +102,10 @@ class Run:
     def reset_ring(self):
         self.events.append(("X", "ring"))
 
+    def race(self, reset, **fields):
+        """A taken update with these settings, cut by a reset of the ring or the core."""
+        self.events.append(("U", ring_pack(**fields), reset))
+
     def send(self, words, last_at=POINTS - 1):
         """Offer the words up to the one with in_last, or all of them when last_at is None."""
         if last_at is not None:
@@ -118,10 +124,18 @@ class Run:
 
 
 def play(run, k_max):
-    """Feed the run through the model and return its records and closed chirps."""
+    """Feed the run through the model and return its records and closed chirps.
+
+    A race keeps a second model in which the core has not taken the update.
+    It runs beside the first until the next chirp closes, and that chirp's
+    output goes into an A block after its E block.
+    """
     model = IruModel(k_max)
     records = []
     closed = []
+    run.alternatives = []
+    alternative = None
+    diverged = False
     for event in run.events:
         kind = event[0]
         if kind == "S":
@@ -130,43 +144,76 @@ def play(run, k_max):
         elif kind == "X":
             if event[1] == "core":
                 model.core_reset()
+                diverged = False
             else:
                 model.ring_reset()
             records.append(f"X {event[1]}")
+        elif kind == "U":
+            _, value, reset = event
+            if alternative is not None or model.chirp is not None:
+                raise ValueError(f"{run.name}: a race needs the previous race chirp closed and no chirp open")
+            alternative = copy.deepcopy(model)
+            model.ring_update(value)
+            if reset == "core":
+                kept = alternative.staging
+                model.core_reset()
+                alternative.ring_update(value)
+                alternative.core_reset()
+                alternative.staging = kept
+                diverged = False
+            else:
+                model.ring_reset()
+                alternative.ring_reset()
+            records.append(f"U {value:016x} {reset}")
         else:
             _, word, last = event
+            if diverged and model.chirp is None:
+                raise ValueError(f"{run.name}: a chirp after a race needs a core reset first")
             started, chirp = model.offer(word, last)
             if started is not None:
                 records.append(f"C {started}")
             records.append(f"I {word:08x} {int(last)}")
+            other = alternative.offer(word, last)[1] if alternative is not None else None
             if chirp is not None:
                 closed.append(chirp)
                 records.append(f"E {chirp.number}")
-                records.extend(f"O {data:08x} {end} {repaired} {overflow}"
-                               for data, end, repaired, overflow in chirp.output)
+                records.extend(output_records(chirp))
+            if other is not None:
+                run.alternatives.append((chirp, other))
+                records.append(f"A {other.number}")
+                records.extend(output_records(other))
+                diverged = detector_state(model) != detector_state(alternative)
+                alternative = None
     return records, closed
+
+
+def detector_state(model):
+    return model.detector.started, model.detector.average, model.detector.run
+
+
+def output_records(chirp):
+    return [f"O {data:08x} {end} {repaired} {overflow}" for data, end, repaired, overflow in chirp.output]
 
 
 # Runs
 
 def workload(k_max):
     run = Run("workload", 101)
-    plan = [
-        (5, [16] * 5),
-        (5, [63] * 5),
-        (5, [8, 16, 24, 32, 63]),
-        (5, [63] * 5),
-        (4, [63] * 5),
-        (5, [63] * 5),
-    ]
-    for iterations, counts in plan:
-        run.settings(iterations=iterations, **{f"k{t}": k for t, k in enumerate(counts)})
-        starts = sorted(run.rng.choice(np.arange(20, 480, 40), size=3, replace=False))
-        run.send(run.signal(bursts=[(int(start), int(run.rng.integers(4, 14))) for start in starts]))
+    for chirp in range(8):
+        dense = chirp % 2 == 1
+        count = 63 if chirp % 4 < 2 else k_max
+        run.settings(iterations=5, guard=15 if dense else 4, **{f"k{t}": count for t in range(5)})
+        if dense:
+            starts = [20 + 60 * g + int(run.rng.integers(-5, 6)) for g in range(8)]
+            bursts = [(start, 4) for start in starts]
+        else:
+            starts = sorted(run.rng.choice(np.arange(20, 480, 40), size=3, replace=False))
+            bursts = [(int(start), int(run.rng.integers(4, 14))) for start in starts]
+        run.send(run.signal(bursts=bursts))
     run.check("every chirp repaired", lambda chirps: all(c.repaired_samples > 0 for c in chirps))
-    run.check("iterations 5 then 4 at K 63",
-              lambda chirps: [c.iterations for c in chirps[3:5]] == [5, 4]
-              and chirps[4].counts == [k_max] * 4)
+    run.check("five iterations at K_MAX", lambda chirps: all(c.counts == [k_max] * 5 for c in chirps))
+    run.check("eight gaps at guard 15 in every other chirp",
+              lambda chirps: all(len(c.gaps) == 8 and c.guard == 15 and not c.flagged for c in chirps[1::2]))
     return run
 
 
@@ -438,13 +485,78 @@ def settings(k_max):
     run.send(run.signal(tones, bursts=bursts))
     run.settings(iterations=1, k0=0)
     run.send(run.signal(tones, bursts=bursts))
-    run.check("iterations clamp", lambda chirps: [c.iterations for c in chirps] == [0, 5, 5, 5, 2, 1])
+
+    # Five against four iterations at K 63 give the time of one iteration
+    run.settings(iterations=5, **{f"k{t}": 63 for t in range(5)})
+    run.send(run.signal(tones, bursts=bursts))
+    run.settings(iterations=4, **{f"k{t}": 63 for t in range(5)})
+    run.send(run.signal(tones, bursts=bursts))
+    run.check("iterations clamp", lambda chirps: [c.iterations for c in chirps] == [0, 5, 5, 5, 2, 1, 5, 4])
+    run.check("five against four at K_MAX", lambda chirps: chirps[6].counts == [k_max] * 5
+              and chirps[7].counts == [k_max] * 4 and not chirps[6].flagged and not chirps[7].flagged)
     run.check("iterations 0 passes through", lambda chirps: chirps[0].repaired_samples == 0 and chirps[0].gaps)
     run.check("K 0 gives zero", lambda chirps: all(chirps[5].output[n][0] == 0 for n in range(116, 134)))
     return run
 
 
-RUNS = [workload, backpressure, fast_input, framing, ring, reset_core, reset_ring, detector, arithmetic, settings]
+# Race settings. Every bit of the new value is the complement of the old one,
+# so a mix of the two differs from both in some field.
+RACE_OLD = dict(threshold_multiple=0x38, threshold_floor=0x1F1F, guard=5, iterations=4,
+                k0=12, k1=5, k2=9, k3=14, k4=3)
+RACE_NEW = {name: RACE_OLD[name] ^ ((1 << (msb - lsb + 1)) - 1) for name, msb, lsb in RING_FIELDS}
+RACE_CASES = 40
+
+
+def race_chirp(run):
+    """Tones with two bursts that both settings take as hits and one that only the old ones do.
+
+    The strong bursts sit at the corners of the Q1.15 square, above the new
+    floor. The weak one is above the old threshold and below the new floor.
+    """
+    signal = beat_signal(run.rng, random_tones(run.rng))
+    strong = sorted(run.rng.choice(np.arange(20, 480, 30), size=3, replace=False))
+    for start in strong[:2]:
+        length = int(run.rng.integers(3, 7))
+        corners = run.rng.choice([-1, 1], size=(2, length)) * 32000
+        signal[start:start + length] = corners[0] + 1j * corners[1]
+    add_burst(signal, int(strong[2]), int(run.rng.integers(4, 9)), amplitude=16000.0,
+              phase=run.rng.uniform(0, 2 * np.pi))
+    return to_words(signal)
+
+
+def reset_race(k_max):
+    """A ring reset, then a core reset, at each point of a transfer that the testbench picks."""
+    run = Run("reset_race", 1111)
+    for reset in ("ring", "core"):
+        for case in range(RACE_CASES):
+            if reset == "ring":
+                run.reset_core()
+            run.settings(**RACE_OLD)
+            run.race(reset, **RACE_NEW)
+            run.send(race_chirp(run))
+
+    def third_outcome(pairs):
+        model = IruModel(k_max)
+        for new, old in pairs:
+            model.core_reset()
+            for n, word in enumerate(new.samples):
+                _, reset_values = model.offer(word, n == POINTS - 1)
+            if reset_values.output in (new.output, old.output):
+                return False
+        return True
+
+    run.check("the values differ in every bit", lambda chirps: ring_pack(**RACE_OLD) ^ ring_pack(**RACE_NEW)
+              == (1 << 61) - 1)
+    run.check("old and new give different outputs",
+              lambda chirps: all(new.output != old.output for new, old in run.alternatives))
+    run.check("old and new give different hits", lambda chirps: all(new.hits != old.hits for new, old in run.alternatives))
+    run.check("the reset values give a third output", lambda chirps: third_outcome(run.alternatives))
+    run.check("one alternative a case", lambda chirps: len(run.alternatives) == len(chirps) == 2 * RACE_CASES)
+    return run
+
+
+RUNS = [workload, backpressure, fast_input, framing, ring, reset_core, reset_ring, detector, arithmetic, settings,
+        reset_race]
 
 
 def main():
