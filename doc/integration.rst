@@ -112,11 +112,68 @@ together.
 Scan
 ----
 
-Every flip-flop is on one of eight chains, ``scan_in[n]`` to ``scan_out[n]``.
-The ``ring_clk`` flip-flops form a chain of their own. In shift mode
-``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz. With
-``scan_mode`` at 1 the reset synchronizers pass the reset pins through, so the
-tester controls both resets.
+Every flip-flop except the spares is on one of eight chains, ``scan_in[n]``
+to ``scan_out[n]``. The ``ring_clk`` flip-flops form a chain of their own. In
+shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz.
+With ``scan_mode`` at 1 the reset synchronizers pass the reset pins through,
+so the tester controls both resets.
+
+Spare cells
+-----------
+
+The block carries 51 groups of spare cells, 408 cells and 6,385 um2 in all,
+for fixes that change only the metal layers. The groups lie on a lattice of
+18 columns and 4 lines over the core, 155.1 um by 170.1 um apart, wherever a
+group falls clear of the SRAMs' halos and pin channels. Each group sits
+within a quarter step of its lattice point, so no spot of the logic is more
+than 192 um from a group (83 um at the median, counted along x and y). A
+group is 16.8 um wide and two rows high. ``make route`` writes the lower left
+corner of every group into ``build/iru/9_spare_cells.rpt``, and the cells of
+group ``N`` are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Inputs
+   * - ``spare_N_inv``
+     - ``sg13g2_inv_1``
+     - A on ``spare_N_tie0_out``
+   * - ``spare_N_buf``
+     - ``sg13g2_buf_2``
+     - A on ``spare_N_tie0_out``
+   * - ``spare_N_nand``
+     - ``sg13g2_nand2_1``
+     - A, B on ``spare_N_tie0_out``
+   * - ``spare_N_nor``
+     - ``sg13g2_nor2_1``
+     - A, B on ``spare_N_tie0_out``
+   * - ``spare_N_mux``
+     - ``sg13g2_mux2_1``
+     - A0, A1 on ``spare_N_tie0_out``, S on ``spare_N_tie1_out``
+   * - ``spare_N_flop``
+     - ``sg13g2_sdfrbpq_1``
+     - D, SCD, SCE, CLK, RESET_B on ``spare_N_tie1_out``
+   * - ``spare_N_tie0``, ``spare_N_tie1``
+     - ``sg13g2_tielo``
+     - none, each drives its ``_out`` net
+
+Every output but the tie cells' is left open. The spares are fixed in place
+and marked dont_touch in the database, so that timing repair leaves them, and
+they are on no scan chain.
+
+A metal-only change takes the cells of the nearest group. For each spare
+that it uses, the change clears dont_touch on the spare and its tie net,
+moves the spare's inputs from the tie net to the logic, connects its output,
+and routes the nets it touched again (incremental global routing with the
+old wires of those nets removed, then detailed routing). No cell is added,
+moved or resized, so the base layers stay as they are and only metal and via
+masks change. An input that needs a constant 1 can take the output of the
+group's own inverter, whose input is tied low. A spare flip-flop that is
+taken into use gets its clock from a leaf net of the clock tree that drives
+fewer than eight pins, since the kit's fanout limit of 8 binds the tree too,
+and it stays off the scan chains unless the change also restitches them.
 
 Power
 -----

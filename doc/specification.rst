@@ -47,9 +47,10 @@ resets directly.
 
 The sign-off modes are ``func`` and ``shift``. In ``func``, ``scan_en`` and
 ``scan_mode`` are 0. In ``shift`` both are 1, both clocks run at 40 ns and every
-flip-flop is on one of eight scan chains. Uncertainty is 210 ps for setup and
-50 ps for hold in both modes, with 5% on-chip variation. Setup is signed off
-at slow_1p08V_125C, and hold at slow_1p08V_125C and fast_1p32V_m40C.
+flip-flop except the spares is on one of eight scan chains. Uncertainty is
+210 ps for setup and 50 ps for hold in both modes, with 5% on-chip variation.
+Setup is signed off at slow_1p08V_125C, and hold at slow_1p08V_125C and
+fast_1p32V_m40C.
 
 The two domains meet only at the register ring's handshake, which is described
 under `Register ring`_.
@@ -534,11 +535,41 @@ Clock tree
   the pin channels.
 
 Scan and clock gating
-  Every flip-flop is a scan flip-flop on one of eight chains, stitched by
-  location after global placement, with the ``ring_clk`` flip-flops on a chain
-  of their own. No chain ends on a synchronizer's first stage. Every register
-  group that idles sits behind a clock gate whose test enable is ``scan_en``,
-  the sorting chain above all.
+  Every flip-flop of the logic is a scan flip-flop on one of eight chains,
+  stitched by location after global placement, with the ``ring_clk``
+  flip-flops on a chain of their own. The spare flip-flops are on no chain. No
+  chain ends on a synchronizer's first stage. Every register group that idles
+  sits behind a clock gate whose test enable is ``scan_en``, the sorting chain
+  above all.
+
+Spare cells
+  About 1% of the cell area is kept as spare cells, so that a later fix can be
+  made in metal alone. A group holds an inverter, a buffer, a NAND2, a NOR2, a
+  2-input mux and a scan flip-flop (``sg13g2_inv_1``, ``sg13g2_buf_2``,
+  ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_mux2_1`` and
+  ``sg13g2_sdfrbpq_1``), 110.7 um2 in all. Their 14 inputs are tied low, and
+  at the kit's fanout limit of 8 that takes two ``sg13g2_tielo`` cells, so a
+  group covers 125.2 um2 in two rows, 16.8 um wide. The groups are placed
+  after detailed placement. There the cells take 627,037 um2, and 1% of that
+  is 6,270 um2, or 50 groups. The rows outside the macro keep-outs cover
+  1,392,262 um2, so 50 groups on a square lattice are 167 um apart
+  (the square root of 1,392,262 / 50). Lattice points that fall into a
+  keep-out are dropped, and of the lattices within 15% of that pitch the one
+  with 18 columns and 4 lines, 155.1 um by 170.1 um apart, keeps the count
+  nearest 50. The block therefore holds 51 groups, 408 cells and 6,385 um2,
+  which is 1.0% of the routed cell area of 662,154 um2. These figures come
+  from ``make route`` on the working tree on top of commit 07548c0.
+
+  Each group goes to the nearest place within a quarter step of its lattice
+  point that no flip-flop or clock gate covers. The flip-flops and clock gates
+  are locked while the combinational cells under the groups move aside, so the
+  clock tree is built on the same sinks as without spares. The spare cells are
+  fixed and marked dont_touch, so that the clock tree, timing repair and the
+  later legalizations neither move, resize nor remove them. The spare
+  flip-flop's clock is tied low with its other inputs. Sign-off takes such a
+  flip-flop for neither an unclocked register nor an unconstrained endpoint,
+  and finds no constant output, unread input or undriven net in the spares,
+  so they need no entry in the sign-off configuration.
 
 RTL freeze
 ----------

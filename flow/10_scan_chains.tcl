@@ -1,6 +1,6 @@
 # Scan chains: stitched by location on the placed flops
 source flow/settings.tcl
-open_stage 9_detail_place
+open_stage 9_spare_cells
 read_sdc $::env(SDC)
 
 set block [ord::get_db_block]
@@ -22,7 +22,7 @@ proc forbidden_end {name} {
     return 0
 }
 
-# Flops by clock
+# Flops by clock, the spares aside
 set on_ring [dict create]
 foreach cell [all_registers -clock ring_clk -cells] {
     dict set on_ring [sta::sta_to_db_inst $cell] 1
@@ -30,7 +30,7 @@ foreach cell [all_registers -clock ring_clk -cells] {
 set ring_flops {}
 set core_flops {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
         continue
     }
     if {[dict exists $on_ring $inst]} {

@@ -39,6 +39,14 @@ set place_density 0.60
 set dont_use_cells {sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_sdfbbp_1}
 
+# Spare cells: one group of these cells, by role, at this share of the cell area. The inputs are tied low,
+# no tie cell taking more loads than the kit's fanout limit of 8.
+set spare_cells {inv sg13g2_inv_1 buf sg13g2_buf_2 nand sg13g2_nand2_1 nor sg13g2_nor2_1 mux sg13g2_mux2_1
+    flop sg13g2_sdfrbpq_1}
+set spare_tie sg13g2_tielo
+set spare_tie_loads 8
+set spare_share 0.01
+
 # Scan chains. The last chain takes the ring_clk flops, and no chain may end on a synchronizer's first stage.
 set scan_chain_count 8
 set scan_forbidden_ends {*_sync.first_stage* *_reset_sync.stages[[]0[]]*}

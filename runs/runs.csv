@@ -11,4 +11,8 @@ scan_shift,69f4d73,scan-shift,,,,,,,8 chains of 800 to 801 flops and one of 131 
 scan_shift,69f4d73,scan-shift-case,,,,,,,chain 3 one flop short; SCAN FAIL with 38 bits out of place as intended
 layout_signoff,f92ecdd,15_final,0.706,0.000,0.065,0,0,652108,flow's own figures after extraction; SRAM branch 0.537 ns ahead; 479 delay cells (7611 um2)
 layout_signoff,f92ecdd,signoff,0.464,0.000,0.054,0,0,652108,make signoff with --record: SIGNOFF PASS with 29 checks; IR drop 0.084%; scan shift and its failing case as intended
-handoff_readback,working tree on top of 07548c0,handoff-readback,0.427,0.000,0.046,,,,slack of func at slow and fast on the hand-off SPEF; views at three corners and both modes read back: 582 port figures within 2.0 ps of the block (tolerance 5 ps); hand-off SDC slack within 0.7 ps of the project SDC; pins on their edges and no TopMetal2; bad LEF and GDS rejected
+handoff_readback,the working tree on top of commit 07548c0,handoff-readback,0.427,0.000,0.046,,,,slack of func at slow and fast on the hand-off SPEF; views at three corners and both modes read back: 582 port figures within 2.0 ps of the block (tolerance 5 ps); hand-off SDC slack within 0.7 ps of the project SDC; pins on their edges and no TopMetal2; bad LEF and GDS rejected
+spare_cells,the working tree on top of commit 07548c0,9_spare_cells,0.677,0.000,,,,633422,51 spare groups (408 cells and 6385 um2) at 1.02% of the placed cell area; 590 combinational cells moved and no flop
+spare_cells,the working tree on top of commit 07548c0,15_final,0.700,0.000,0.086,0,0,662154,flow's own figures after extraction; 0.706 and 0.065 without spares; one inverter moved by one site instead gave 0.715 and 0.077
+spare_cells,the working tree on top of commit 07548c0,signoff --only logic timing layout crossings gatesim equiv,0.609,0.000,0.079,,,662154,SIGNOFF PARTIAL with all 21 checks run passed; no [[allow]] entry needed or possible for the spares
+spare_cells,the working tree on top of commit 07548c0,signoff --only lvs drc,,,,,0,662154,LVS clean on 108105 instances; DRC deck with 862 rules gave no marker; density not checked

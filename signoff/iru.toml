@@ -51,6 +51,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# The spare cells (spare_*) have no [[allow]] entry. Their outputs are open and their inputs tied, so the
+# structure check finds no constant output, unread input or undriven net in them, and an entry that matches
+# no finding fails it.
+
 # The sample ports carry no traffic in shift, but keep their functional budget
 # there so that every input and output stays constrained.
 [[timing.port]]

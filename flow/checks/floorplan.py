@@ -18,6 +18,8 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
 CHAINS = 8
 SCAN_FLOP = "sg13g2_sdf"
+SPARE = "spare_"
+TIE_CELL = "sg13g2_tie"
 RING_CLOCK = "ring_clk"
 PIN_SIDES = [("north", ["in_*", "clk", "rst_n"]), ("south", ["out_*"]), ("east", ["ring_*", "scan_*"])]
 
@@ -142,7 +144,9 @@ class Netlist:
         self.ports = design["pins"]
         self.pins_of = {net: entry["pins"] for net, entry in design["nets"].items()}
         self.net_of = {(instance, pin): net for net, pins in self.pins_of.items() for instance, pin in pins}
-        self.flops = {name for name, part in self.parts.items() if part["master"].startswith(SCAN_FLOP)}
+        scan_flops = {name for name, part in self.parts.items() if part["master"].startswith(SCAN_FLOP)}
+        self.spare_flops = {name for name in scan_flops if name.startswith(SPARE)}
+        self.flops = scan_flops - self.spare_flops
 
     def reach(self, net, cells):
         """Pins behind a net and its buffers, each as (instance, pin, inverted)."""
@@ -167,6 +171,11 @@ class Netlist:
         return [(pin if instance == "PIN" else instance, inverted)
                 for instance, pin, inverted in self.reach(net, self.PASS_THROUGH)
                 if (instance == "PIN" and pin.startswith("scan_out")) or (pin == "SCD" and instance in self.flops)]
+
+    def tied(self, instance, pin):
+        """Whether a tie cell drives the pin."""
+        return any(self.parts.get(driver, {}).get("master", "").startswith(TIE_CELL)
+                   for driver, _ in self.pins_of.get(self.net_of.get((instance, pin)), []))
 
     def port_net(self, name):
         return self.net_of.get(("PIN", name))
@@ -373,6 +382,12 @@ def main():
         check(not missing and len(on_chains) == len(netlist.flops), "scan flops on one chain each",
               f"{len(on_chains)} of {len(netlist.flops)}"
               + (f", missing {len(missing)}: {', '.join(missing[:3])}" if missing else ""))
+
+        # Spare flops stay off the chains, their scan data tied like their other inputs
+        loose = sorted(name for name in netlist.spare_flops if not netlist.tied(name, "SCD"))
+        check(not loose, "spare flops off the chains",
+              f"{len(netlist.spare_flops) - len(loose)} of {len(netlist.spare_flops)} with SCD on a tie cell"
+              + (f", not: {', '.join(loose[:3])}" if loose else ""))
 
         ring = netlist.clocked_by(RING_CLOCK)
         holders = [(chain["head"], len(ring & set(chain["flops"]))) for chain in chains if ring & set(chain["flops"])]
