@@ -194,6 +194,8 @@ handoff: $(BUILD)/$(DESIGN).gds
 	cp $(BUILD)/$(DESIGN).gds $(HANDOFF)/
 	cp $(BUILD)/15_final.v $(HANDOFF)/$(DESIGN).v
 	HANDOFF=$(HANDOFF) $(PNR_RUN) flow/handoff_abstract.tcl 2>&1 | tee $(LOGS)/handoff_abstract.log
+	sed -i 's/^  CLASS BLOCK ;$$/&\n  SYMMETRY X Y ;/' $(HANDOFF)/$(DESIGN).lef
+	grep -q '^  SYMMETRY X Y ;$$' $(HANDOFF)/$(DESIGN).lef
 	python3 scripts/scale_spef.py $(HANDOFF)/$(DESIGN)_nominal.spef 1.12 $(HANDOFF)/$(DESIGN)_slow_1p08V_125C.spef
 	python3 scripts/scale_spef.py $(HANDOFF)/$(DESIGN)_nominal.spef 0.88 $(HANDOFF)/$(DESIGN)_fast_1p32V_m40C.spef
 	mv $(HANDOFF)/$(DESIGN)_nominal.spef $(HANDOFF)/$(DESIGN)_typ_1p20V_25C.spef

@@ -25,10 +25,11 @@ Floorplan targets
 -----------------
 
 ``tests/cases/floorplan_flipped_bank.def`` is a small hand-written DEF with the six SRAMs, two
-stitched scan flops and a few pins. It breaks the outline, a macro orientation in each row, a pin
-channel, the pin sides, the supply layer and the chain count. The check failed 11 of its 36 items::
+stitched scan flops, a spare flop and a few pins. It breaks the outline, a macro orientation in each
+row, a pin channel, the pin sides, the supply layer, the chain count, and puts the spare flop on a
+chain. ``make check-cases`` on commit 2172df3 (spare cells added) gave 14 failed items of 40::
 
-    FAIL  start utilization                        37.41% (target 52%)
+    FAIL  start utilization                        37.42% (target 52%)
     FAIL  outline                                  1800.00 x 600.00 um, 3.000:1
     FAIL  u_chirp_buffer1.u_macro orientation      FS (wanted N)
     FAIL  u_work_bank2.u_macro orientation         N (wanted FS)
@@ -38,8 +39,13 @@ channel, the pin sides, the supply layer and the chain count. The check failed 1
     FAIL  no pin above a macro                     clk, out_valid
     FAIL  supply pins                              ['TopMetal2']
     FAIL  TopMetal2 unused
-    FAIL  scan chains                              1 chains: scan_in[0] 2
-    36 checks, 11 failed
+    FAIL  scan chains                              1 chains: scan_in[0] 2; scan_in[0] stops where second_flop drives no SCD pin and no scan_out port
+    FAIL  spare flops off the chains               0 of 1 with SCD on a tie cell, not: spare_0_flop
+    FAIL  ring_clk chain                           0 ring_clk flops on no chain, not a chain of their own
+    FAIL  scan chain ends                          1 ends, 0 synchronizer first stages
+    40 checks, 14 failed
+
+The first record of this case, at commit ceba0d7, before the chain trace and the spare cells, had 11 failed items of 36.
 
 The five settings items passed, since the case is read with the flow's own settings. The bad input
 has no placed cell inside a keep-out, so that part of the keep-out item was not exercised.
