@@ -267,7 +267,8 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-floorplan signoff-run
 signoff:
-	$(MAKE) -k route handoff handoff-readback scan-shift scan-shift-case xcheck signoff-floorplan signoff-run
+	$(MAKE) -k route handoff handoff-readback scan-shift scan-shift-case xcheck bench-four-state signoff-floorplan \
+	    signoff-run
 
 signoff-floorplan: $(BUILD)/15_final.odb
 	python3 flow/checks/floorplan.py --start $(BUILD)/6_scan.def --placed $(BUILD)/15_final.def --legal \
@@ -313,6 +314,30 @@ xcheck:
 	    test $$? -eq 1 && grep -q 'out_valid is x' $(XCHECK_DIR)/case.log && grep '^XCHECK FAIL' $(XCHECK_DIR)/case.log
 	$(XCHECK_RUN) $(XCHECK_MODELS) $(RTL_FILES) tb/iru_xcheck_tb.sv 2>&1 | tee $(XCHECK_DIR)/xcheck.log
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
+
+# Every bench run of design.json in four-state simulation, where an X that reaches a checked output fails.
+# The reset check's kept bad input, an output stage without the reset of out_valid, must fail it first.
+FOUR_STATE_DIR := build/verif/four_state
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench-four-state
+bench-four-state:
+	rm -rf $(FOUR_STATE_DIR)
+	mkdir -p $(FOUR_STATE_DIR)/case
+	cp rtl/iru_output.sv $(FOUR_STATE_DIR)/case/
+	patch -s -p1 -d $(FOUR_STATE_DIR)/case < $(XCHECK_CASE)
+	$(BENCH_SIM_RUN) $(XCHECK_MODELS) $(patsubst rtl/iru_output.sv,$(FOUR_STATE_DIR)/case/iru_output.sv,$(RTL_FILES)) \
+	    $(BENCH_FILES) +test=arithmetic +period_ns=7.042 > $(FOUR_STATE_DIR)/case.log 2>&1; \
+	    grep -m1 'out_valid x' $(FOUR_STATE_DIR)/case.log && tail -1 $(FOUR_STATE_DIR)/case.log | grep -x 'BENCH FAIL'
+	failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    log=$(FOUR_STATE_DIR)/$$(echo $$run | tr -d + | tr =, -_).log; \
+	    $(BENCH_SIM_RUN) $(XCHECK_MODELS) $(RTL_FILES) $(BENCH_FILES) $${run//,/ } +period_ns=7.042 > $$log 2>&1; \
+	    status=$$?; result=$$(tail -1 $$log); echo "$$run: $$result"; \
+	    if [ $$status -ne 0 ] || [ "$$result" != "BENCH PASS" ]; then failed=1; fi; \
+	done; \
+	test $$failed -eq 0
 
 # Equivalence of the netlist after global placement with the RTL
 $(BUILD)/7_global_place.v: $(BUILD)/7_global_place.odb

@@ -177,8 +177,7 @@ only matter in a transfer. The block may hold ``in_ready`` low in any cycle,
 and it does so:
 
 * while ``rst_n`` is low, and after the core reset until the settings have been
-  fetched from the ring (about 10 ``ring_clk`` cycles, and not before
-  ``ring_rst_n`` has been released),
+  fetched from the ring (not before ``ring_rst_n`` has been released),
 * after every accepted sample, while it is classified and written into the
   chirp buffer together with any backward rewrite,
 * after an early ``in_last``, while the rest of the chirp buffer is filled with
@@ -186,6 +185,17 @@ and it does so:
 * at a chirp's first sample while no chirp buffer is free, that is while the
   previous chirp is still being processed or read out and the next buffer is
   taken.
+
+After a core reset, ``in_ready`` rises at most 9 ``clk`` cycles plus 6
+``ring_clk`` cycles (303 ns at 142 MHz and 25 MHz) after ``rst_n`` is released,
+or after ``ring_rst_n`` is released if that comes later. The core's reset
+synchronizer and its fetch request take 3 ``clk`` cycles, the request passes
+two ``ring_clk`` flops and is raised at the next edge, and the copied settings
+reach ``in_ready`` 4 ``clk`` cycles after that. An update that is still under
+way at the release adds up to 2 ``clk`` and 3 ``ring_clk`` cycles, because the
+fetch waits until that update's handshake is idle. After a ring reset the
+ring's own synchronizer adds 2 ``ring_clk`` cycles instead, which stays within
+the same bound.
 
 Within a chirp, two transfers are at least 4 cycles apart, 5 when the first of
 them is an odd sample (whose pair write follows), and each word rewritten for
@@ -338,7 +348,12 @@ register keeps its value for a later update.
 
 These figures hold with ``clk`` at 142 MHz. A ``ring_update`` in the first 10
 ``ring_clk`` cycles after ``rst_n`` is released may also be ignored, because
-the core's own fetch uses the handshake then.
+the core's own fetch uses the handshake then. When an update is still under
+way at the release, the fetch first waits for that update's handshake to
+return to idle, and the window is 13 cycles, whatever the table above gives
+for the spacing from that update. For example, with an update taken
+8 ns before the release, a second update at the 11th ``ring_clk`` edge after
+the release is ignored, and one at the 14th is taken.
 
 Resets
 ------

@@ -45,23 +45,32 @@ with ``#`` are comments.
      - the testbench resets the core before offering the next sample
    * - ``X ring``
      - the testbench resets the ring before offering the next sample
-   * - ``U value reset``
-     - 61-bit ring value that the testbench shifts in and updates, then cuts
-       with a reset of the ring or the core (``reset`` is ``ring`` or
-       ``core``) at a point of the transfer of its choice
+   * - ``X nested``
+     - the testbench holds the ring in reset for 24 ``ring_clk`` cycles and
+       resets and releases the core inside that time
+   * - ``U value kind``
+     - 61-bit ring value that the testbench updates so that the update meets
+       another request, at a point of its choice: a reset of the ring or the
+       core that cuts the transfer (``ring``, ``core``), the next chirp's first
+       sample (``first``), an update of the settings in force a few cycles
+       before (``spacing``), a core reset (``during``), or the release of a
+       core reset (``release``)
    * - ``E n``
      - the next 512 ``O`` records are the expected output of chirp ``n``
        (decimal)
    * - ``A n``
      - after the ``E`` block of the chirp that follows a ``U`` record, the
        next 512 ``O`` records are its output had the core kept the settings
-       from before the update
+       from before the update, that is had the update been cut or ignored
    * - ``O data last repaired overflow``
      - one expected output sample
 
-Records are in input order. The ``E`` block of a chirp follows the ``I``
-record that closes it, which for a chirp without ``in_last`` on sample 511 is
-that sample, ahead of the discarded ones. Samples that the block discards after a missing ``in_last`` come as
+A ``spacing`` update, and a ``release`` update that follows another one, can
+differ from the settings in force only in the bits shifted in between, so its
+value is the settings in force shifted by one bit. Records are in input order.
+The ``E`` block of a chirp follows the ``I`` record that closes it, which for a
+chirp without ``in_last`` on sample 511 is that sample, ahead of the discarded
+ones. Samples that the block discards after a missing ``in_last`` come as
 ``I`` records with no ``C`` record. A chirp cut by ``X core`` has no ``E``
 block but keeps its number, and the testbench also drops every chirp that had started before the
 reset and whose ``out_last`` it had not yet received.
@@ -80,21 +89,30 @@ Runs
        ``K_MAX``), every other chirp with eight gaps at guard 15,
        ``out_ready`` high; prints ``FIGURE chirp_cycles``
    * - ``backpressure``
-     - random ``out_ready`` and random input gaps
+     - random ``out_ready`` and random input gaps, and ``out_last`` of chirp 1
+       held for 12,000 cycles once chirp 2 has arrived
    * - ``fast_input``
      - samples back to back, hits at samples 0, 1, 510 and 511 with guard 15
    * - ``framing``
      - more than eight gaps, ``in_last`` early, late and missing
    * - ``ring``
-     - updates during arrival and during processing, back-to-back updates
+     - updates during arrival and during processing, back-to-back updates, an
+       update edge at 41 points from 120 ns before a chirp's first transfer to
+       20 ns after it, second updates at spacings of 4, 5, 9 and 10
+       ``ring_clk`` cycles, and a two-cycle update pulse
    * - ``reset_core``
      - core reset in mid-traffic, a sample offered in the first cycle after
-       the release
+       the release, updates during a core reset, and updates at ``ring_clk``
+       edges 1 to 12 after the release, two of them after an update taken
+       just before the release
    * - ``reset_ring``
      - ring reset in mid-traffic and during an update, ring access in the first
-       cycles after the release
+       cycles after the release, and a core reset inside a ring reset of 24
+       cycles
    * - ``detector``
-     - a step to a strong tone over several chirps, long bursts, and a floor of 0
+     - a step to a strong tone over several chirps, long bursts, a floor of 0,
+       a multiple of 0 with a floor of 2048, a multiple of 0xFF over a
+       full-scale average, and a floor of 65535
    * - ``arithmetic``
      - tones with known kept bins, and the full-scale chirp that overflows a
        forward stage
@@ -121,13 +139,23 @@ Every run compares each output sample's data, ``out_last``, ``out_repaired``
 and ``out_overflow`` with the expected records, requires exactly 512 samples
 per chirp with ``out_last`` only on sample 511, and requires data, flags and
 ``out_valid`` to hold while ``out_valid`` is 1 and ``out_ready`` is 0.
-``in_ready`` and ``out_valid`` must be low at every edge of a core reset, and
-no output may be X or Z after power-up. ``ring_out`` must equal bit 0 of the
-testbench's own copy of the shift register at every ``ring_clk`` edge, and a
-61-bit pattern shifted through must come back in order. A sample in mid-chirp
-may not be held off longer than the bound that *Viborg-IRU interface* gives
-under Sample input. A watchdog ends a run after 100,000 cycles without
+``in_ready`` and ``out_valid`` must be low at every edge of a core reset. After
+power-up ``in_ready``, ``out_valid`` and ``scan_out`` may not be X or Z, the
+three flags must be 0 while ``out_valid`` is 0, and ``out_data`` is checked for
+X or Z only while ``out_valid`` is 1, because the interface leaves it undefined
+otherwise. ``ring_out`` must equal bit 0 of the testbench's own copy of the
+shift register at every ``ring_clk`` edge, and a 61-bit pattern shifted through
+must come back in order. A watchdog ends a run after 100,000 cycles without
 progress.
+
+Two bounds of *Viborg-IRU interface*, both under Sample input, are checked in
+every run. In mid-chirp, with ``in_valid`` high in every cycle since the
+transfer before, a sample must be transferred within the stated number of
+cycles of that transfer. The first sample of a chirp, samples discarded after
+a missing ``in_last`` and the sample after a reset are not in mid-chirp. After
+every core reset ``in_ready`` must rise within the fetch bound, counted from
+the later of the two releases, and it may not rise while ``ring_rst_n`` is low
+or before the third ``ring_clk`` edge after it rises.
 
 In ``ring``, every taken update is followed by a second ``ring_update`` two to
 four ``ring_clk`` cycles later with a different shift register, which must be
@@ -136,6 +164,36 @@ release and updates at the second, which must both be ignored, shifts at the
 third, which must be taken, and updates at the fourth. The ``arithmetic`` run
 has a chirp of 18 tones kept at K = 13, so that two swapped ranks change the
 kept set.
+
+Requests that meet are placed as follows, and every case prints which settings
+the chirp after it had. The run ``ring`` places an update edge against a
+chirp's first transfer, from 120 ns before it to 20 ns after it in steps of 3.5
+ns, so that every ``clk`` edge of that window falls between two points. The
+chirp must have the new settings when the edge comes 100 ns or more before the
+transfer and the old ones when it comes after the transfer, and either is
+accepted in between. The chirp after it must always have the new settings. For
+the second updates the testbench takes the settings in force again, shifts in
+one bit at the edge before the second update and updates again, so that a
+second update that the ring took late would load the old value. The outcome
+follows the spacing table of the interface. In the last of these cases the
+settings in force are taken with a two-cycle pulse, whose second cycle must be
+ignored, and one bit is shifted in after it, so that a second cycle that the
+ring took late would load the shifted value. Each chirp of these cases ends
+with 64 full-scale samples, which are hits under either setting and reload the
+detector's average at sample 511, so that the next chirp starts from the same
+state whichever setting the chirp ran with.
+
+In ``reset_core`` an update during a core reset, released 12 ``ring_clk``
+cycles later or right after it, must be in force for the first chirp after
+the release. The updates after a release follow the interface's rule for the
+first 10 ``ring_clk`` cycles after a release, or 13 where an update was
+under way at the release, and its spacing table otherwise. In
+``reset_ring`` the core is reset and released inside a ring reset of 24
+cycles, and the next chirp must run with the reset values. In ``backpressure``
+the testbench holds ``out_ready`` low at ``out_last`` of chirp 1 until chirp 2
+has arrived and for 12,000 cycles more. Chirp 3 must start before the hold
+ends, and the first sample of chirp 2 must follow ``out_last`` in the next
+cycle, which shows that chirp 2 was processed during the hold.
 
 In ``workload`` every output sample is compared, no chirp may be dropped, and
 no input sample may be held off at all, since ``in_ready`` must be high
@@ -177,6 +235,11 @@ Checks beyond the testbench
        ``ring_out``, ``scan_out``) is X or Z from 1,200 cycles after the
        resets on; it must first fail on a copy of the output stage without
        the reset of ``out_valid``
+   * - four-state bench
+     - ``make bench-four-state``
+     - every run of the testbench passes in a four-state simulation with the
+       kit's cell and SRAM models, so no unknown value reaches a checked
+       output; it must first fail on the same copy of the output stage
    * - scan shift simulation
      - ``make scan-shift``
      - a random pattern comes out of every ``scan_out`` after exactly its
@@ -197,6 +260,13 @@ sustained, the runs of the working tree on top of commit 07548c0 reach the
 same figures (``signoff run signoff/iru.toml --only bench,coverage,mutants``),
 with 12.7 s of RTL simulation for the twelve runs.
 
+With the requests that meet added, the bench reaches 100% of lines and
+branches and catches 27 of 30 and 19 of 20 mutants, with the same four
+survivors and 15.9 s of RTL simulation for the twelve runs
+(``signoff run signoff/iru.toml -j 4 --only design,bench,coverage,mutants``
+on the working tree on top of commit 4c7775b, with the interface corrected as
+below).
+
 The four survivors cannot be seen at the ports in functional operation. A
 lane-0 valid bit of sorting element 0 stuck at 1 acts only in cycles without
 candidates, and the bin it displaces reaches each element after that element
@@ -205,3 +275,26 @@ engine's clock gate forced open only refreshes registers whose use is
 qualified by valid bits. A read enable during a write to chirp buffer 1
 returns write-through data that nothing reads.
 
+Interface corrected by a run
+----------------------------
+
+``reset_core`` first failed at one case, on the RTL and on both netlists. An
+update is taken 7.6 ns before ``rst_n`` rises, and a second update comes at
+the 11th ``ring_clk`` edge after the release, which is also the 11th after the
+first update. The interface then had an update taken 10 or more cycles after
+a taken update and outside the first 10 cycles after a core release, so the
+second update had to be taken. The block ignored it, and the next chirp ran
+with the first update's settings::
+
+    RACE 8 chirp 14: update at ring_clk edge 11 after a core release that came 7.6 ns after a taken update: old settings (only the new allowed)
+
+The core's fetch after the release waits until the first update's handshake
+is idle, about six ``ring_clk`` cycles, and then runs a handshake of its own,
+so the ring stays busy until the 12th edge after the release. That wait is
+the designed order, which the fetch bound under Sample input already counts,
+and an update that meets a busy ring is ignored by design. The window after a
+release had been worked out without it. *Viborg-IRU interface* now gives a
+window of 13 cycles when an update is under way at the release, and the RTL
+was left as it is. The case stays in the run and now accepts either outcome
+at edge 11 (it sees the old settings), and a further case at edge 14 must see
+the new ones.

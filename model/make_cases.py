@@ -15,10 +15,14 @@ from iru_model import (
     DEFAULT_K_MAX,
     POINTS,
     RING_FIELDS,
+    RING_RESET,
     IruModel,
     forward,
     join_sample,
+    magnitude,
     ring_pack,
+    ring_unpack,
+    split_sample,
     strongest_positions,
 )
 
@@ -84,6 +88,36 @@ def corner_chirp(marks=()):
     return [join_sample(r, i) for r, i in zip(real, imag)]
 
 
+TAIL = 64
+
+
+def settling_chirp(rng, weak_amplitude):
+    """Tones with two strong bursts, a weak burst that only the lower threshold takes, and a full-scale tail.
+
+    Sample 447 is zero and samples 448 to 511 sit on the corners of the
+    Q1.15 square, above either threshold of a race. The tail is a run of 64
+    hits, so the detector reloads its average at sample 511 and the next
+    chirp starts from the same state whichever settings this one ran with.
+    """
+    signal = beat_signal(rng, random_tones(rng))
+    starts = sorted(rng.choice(np.arange(30, 330, 25), size=3, replace=False))
+    for start in starts[:2]:
+        length = int(rng.integers(3, 7))
+        corners = rng.choice([-1, 1], size=(2, length)) * 32000
+        signal[start:start + length] = corners[0] + 1j * corners[1]
+    add_burst(signal, int(starts[2]), int(rng.integers(5, 9)), amplitude=weak_amplitude,
+              phase=rng.uniform(0, 2 * np.pi))
+    signal[POINTS - TAIL - 1] = 0
+    corners = rng.choice([-1, 1], size=(2, TAIL)) * 32000
+    signal[POINTS - TAIL:] = corners[0] + 1j * corners[1]
+    return to_words(signal)
+
+
+def shifted_value(value, bit):
+    """The shift register after one more shift of bit into a register holding value."""
+    return (value >> 1) | (bit << 60)
+
+
 # Record stream of one run
 
 class Run:
@@ -106,6 +140,14 @@ class Run:
         """A taken update with these settings, cut by a reset of the ring or the core."""
         self.events.append(("U", ring_pack(**fields), reset))
 
+    def meet(self, request, value):
+        """An update of this ring value that meets another request, placed by the testbench."""
+        self.events.append(("U", value, request))
+
+    def reset_nested(self):
+        """A core reset and release inside a long ring reset."""
+        self.events.append(("X", "nested"))
+
     def send(self, words, last_at=POINTS - 1):
         """Offer the words up to the one with in_last, or all of them when last_at is None."""
         if last_at is not None:
@@ -126,7 +168,8 @@ class Run:
 def play(run, k_max):
     """Feed the run through the model and return its records and closed chirps.
 
-    A race keeps a second model in which the core has not taken the update.
+    A race keeps a second model in which the core has not taken the update,
+    or the ring has ignored it.
     It runs beside the first until the next chirp closes, and that chirp's
     output goes into an A block after its E block.
     """
@@ -142,11 +185,11 @@ def play(run, k_max):
             model.ring_update(event[1])
             records.append(f"S {event[1]:016x}")
         elif kind == "X":
-            if event[1] == "core":
+            if event[1] in ("ring", "nested"):
+                model.ring_reset()
+            if event[1] in ("core", "nested"):
                 model.core_reset()
                 diverged = False
-            else:
-                model.ring_reset()
             records.append(f"X {event[1]}")
         elif kind == "U":
             _, value, reset = event
@@ -161,9 +204,15 @@ def play(run, k_max):
                 alternative.core_reset()
                 alternative.staging = kept
                 diverged = False
-            else:
+            elif reset == "ring":
                 model.ring_reset()
                 alternative.ring_reset()
+            elif reset in CORE_MEETINGS:
+                model.core_reset()
+                alternative.core_reset()
+                diverged = False
+            elif reset not in RING_MEETINGS:
+                raise ValueError(f"{run.name}: no update race of kind {reset}")
             records.append(f"U {value:016x} {reset}")
         else:
             _, word, last = event
@@ -185,6 +234,12 @@ def play(run, k_max):
                 diverged = detector_state(model) != detector_state(alternative)
                 alternative = None
     return records, closed
+
+
+# Updates that meet a chirp's first sample or another update, and updates
+# around a core reset. The alternative is always the update ignored.
+RING_MEETINGS = ("first", "spacing")
+CORE_MEETINGS = ("during", "release")
 
 
 def detector_state(model):
@@ -273,6 +328,47 @@ def framing(k_max):
     return run
 
 
+# Update races outside reset_race. Every field of the new value differs from
+# the old one, and the weak burst of a settling chirp is a hit under the old
+# settings alone.
+MEETING_OLD = dict(threshold_multiple=0x30, threshold_floor=0x1F00, guard=3, iterations=2,
+                   k0=10, k1=6, k2=20, k3=30, k4=40)
+MEETING_NEW = dict(threshold_multiple=0x58, threshold_floor=0x3A00, guard=9, iterations=1,
+                   k0=14, k1=12, k2=8, k3=5, k4=2)
+MEETING_WEAK = 9000.0
+
+# An update a few cycles after a taken one can differ from it only in the
+# bits shifted in between, one bit here. The weak burst is then a hit under
+# the shifted value alone.
+SPACING_OLD = dict(threshold_multiple=0x30, threshold_floor=0x2A00, guard=6, iterations=2,
+                   k0=9, k1=7, k2=11, k3=13, k4=17)
+SPACING_NEW = shifted_value(ring_pack(**SPACING_OLD), 0)
+SPACING_WEAK = 6500.0
+
+# Counts of the testbench's points (FIRST_POINTS, SPACING_POINTS,
+# DURING_POINTS and RELEASE_POINTS), which it takes in case file order. The
+# last two release points follow an update taken just before the release.
+FIRST_CASES = 41
+SPACING_CASES = 5
+DURING_CASES = 2
+RELEASE_PRIOR = [False] * 6 + [True] * 2
+
+
+def fields_differ(old, new):
+    old, new = ring_unpack(old), ring_unpack(new)
+    return all(old[name] != new[name] for name, _, _ in RING_FIELDS)
+
+
+def meeting_checks(run, cases):
+    run.check("old and new differ in every field",
+              lambda chirps: fields_differ(ring_pack(**MEETING_OLD), ring_pack(**MEETING_NEW))
+              and fields_differ(ring_pack(**SPACING_OLD), SPACING_NEW))
+    run.check("old and new give different outputs",
+              lambda chirps: all(new.output != old.output for new, old in run.alternatives))
+    run.check("old and new give different hits", lambda chirps: all(new.hits != old.hits for new, old in run.alternatives))
+    run.check("one alternative a case", lambda chirps: len(run.alternatives) == cases)
+
+
 def ring(k_max):
     run = Run("ring", 505)
     run.settings(iterations=1, guard=2, k0=10)
@@ -294,8 +390,23 @@ def ring(k_max):
     run.send(run.signal(bursts=[(400, 10)]))
     run.settings(iterations=1, guard=0, k0=24)
     run.send(run.signal(bursts=[(10, 8), (90, 8)]))
+
+    # Updates against a chirp's first sample. The chirp after each must have the new settings.
+    for case in range(FIRST_CASES):
+        run.settings(**MEETING_OLD)
+        run.meet("first", ring_pack(**MEETING_NEW))
+        run.send(settling_chirp(run.rng, MEETING_WEAK))
+        run.send(run.signal(bursts=[(int(run.rng.integers(40, 450)), 6)]))
+
+    # Second updates where the spacing table changes
+    for case in range(SPACING_CASES):
+        run.settings(**SPACING_OLD)
+        run.meet("spacing", SPACING_NEW)
+        run.send(settling_chirp(run.rng, SPACING_WEAK))
+
     run.check("settings follow the updates",
-              lambda chirps: [c.guard for c in chirps] == [2, 9, 1, 12, 0])
+              lambda chirps: [c.guard for c in chirps[:5]] == [2, 9, 1, 12, 0])
+    meeting_checks(run, FIRST_CASES + SPACING_CASES)
     return run
 
 
@@ -317,8 +428,25 @@ def reset_core(k_max):
     run.reset_core()
     run.send(run.signal(bursts=[(30, 8)]))
     run.send(run.signal(bursts=[(470, 8)]))
+
+    # Updates while the core is in reset, and updates at edges after its release
+    for case in range(DURING_CASES):
+        run.settings(**MEETING_OLD)
+        run.meet("during", ring_pack(**MEETING_NEW))
+        run.send(settling_chirp(run.rng, MEETING_WEAK))
+    for prior in RELEASE_PRIOR:
+        if prior:
+            run.settings(**SPACING_OLD)
+            run.meet("release", SPACING_NEW)
+            run.send(settling_chirp(run.rng, SPACING_WEAK))
+        else:
+            run.settings(**MEETING_OLD)
+            run.meet("release", ring_pack(**MEETING_NEW))
+            run.send(settling_chirp(run.rng, MEETING_WEAK))
+
     run.check("cut chirp flagged", lambda chirps: chirps[1].length == 312 and chirps[1].flagged)
-    run.check("settings kept", lambda chirps: all(c.guard == 6 for c in chirps))
+    run.check("settings kept", lambda chirps: all(c.guard == 6 for c in chirps[:5]))
+    meeting_checks(run, DURING_CASES + len(RELEASE_PRIOR))
     return run
 
 
@@ -356,9 +484,18 @@ def reset_ring(k_max):
                  k0=0, k1=0, k2=0, k3=0, k4=0)
     run.send(run.signal(bursts=[(150, 8)]))
 
+    # A core reset and release inside a ring reset of more than 20 cycles. The
+    # core then fetches the reset values once the ring is out of reset.
+    run.settings(iterations=1, guard=9, threshold_floor=5000, k0=11)
+    run.send(run.signal(bursts=[(200, 8)]))
+    run.reset_nested()
+    run.send(run.signal(bursts=[(330, 8)]))
+
     run.check("settings after the resets",
-              lambda chirps: [c.guard for c in chirps] == [6, 6, 6, 10, 8, 4, 0]
+              lambda chirps: [c.guard for c in chirps[:7]] == [6, 6, 6, 10, 8, 4, 0]
               and chirps[5].iterations == 4 and chirps[6].iterations == 0 and chirps[6].gaps)
+    run.check("reset values after the nested reset",
+              lambda chirps: chirps[7].guard == 9 and chirps[8].ring_value == RING_RESET and chirps[8].gaps)
     return run
 
 
@@ -383,13 +520,56 @@ def detector(k_max):
     run.send(to_words(signal))
     run.send(run.signal(strong, bursts=[(300, 40, 30000.0)], noise=10.0))
     run.send(run.signal(strong, bursts=[(100, 70, 30000.0)], noise=10.0))
+
+    # Threshold extremes: the floor alone at 2048, the largest multiple over a
+    # full-scale average, and the largest floor
+    run.settings(threshold_multiple=0, threshold_floor=2048, guard=0, iterations=1, k0=8)
+    run.send(floor_chirp(run.rng))
+    run.settings(threshold_multiple=0xFF, threshold_floor=0, guard=2, iterations=1, k0=8)
+    run.send(run.signal(bursts=[(120, 6, 30000.0), (300, 6, 12000.0)]))
+    run.send(corner_chirp(marks=[200, 201, 400]))
+    run.settings(threshold_multiple=0x10, threshold_floor=65535, guard=1, iterations=1, k0=8)
+    run.send(largest_chirp(run.rng))
+
     run.check("floor 0 start", lambda chirps: chirps[0].gaps == [] and sum(chirps[1].hits) == 64
               and chirps[1].gaps[0][0] == 0 and len(chirps[1].gaps) == 1)
     run.check("bursts are one gap each", lambda chirps: chirps[2].gaps == [(96, 133), (146, 183)])
     run.check("step reloads the average", lambda chirps: sum(chirps[3].hits) == 64 and len(chirps[3].gaps) == 1)
     run.check("long burst", lambda chirps: len(chirps[4].gaps) == 1)
     run.check("reload inside a burst", lambda chirps: sum(chirps[5].hits) == 64)
+    run.check("the floor alone at 2048", lambda chirps: floor_hits(chirps[6], 2048))
+    run.check("largest multiple", lambda chirps: chirps[7].gaps and chirps[8].hits == [True] * 64 + [False] * 448)
+    run.check("largest floor", lambda chirps: floor_hits(chirps[9], 65535) and sum(chirps[9].hits) == 4)
     return run
+
+
+def floor_hits(chirp, floor):
+    """Hits exactly where the magnitude exceeds the floor, and every hit sample repaired."""
+    levels = [magnitude(*split_sample(word)) for word in chirp.samples]
+    hits = [level > floor for level in levels]
+    edge = sum(level == floor for level in levels) >= 3
+    repaired = all(chirp.output[n][2] for n, hit in enumerate(hits) if hit)
+    return chirp.hits == hits and edge and any(hits) and repaired and not chirp.flagged
+
+
+def floor_chirp(rng):
+    """Weak tones with single samples at magnitudes 2047 to 2050 and above."""
+    words = to_words(beat_signal(rng, random_tones(rng, total=1000.0), noise=10.0))
+    marks = [(2048, 0), (0, -2048), (1024, -1024), (-2000, 48), (2047, 0), (-1000, 1047),
+             (2049, 0), (-1024, -1025), (1025, 1025), (3000, 0), (0, -32768), (-32768, -32768)]
+    for n, (real, imag) in zip(range(40, 500, 38), marks):
+        words[n] = join_sample(real, imag)
+    return words
+
+
+def largest_chirp(rng):
+    """Tones with single samples at magnitudes 65534 to 65536, the largest three."""
+    words = to_words(beat_signal(rng, random_tones(rng)))
+    marks = [(-32768, -32768), (-32768, 32767), (32767, -32768), (-32768, -32768), (-32768, -32767),
+             (32767, 32767), (-32768, -32768), (-32767, -32768), (-32768, -32768)]
+    for n, (real, imag) in zip(range(50, 500, 50), marks):
+        words[n] = join_sample(real, imag)
+    return words
 
 
 TIE_SETTINGS = dict(iterations=1, guard=2, k0=3)
