@@ -76,3 +76,7 @@ cp $(EQCHECK_LIBS) $(EQCHECK_PLACED_DIR)/in/lib/
 { cat tools/eqcheck_placed.yaml; echo "threads: $(THREADS)"; } > $(EQCHECK_PLACED_DIR)/job.yaml
 cd $(EQCHECK_PLACED_DIR) && $(EQCHECK_RUN) job.yaml 2>&1 | tee eqcheck.log
 endef
+
+# The bench in four-state simulation, with the kit's cell and SRAM models as the reset check takes them.
+# A failing run prints BENCH FAIL and still exits 0.
+BENCH_SIM_RUN = $(POPPY) sim -nospecify --threads $(THREADS) --timescale 1ns/1ps --top iru_tb
