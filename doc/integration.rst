@@ -91,6 +91,25 @@ arrival at the block's registers, and the ring ports with 18 ns of the 40 ns
 ring period. Every port is characterized with a ``sg13g2_buf_2`` driver and a
 20 fF load.
 
+Placement in the SoC
+--------------------
+
+The abstract declares ``SYMMETRY X Y``, so each copy may be placed in any of
+the four orientations that keep its TopMetal1 straps vertical: N, FS (mirrored
+about the x axis), FN (mirrored about the y axis) and S. In FS and S the
+sample input faces south and the output north, and in FN and S the register
+ring is at the west end, so the orientation of each copy follows the side on
+which its decimation chain lies. The rotated orientations are not allowed,
+since the block's TopMetal1 straps would then run parallel to the SoC's
+TopMetal2 straps and get no feed point.
+
+The block's routing tracks start at its origin with a pitch of 0.48 um in x
+and 0.42 um in y on Metal1 to Metal5, and every signal pin sits on a track.
+The die, 2,812.32 um by 703.08 um, is a whole number of both pitches, so a
+mirrored copy keeps its pins on tracks too. The SoC must place each copy's
+origin on a multiple of 0.48 um in x and 0.42 um in y to keep the pins on its
+own tracks.
+
 Clocks and resets
 -----------------
 
@@ -100,6 +119,46 @@ to the pin only. Both resets are asynchronous, active low, and synchronized
 inside. They must be held for at least four cycles of their own clock with
 that clock running, and ``ring_clk`` must run during a ring reset (see the
 interface's Resets section).
+
+The SoC's clock reaches the block's registers one insertion delay after the
+clock pin. Sign-off gives the mean arrival at the registers, from which the
+port budgets count, and the hand-off models give the earliest and the latest
+clock pin inside (rising edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, mean at the registers (ns)
+     - ``clk``, earliest to latest pin in the models (ns)
+     - ``ring_clk``, mean at the registers (ns)
+   * - slow_1p08V_125C
+     - 1.500
+     - 0.797 to 1.433
+     - 1.258
+   * - typ_1p20V_25C
+     - 0.944
+     - 0.496 to 0.891
+     - 0.790
+   * - fast_1p32V_m40C
+     - 0.626
+     - 0.334 to 0.583
+     - 0.521
+
+The earliest pins are the SRAMs' clock pins, which the block clocks about
+0.5 ns ahead of its registers on a branch of their own. The mean arrival
+comes from sign-off's own extraction and the models from the layout's, so the
+columns do not rest on the same parasitics. A port budget of 2.8 ns
+counts from the mean arrival at the registers: an input may arrive at the pin
+up to 2.8 ns after the clock edge as the registers see it, and an output is
+valid at the pin at most 4.242 ns after that edge, which leaves the SoC
+2.8 ns of the period. The SoC therefore balances its own tree so
+that the registers that talk to a copy are clocked at the copy's mean
+arrival, that is, the SoC's clock reaches the block's ``clk`` pin one
+insertion delay before those registers. A timer that reads the models sees
+the same latency in the clock pin's arcs and balances this on its own. The
+sign-off figures are those of *Whole sign-off of the released block*, and
+the model figures those of the read-back of its views.
 
 Register ring
 -------------
@@ -192,9 +251,111 @@ The block's IR analysis assumes horizontal SoC straps on TopMetal2 every
 and each VSS strap 50 um above a VDD strap. Their crossings with the TopMetal1
 straps, 259 for each net, are the feed points
 (``scripts/power_sources.py`` writes them into ``signoff/iru.power.toml``).
-At the workload's 25.8 mW the drop is 0.084% on VDD and 0.072% on VSS. A
-sparser SoC grid raises these figures, so the SoC's strap pitch must be
-confirmed against this assumption.
+At the workload's 27.8 mW (typical corner) the drop is 0.083% on VDD and
+0.071% on VSS. A sparser SoC grid raises the drop only a little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SoC TopMetal2 pitch, each net
+     - Feed points (VDD, VSS)
+     - Worst drop (% of 1.2 V)
+   * - 100 um (sign-off)
+     - 259, 259
+     - 0.083
+   * - 200 um
+     - 148, 111
+     - 0.087
+   * - one strap of each net (VDD 25 um, VSS 375 um above the lower edge)
+     - 37, 37
+     - 0.238
+
+All three stay far inside the 3% limit, so any SoC grid with at least one
+strap of each net across every copy will do. The two sparser cases were run
+with the same sign-off command and configuration, the feed points written by
+``scripts/power_sources.py --pitch 200`` and ``--pitch 700`` (see *Whole
+sign-off of the released block*).
 
 Signals inside the block use Metal1 to Metal5 only. The SoC may route over the
 block on TopMetal2.
+
+Metal fill
+----------
+
+The block is delivered without metal fill. Fill is drawn once over the whole
+die by the SoC, whose fill step sees the neighbours of each copy, and whose
+density windows of 800 um by 800 um are larger than the block's height. The
+block's abstract obstructs Metal1 to TopMetal1 over the whole outline, which
+keeps the SoC's router out but not its fill, so the fill must be drawn inside
+the outline too, with the kit's spacing to the block's own shapes.
+
+The block alone lies below the kit's minimum densities on most layers, so it
+needs fill inside. The densities of the delivered GDS
+(``scripts/layer_density.py`` on the GDS of the released layout, over the
+block and in 800 um windows clipped to it) against the kit's density rules are
+these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Whole block (%)
+     - 800 um windows (%)
+     - Kit rule, whole die (%)
+     - Kit rule, 800 um windows (%)
+   * - Activ
+     - 31.8
+     - 30.6 to 33.8
+     - 35 to 55
+     - 25 to 65
+   * - GatPoly
+     - 21.9
+     - 19.3 to 25.4
+     - 15 or more
+     -
+   * - Metal1
+     - 26.3
+     - 24.0 to 28.5
+     - 35 to 60
+     - 25 to 75
+   * - Metal2
+     - 13.3
+     - 7.3 to 17.4
+     - 35 to 60
+     - 25 to 75
+   * - Metal3
+     - 16.2
+     - 8.3 to 22.8
+     - 35 to 60
+     - 25 to 75
+   * - Metal4
+     - 12.1
+     - 3.0 to 18.5
+     - 35 to 60
+     - 25 to 75
+   * - Metal5
+     - 8.0
+     - 1.9 to 13.1
+     - 35 to 60
+     - 25 to 75
+   * - TopMetal1
+     - 5.6
+     - 5.6
+     - 25 to 70
+     -
+   * - TopMetal2
+     - 0
+     - 0
+     - 25 to 70
+     -
+
+Activ, Metal1 to Metal5 and TopMetal1 all need fill inside the block to reach
+the die-wide minimum, and Metal2 to Metal5 also to reach the window minimum of
+25%. GatPoly already meets its rule. TopMetal2 is the SoC's own layer, and
+its straps and fill over the block count there.
+
+Fill changes the block's parasitics. The block was signed off without fill,
+with a setup margin of 0.609 ns at the slow corner and a hold margin of
+0.079 ns at the fast one, and the SoC's timing after fill must be run
+with the block's SPEF extracted again from the filled layout, or with the
+fill's coupling counted in some other way.

@@ -16,3 +16,6 @@ spare_cells,the working tree on top of commit 07548c0,9_spare_cells,0.677,0.000,
 spare_cells,the working tree on top of commit 07548c0,15_final,0.700,0.000,0.086,0,0,662154,flow's own figures after extraction; 0.706 and 0.065 without spares; one inverter moved by one site instead gave 0.715 and 0.077
 spare_cells,the working tree on top of commit 07548c0,signoff --only logic timing layout crossings gatesim equiv,0.609,0.000,0.079,,,662154,SIGNOFF PARTIAL with all 21 checks run passed; no [[allow]] entry needed or possible for the spares
 spare_cells,the working tree on top of commit 07548c0,signoff --only lvs drc,,,,,0,662154,LVS clean on 108105 instances; DRC deck with 862 rules gave no marker; density not checked
+release_signoff,cf688c1,15_final,0.700,0.000,0.086,0,0,662154,flow's own figures after extraction on a clean checkout; 51 spare groups; 488 delay cells
+release_signoff,cf688c1,signoff,0.609,0.000,0.079,0,0,662154,make signoff with --record on a clean checkout: SIGNOFF PASS with 29 checks; die area 1977286 um2 within its goal; IR drop 0.083%; power 27.76 mW on the sustained workload; project checks passed
+release_signoff,cf688c1,signoff --only power ir,,,,,,662154,same layout with the SoC's straps every 200 um: IR drop 0.087%; one strap of each net: 0.238%

@@ -20,26 +20,27 @@ read-out, and the testbench refuses the pair if one of them did.
 The run compares every output sample with the model, fails if a chirp is
 dropped, and fails if any input sample is held off at all, since
 *Viborg-IRU interface* has ``in_ready`` high whenever a sample comes at the
-planned rate. The documents gave no number for the hold-off in mid-chirp, so
-we derived it from the writer's cycle counts in *Viborg-IRU specification* (up
-to five cycles for the pair write and one per rewritten word, at most eight
-words at guard 15) and stated the 13 cycles once in the interface, under
-Sample input. Every chirp must also reach its first output after the same
-time, because the latency follows the settings, which shows that K = 63 and
-K = 17 act alike.
+planned rate. Every run also checks the interface's mid-chirp bound, a
+transfer at most 12 cycles after the one before while ``in_valid`` stays high,
+which ``fast_input`` reaches and the planned rate never comes near. Every
+chirp must also reach its first output after the same time, because the
+latency follows the settings, which shows that K = 63 and K = 17 act alike.
 
-The figures come from the working tree on top of commit 07548c0, run as
-``signoff run signoff/iru.toml -j 4 --only design,bench,coverage,mutants
---out build/bench_check``::
+The figures were first taken on the working tree on top of commit 07548c0
+(``signoff run signoff/iru.toml -j 4 --only design,bench,coverage,mutants
+--out build/bench_check``), and the lines below are from the bench check of
+the whole sign-off on a clean checkout of commit cf688c1 (*Whole sign-off of
+the released block*), where they were the same::
 
+    iru_tb workload: 8 of 8 chirps checked, 0 dropped at core resets, 4096 samples compared, 0 mismatches
+    iru_tb workload: 4096 input samples in 263098 cycles, a sample held off 0 cycles at the input and 0 at the output
     iru_tb workload: chirp 0: iterations 5, K 63 63 63 63 63, guard 4, 3 gaps, output from 23783 to 24294 cycles after the last input
     iru_tb workload: chirp 3: iterations 5, K 17 17 17 17 17, guard 15, 8 gaps, output from 23783 to 24294 cycles after the last input
     iru_tb workload: chirps 8 in a row, first samples 29500 to 29500 cycles apart, 0 dropped
     iru_tb workload: gaps per chirp 3 8 3 8 3 8 3 8
     FIGURE chirp_cycles 24294
     iru_tb workload: longest chirp 24294 cycles from its last input to its last output, below 29500 required
-    iru_tb workload: one iteration at the largest K at most 4757 cycles, the first output coming 23783 cycles after the last input over five iterations
-    iru_tb workload: longest input hold-off 0 cycles, none allowed at the planned rate and at most 13 in mid-chirp
+    iru_tb workload: longest input hold-off 0 cycles, none allowed at the planned rate
 
     FIGURE iteration_cycles 4754
     iru_tb settings: one iteration at the largest K takes 4754 cycles, chirp 6 at five iterations against chirp 7 at four, at most 4800 required
@@ -68,8 +69,13 @@ no hold-off (``signoff run signoff/iru.toml -j 4 --only gatesim --out
 build/bench_gatesim``, 24 of 24 items). Lines and branches stayed at 100%, and
 the mutants at 27 of 30 and 19 of 20, with the same four survivors.
 
-The power is left out here. It comes from the sign-off run of the released
-layout, which takes its activity from this run.
+The power check of that sign-off run takes its activity from this run, now
+1.85 ms long, on the final netlist with its parasitics at the typical corner:
+27.76 mW in all (21.87 internal, 5.88 switching, 0.009 leakage), of which the
+clock takes 4.87 mW and the SRAMs 7.56 mW. The earlier, shorter run gave
+26.08 mW on the same layout (``runs/spare_cells.rst``), because the new run
+keeps the engine busy in every chirp at five iterations. The static IR drop
+at that power is 0.083% on VDD and 0.071% on VSS.
 
 Each new check was seen to fail once on a copy of the testbench outside the
 project. With ``out_ready`` held low for the first 70,000 cycles, the run
@@ -81,7 +87,4 @@ for read-outs, the run failed because ``iteration_cycles`` could not be
 measured.
 
 The upper bound on the iteration time in ``workload`` includes the fixed
-start of the read-out, so it is not the figure that sign-off reads. The
-13-cycle bound is never approached here, since the planned rate leaves 57
-cycles per sample. It is exercised by ``fast_input``, with samples back to
-back and hits at guard 15, where the longest wait in mid-chirp was 11 cycles.
+start of the read-out, so it is not the figure that sign-off reads.
