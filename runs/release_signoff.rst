@@ -131,3 +131,25 @@ Not checked
 * Density rules, since the GDS has no metal fill (``note: density was not checked``). The block's
   densities against the kit's rules are in *Viborg-IRU integration notes*, Metal fill.
 * Inside the SRAMs, which are black boxes to DRC and LVS.
+
+Release run
+-----------
+
+The commit of these records, 1e815c7, is release 1.0 and carries the tag ``v1.0``. It differs from
+cf688c1 only in documents and records. ``make signoff SIGNOFF_FLAGS=--release THREADS=4`` on a clean
+checkout of it, with an empty ``HOME``, rebuilt the block, ran the project's own checks and then the
+sign-off command with the release bars. The verdict was::
+
+    SIGNOFF PASS iru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Nothing was open. The record check compared the run's main figures with ``runs/signoff.csv`` and
+passed all 17 of them, so the release rebuilt the same layout. As the command does for a release of
+over 10,000 cells, the DRC ran the kit's main rules only (``note: the kit's extra rules were not run:
+this is a release of over 10,000 cells``). The extra rules ran with no marker in the recorded run
+above, on the same layout.
+
+The project's own checks in the same run passed as before: the read-back of the views (``599 checks,
+0 failed, tolerance 5 ps``), the scan shift (``SCAN PASS: 8 chains, 64 bits through each``, and
+``SCAN FAIL: 38 bits out of place`` on the chain one flop short), the four-state reset check and the
+four-state bench (all twelve runs ``BENCH PASS`` after their kept bad input failed), and the
+floorplan check (``40 checks, 0 failed``).

@@ -19,3 +19,4 @@ spare_cells,the working tree on top of commit 07548c0,signoff --only lvs drc,,,,
 release_signoff,cf688c1,15_final,0.700,0.000,0.086,0,0,662154,flow's own figures after extraction on a clean checkout; 51 spare groups; 488 delay cells
 release_signoff,cf688c1,signoff,0.609,0.000,0.079,0,0,662154,make signoff with --record on a clean checkout: SIGNOFF PASS with 29 checks; die area 1977286 um2 within its goal; IR drop 0.083%; power 27.76 mW on the sustained workload; project checks passed
 release_signoff,cf688c1,signoff --only power ir,,,,,,662154,same layout with the SoC's straps every 200 um: IR drop 0.087%; one strap of each net: 0.238%
+release_signoff,1e815c7,signoff --release,0.609,0.000,0.079,0,0,662154,make signoff with --release on a clean checkout of release 1.0: SIGNOFF PASS with 30 checks and nothing open; record within 2% on all 17 figures; DRC main rules only at a release; project checks passed
