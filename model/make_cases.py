@@ -346,12 +346,12 @@ SPACING_NEW = shifted_value(ring_pack(**SPACING_OLD), 0)
 SPACING_WEAK = 6500.0
 
 # Counts of the testbench's points (FIRST_POINTS, SPACING_POINTS,
-# DURING_POINTS and RELEASE_POINTS), which it takes in case file order. The
-# last two release points follow an update taken just before the release.
+# DURING_POINTS and RELEASE_POINTS), which it takes in case file order. From
+# the seventh release point on, the release follows a taken update.
 FIRST_CASES = 41
 SPACING_CASES = 5
 DURING_CASES = 2
-RELEASE_PRIOR = [False] * 6 + [True] * 2
+RELEASE_PRIOR = [False] * 6 + [True] * 9
 
 
 def fields_differ(old, new):

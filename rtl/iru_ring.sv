@@ -135,7 +135,10 @@ module iru_ring (
     .data_out(request_core)
   );
 
-  assign copy = request_core & ~acknowledge;
+  // Until the first copy after a core reset, every cycle of a request is a
+  // copy. A transfer still under way at the release then serves as the fetch,
+  // and the ring is free again by the time the next update may come.
+  assign copy = request_core & ~(acknowledge & staging_valid);
 
   always_ff @(posedge clk) begin
     acknowledge <= request_core;

@@ -1,0 +1,96 @@
+{
+  "top": "iru",
+  "files": [
+    "rtl/iru_pkg.sv",
+    "rtl/iru_clock_gate.sv",
+    "rtl/iru_sync.sv",
+    "rtl/iru_reset_sync.sv",
+    "rtl/iru_sram_256x64.sv",
+    "rtl/iru_sram_256x32.sv",
+    "releases/1.0/iru_ring.sv",
+    "rtl/iru_burst_detector.sv",
+    "rtl/iru_chirp_writer.sv",
+    "rtl/iru_twiddle_rom.sv",
+    "rtl/iru_butterfly.sv",
+    "rtl/iru_fft_engine.sv",
+    "rtl/iru_sort_element.sv",
+    "rtl/iru_sorter.sv",
+    "rtl/iru_output.sv",
+    "rtl/iru_sequencer.sv",
+    "rtl/iru.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.042,
+      "target_ns": 7.042
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "iru_tb",
+    "files": [
+      "tb/iru_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload +release=1.0",
+      "+test=backpressure +seed=1 +release=1.0",
+      "+test=backpressure +seed=2 +release=1.0",
+      "+test=fast_input +release=1.0",
+      "+test=framing +release=1.0",
+      "+test=ring +release=1.0",
+      "+test=reset_core +release=1.0",
+      "+test=reset_ring +release=1.0",
+      "+test=detector +release=1.0",
+      "+test=arithmetic +release=1.0",
+      "+test=settings +release=1.0",
+      "+test=reset_race +release=1.0"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/iru_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/iru_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_chirp_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "An FPGA Implementation of Iterative Hard Thresholding (dissertation), section 4.2.5.1"
+    ]
+  }
+}
