@@ -351,7 +351,7 @@ SPACING_WEAK = 6500.0
 FIRST_CASES = 41
 SPACING_CASES = 5
 DURING_CASES = 2
-RELEASE_PRIOR = [False] * 6 + [True] * 9
+RELEASE_PRIOR = [False] * 6 + [True] * 11
 
 
 def fields_differ(old, new):

@@ -135,10 +135,11 @@ module iru_ring (
     .data_out(request_core)
   );
 
-  // Until the first copy after a core reset, every cycle of a request is a
-  // copy. A transfer still under way at the release then serves as the fetch,
-  // and the ring is free again by the time the next update may come.
-  assign copy = request_core & ~(acknowledge & staging_valid);
+  // Every cycle of a request is a copy, which reloads the same holding value.
+  // A transfer still under way at a core release then serves as the fetch, so
+  // the ring is free again by the time the next update may come. The gate's
+  // enable stays a synchronizer output, never a term of the core reset.
+  assign copy = request_core;
 
   always_ff @(posedge clk) begin
     acknowledge <= request_core;
