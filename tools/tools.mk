@@ -80,3 +80,11 @@ endef
 # The bench in four-state simulation, with the kit's cell and SRAM models as the reset check takes them.
 # A failing run prints BENCH FAIL and still exits 0.
 BENCH_SIM_RUN = $(POPPY) sim -nospecify --threads $(THREADS) --timescale 1ns/1ps --top iru_tb
+
+# The register ring alone, synthesized onto the spare cells' types: the netlist first, then the RTL files
+SPARE_CONE_SYNTH = $(GATESYN) tools/spare_cone.tcl
+
+# The bench on a netlist from a random two-state start, as the sign-off's gate simulation starts, since the
+# scan flops hold X in four states. A failing run prints BENCH FAIL and still exits 0.
+NETLIST_SIM_RUN = $(POPPY) sim -nospecify --threads $(THREADS) --timescale 1ns/1ps --two-state=random:1 \
+    --two-state-module $(DESIGN) --top iru_tb
