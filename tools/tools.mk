@@ -88,3 +88,7 @@ SPARE_CONE_SYNTH = $(GATESYN) tools/spare_cone.tcl
 # scan flops hold X in four states. A failing run prints BENCH FAIL and still exits 0.
 NETLIST_SIM_RUN = $(POPPY) sim -nospecify --threads $(THREADS) --timescale 1ns/1ps --two-state=random:1 \
     --two-state-module $(DESIGN) --top iru_tb
+
+# The register ring's unit testbench, one sweep a run (+mode=NAME), with the kit's cell models untimed.
+# It exits 1 on $error.
+RING_BENCH_RUN = $(POPPY) sim -nospecify --threads 2 --timescale 1ns/1ps --top iru_ring_tb
