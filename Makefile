@@ -4,16 +4,33 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 DESIGN := iru
-BUILD := build/$(DESIGN)
-STAMPS := $(BUILD)/stamps
-LOGS := $(BUILD)/logs
 THREADS := 4
 .DEFAULT_GOAL := all
 
+# Releases. Release 1.0 is built from its own RTL through the whole flow. Release 1.1 is the routed layout of
+# 1.0 with the metal-only change of eco/, and its own synthesis is only the reference for equivalence.
+RELEASE ?= 1.1
+BASE_BUILD := build/$(DESIGN)-1.0
+ifeq ($(RELEASE),1.0)
+BUILD := $(BASE_BUILD)
+DESIGN_JSON := releases/1.0/design.json
+SIGNOFF_CONFIG := signoff/iru_1_0.toml
+FINAL := 15_final
+else ifeq ($(RELEASE),1.1)
+BUILD := build/$(DESIGN)
+DESIGN_JSON := design.json
+SIGNOFF_CONFIG := signoff/iru.toml
+FINAL := 17_eco_final
+else
+$(error RELEASE must be 1.0 or 1.1)
+endif
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+
 include tools/tools.mk
 
-# Sources, from design.json unless given on the command line
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# Sources of the release
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 # Kit views. The SRAMs' come from the kit's own folder, since the platform's copy of the 256x64 Liberty
 # limits A_DOUT to 6.4e-14 pF, which no net can meet.
@@ -92,6 +109,76 @@ $(eval $(call stage,13_global_route,$(BUILD)/12_repair_timing.odb $(SDC_FILES)))
 $(eval $(call stage,14_detail_route,$(BUILD)/13_global_route.odb $(SDC_FILES)))
 $(eval $(call stage,15_final,$(BUILD)/14_detail_route.odb $(SDC_FILES)))
 
+# Release 1.1: the patch on release 1.0's routed database, then the same final stage. The scan chains are 1.0's,
+# and the synthesis of 1.1 is the reference that sign-off compares the patched netlist with.
+ECO_PATCH := eco/release_1_1.eco
+
+.PHONY: base-layout
+base-layout:
+	$(MAKE) RELEASE=1.0 $(BASE_BUILD)/15_final.odb
+
+$(BUILD)/16_eco.odb: $(STAMPS)/16_eco.sum
+	@mkdir -p $(LOGS)
+	ECO_BASE=$(BASE_BUILD)/15_final.odb ECO_PATCH=$(ECO_PATCH) $(PNR_RUN) flow/16_eco.tcl 2>&1 | tee $(LOGS)/16_eco.log
+
+$(STAMPS)/16_eco.sum: base-layout $(BUILD)/1_synth.v FORCE
+	$(call stamp,flow/16_eco.tcl flow/settings.tcl $(ECO_PATCH) $(BASE_BUILD)/15_final.odb)
+
+# The patch's kept bad input names a pin on the wrong net, and the stage must stop at it
+ECO_CASE := tests/cases/eco_wrong_pin.eco
+
+.PHONY: eco-case
+eco-case: base-layout
+	rm -rf build/eco_case
+	mkdir -p build/eco_case
+	BUILD=build/eco_case ECO_BASE=$(BASE_BUILD)/15_final.odb ECO_PATCH=$(ECO_CASE) $(PNR_RUN) flow/16_eco.tcl \
+	    > build/eco_case/16_eco.log 2>&1; test $$? -ne 0
+	grep 'patch line 4: spare_44_mux/A1 is on spare_44_tie0_out, not spare_44_tie1_out' build/eco_case/16_eco.log
+	test ! -e build/eco_case/16_eco.odb
+
+# The change's cone at synthesis, with both releases' ring mapped onto the spare cells' types, against the
+# spares that lie within reach of the ring's core side. The kept bad input is a reach of 20 um, where no
+# spare lies.
+SPARE_DIR := build/spare_cone
+SPARE_TYPES := sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1
+RING_SOURCES := rtl/iru_pkg.sv rtl/iru_clock_gate.sv rtl/iru_sync.sv
+SPARE_CONE = python3 scripts/spare_cone.py --before $(SPARE_DIR)/ring_1_0.v --after $(SPARE_DIR)/ring_1_1.v \
+    --pin u_staging_gate.u_gate/GATE --spares $(SPARE_TYPES) --def $(BASE_BUILD)/15_final.def --near _26268_
+
+.PHONY: spare-cone
+spare-cone: base-layout
+	rm -rf $(SPARE_DIR)
+	mkdir -p $(SPARE_DIR)
+	SPARE_TYPES="$(SPARE_TYPES)" $(SPARE_CONE_SYNTH) $(SPARE_DIR)/ring_1_0.v $(RING_SOURCES) releases/1.0/iru_ring.sv \
+	    > $(SPARE_DIR)/ring_1_0.log 2>&1
+	SPARE_TYPES="$(SPARE_TYPES)" $(SPARE_CONE_SYNTH) $(SPARE_DIR)/ring_1_1.v $(RING_SOURCES) rtl/iru_ring.sv \
+	    > $(SPARE_DIR)/ring_1_1.log 2>&1
+	$(SPARE_CONE) --radius 20 > $(SPARE_DIR)/case.txt; test $$? -eq 1 && grep '^FAIL' $(SPARE_DIR)/case.txt
+	$(SPARE_CONE) --radius 250 | tee $(SPARE_DIR)/cone.txt
+
+# The case that release 1.0 failed, in gate simulation of both releases' final netlists: release 1.0 keeps the
+# old settings at edge 11, and release 1.1 takes the update there and passes the whole run
+ECO_BENCH_DIR := build/verif/eco_bench
+
+.PHONY: eco-bench
+eco-bench: $(BUILD)/$(FINAL).odb
+	rm -rf $(ECO_BENCH_DIR)
+	mkdir -p $(ECO_BENCH_DIR)
+	$(NETLIST_SIM_RUN) $(XCHECK_MODELS) $(BASE_BUILD)/15_final.v $(BENCH_FILES) +test=reset_core +period_ns=7.042 \
+	    > $(ECO_BENCH_DIR)/release_1_0.log 2>&1
+	grep -E '^RACE 8 .*edge 11 .*: old settings \(only the new allowed\)' $(ECO_BENCH_DIR)/release_1_0.log
+	tail -n 1 $(ECO_BENCH_DIR)/release_1_0.log | grep -x 'BENCH FAIL'
+	$(NETLIST_SIM_RUN) $(XCHECK_MODELS) $(BUILD)/$(FINAL).v $(BENCH_FILES) +test=reset_core +period_ns=7.042 \
+	    > $(ECO_BENCH_DIR)/release_1_1.log 2>&1
+	grep -E '^RACE 8 .*edge 11 .*: new settings' $(ECO_BENCH_DIR)/release_1_1.log
+	tail -n 1 $(ECO_BENCH_DIR)/release_1_1.log | grep -x 'BENCH PASS'
+
+$(BUILD)/17_eco_final.odb: $(STAMPS)/17_eco_final.sum
+	SDC=$(SDC_FUNC) ROUTED=16_eco FINAL=17_eco_final $(PNR_RUN) flow/15_final.tcl 2>&1 | tee $(LOGS)/17_eco_final.log
+
+$(STAMPS)/17_eco_final.sum: $(BUILD)/16_eco.odb $(SDC_FILES) FORCE
+	$(call stamp,flow/15_final.tcl flow/settings.tcl $(BUILD)/16_eco.odb $(SDC_FILES))
+
 # Timing after global placement, a report only
 $(BUILD)/8_timing.rpt: $(STAMPS)/8_timing.sum
 	@mkdir -p $(LOGS)
@@ -135,17 +222,17 @@ MACRO_GDS := $(foreach macro,$(MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
 .PHONY: route
 route: $(BUILD)/$(DESIGN).gds $(BUILD)/iru_routed.png
 
-$(BUILD)/$(DESIGN).gds: $(BUILD)/15_final.odb flow/gds.py
-	python3 flow/gds.py --def $(BUILD)/15_final.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+$(BUILD)/$(DESIGN).gds: $(BUILD)/$(FINAL).odb flow/gds.py
+	python3 flow/gds.py --def $(BUILD)/$(FINAL).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	    --gds $(CELL_GDS) $(MACRO_GDS) --map $(PLATFORM)/sg13g2.map --top $(DESIGN) --out $@ 2>&1 | tee $(LOGS)/gds.log
 
-$(BUILD)/iru_routed.png: $(BUILD)/15_final.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/15_final.def IMAGE=$@ \
+$(BUILD)/iru_routed.png: $(BUILD)/$(FINAL).odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(FINAL).def IMAGE=$@ \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/image.tcl 2>&1 | tee $(LOGS)/image_routed.log
 
 # The README's picture of the routed block, small enough to commit
-doc/iru_layout.png: $(BUILD)/15_final.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/15_final.def IMAGE=$@ IMAGE_WIDTH=1200 \
+doc/iru_layout.png: $(BUILD)/$(FINAL).odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(FINAL).def IMAGE=$@ IMAGE_WIDTH=1200 \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/image.tcl 2>&1 | tee $(LOGS)/image_doc.log
 
 # Scan shift through every chain of the final netlist, then on a copy with one flop of chain 3 bypassed,
@@ -154,16 +241,16 @@ SCAN_DIR := $(BUILD)/scan_shift
 SCAN_MODELS := $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(foreach macro,$(MACROS),$(SRAM_VIEWS)/verilog/$(macro).v) \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
-SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(BUILD)/scan_chains.txt --netlist $(BUILD)/15_final.v \
+SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(BASE_BUILD)/scan_chains.txt --netlist $(BUILD)/$(FINAL).v \
     --cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v --models $(SCAN_MODELS)
 
 .PHONY: scan-shift scan-shift-case
-scan-shift: $(BUILD)/15_final.odb
+scan-shift: $(BUILD)/$(FINAL).odb
 	$(SCAN_SHIFT) --out $(SCAN_DIR)/chains
 	$(SCAN_SIM_RUN) $(SCAN_DIR)/chains/files.f 2>&1 | tee $(SCAN_DIR)/chains.log
 	grep -q '^SCAN PASS' $(SCAN_DIR)/chains.log
 
-scan-shift-case: $(BUILD)/15_final.odb
+scan-shift-case: $(BUILD)/$(FINAL).odb
 	$(SCAN_SHIFT) --skip 3 --out $(SCAN_DIR)/skipped
 	$(SCAN_SIM_RUN) $(SCAN_DIR)/skipped/files.f > $(SCAN_DIR)/skipped.log 2>&1; \
 	    test $$? -eq 1 && grep '^SCAN FAIL' $(SCAN_DIR)/skipped.log
@@ -182,7 +269,7 @@ CORNER_LIBS_typ_1p20V_25C := $(CELL_TYP_LIB) $(MACRO_TYP_LIBS)
 CORNER_LIBS_fast_1p32V_m40C := $(CELL_FAST_LIB) $(MACRO_FAST_LIBS)
 
 define handoff_model
-HANDOFF=$(HANDOFF) CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" MODEL_SDC=$(MODEL_SDC)/$(SDC_FUNC) \
+FINAL=$(FINAL) HANDOFF=$(HANDOFF) CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" MODEL_SDC=$(MODEL_SDC)/$(SDC_FUNC) \
     $(PNR_RUN) flow/handoff_model.tcl 2>&1 | tee $(LOGS)/handoff_$(1).log
 
 endef
@@ -192,14 +279,14 @@ handoff: $(BUILD)/$(DESIGN).gds
 	rm -rf $(HANDOFF) $(MODEL_SDC)
 	mkdir -p $(HANDOFF) $(MODEL_SDC)/constraints
 	cp $(BUILD)/$(DESIGN).gds $(HANDOFF)/
-	cp $(BUILD)/15_final.v $(HANDOFF)/$(DESIGN).v
-	HANDOFF=$(HANDOFF) $(PNR_RUN) flow/handoff_abstract.tcl 2>&1 | tee $(LOGS)/handoff_abstract.log
+	cp $(BUILD)/$(FINAL).v $(HANDOFF)/$(DESIGN).v
+	FINAL=$(FINAL) HANDOFF=$(HANDOFF) $(PNR_RUN) flow/handoff_abstract.tcl 2>&1 | tee $(LOGS)/handoff_abstract.log
 	sed -i 's/^  CLASS BLOCK ;$$/&\n  SYMMETRY X Y ;/' $(HANDOFF)/$(DESIGN).lef
 	grep -q '^  SYMMETRY X Y ;$$' $(HANDOFF)/$(DESIGN).lef
 	python3 scripts/scale_spef.py $(HANDOFF)/$(DESIGN)_nominal.spef 1.12 $(HANDOFF)/$(DESIGN)_slow_1p08V_125C.spef
 	python3 scripts/scale_spef.py $(HANDOFF)/$(DESIGN)_nominal.spef 0.88 $(HANDOFF)/$(DESIGN)_fast_1p32V_m40C.spef
 	mv $(HANDOFF)/$(DESIGN)_nominal.spef $(HANDOFF)/$(DESIGN)_typ_1p20V_25C.spef
-	HANDOFF=$(HANDOFF) $(PNR_RUN) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc.log
+	FINAL=$(FINAL) HANDOFF=$(HANDOFF) $(PNR_RUN) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc.log
 	! grep -l '^source' $(HANDOFF)/*.sdc
 	for file in $(SDC_FILES); do \
 	    grep -v '^set_driving_cell' $$file | sed 's#^source constraints/#source $(MODEL_SDC)/constraints/#' \
@@ -225,7 +312,7 @@ CORNER=$(1) HANDOFF=$(HANDOFF) READBACK=$(2) READBACK_LEF=$(3) \
 endef
 
 define readback_corner
-CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" HANDOFF=$(HANDOFF) READBACK=$(READBACK) \
+FINAL=$(FINAL) CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" HANDOFF=$(HANDOFF) READBACK=$(READBACK) \
     MODEL_SDC=$(MODEL_SDC)/$(SDC_FUNC) $(PNR_RUN) flow/handoff_readback_block.tcl \
     > $(READBACK)/block_$(1).log 2>&1 || { tail -5 $(READBACK)/block_$(1).log; false; }
 $(call readback_top,$(1),$(READBACK),$(HANDOFF)/$(DESIGN).lef)
@@ -236,7 +323,7 @@ $(call readback_sdc,$(1),shift,handoff,$(HANDOFF)/$(DESIGN)_shift.sdc)
 endef
 
 define readback_sdc
-CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" HANDOFF=$(HANDOFF) SDC=$(4) \
+FINAL=$(FINAL) CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" HANDOFF=$(HANDOFF) SDC=$(4) \
     REPORT=$(READBACK)/sdc_$(2)_$(3)_$(1).rpt $(PNR_RUN) flow/handoff_readback_sdc.tcl \
     > $(READBACK)/sdc_$(2)_$(3)_$(1).log 2>&1 || { tail -5 $(READBACK)/sdc_$(2)_$(3)_$(1).log; false; }
 
@@ -256,26 +343,31 @@ handoff-readback:
 	$(READBACK_JUDGE) --top $(READBACK) --corners $(CORNERS) --constraints --gds $(HANDOFF)/$(DESIGN).gds \
 	    | tee $(READBACK)/readback.txt
 
-# Feed points of the IR check, where the SoC's TopMetal2 straps cross the block's TopMetal1 straps
-signoff/iru.power.toml: $(BUILD)/15_final.odb scripts/power_sources.py
-	python3 scripts/power_sources.py $(BUILD)/15_final.def --pitch 100 --offset 25 --out $@
+# Feed points of the IR check, where the SoC's TopMetal2 straps cross the block's TopMetal1 straps. The grid is
+# release 1.0's in both releases.
+signoff/iru.power.toml: base-layout scripts/power_sources.py
+	python3 scripts/power_sources.py $(BASE_BUILD)/15_final.def --pitch 100 --offset 25 --out $@
 
 # Whole sign-off of the routed block: the layout rebuilt as needed, the project's own checks of it, then the
 # sign-off run. Every step runs even after a failure, and any failure fails the whole.
-SIGNOFF_OUT := build/backend/signoff
+SIGNOFF_OUT := build/backend/signoff$(if $(filter 1.0,$(RELEASE)),-1.0)
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-floorplan signoff-run
+RELEASE_CHECKS := $(if $(filter 1.1,$(RELEASE)),ring-bench eco-case spare-cone eco-bench)
+
 signoff:
 	$(MAKE) -k route handoff handoff-readback scan-shift scan-shift-case xcheck bench-four-state signoff-floorplan \
-	    signoff-run
+	    $(RELEASE_CHECKS) signoff-run
 
-signoff-floorplan: $(BUILD)/15_final.odb
-	python3 flow/checks/floorplan.py --start $(BUILD)/6_scan.def --placed $(BUILD)/15_final.def --legal \
+signoff-floorplan: $(BUILD)/$(FINAL).odb
+	python3 flow/checks/floorplan.py --start $(BASE_BUILD)/6_scan.def --placed $(BUILD)/$(FINAL).def --legal \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
+# The LVS extractor crashes at start-up without a HOME, so a run without one gets a folder under build/
 signoff-run: route signoff/iru.power.toml
-	signoff run signoff/iru.toml -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 \
+	mkdir -p build/home
+	HOME="$${HOME:-$(CURDIR)/build/home}" signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(LOGS)/signoff.log
 
 # Each check must reject its kept bad input, with a finding rather than a crash
@@ -318,8 +410,8 @@ xcheck:
 # Every bench run of design.json in four-state simulation, where an X that reaches a checked output fails.
 # The reset check's kept bad input, an output stage without the reset of out_valid, must fail it first.
 FOUR_STATE_DIR := build/verif/four_state
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
 .PHONY: bench-four-state
 bench-four-state:
@@ -339,6 +431,39 @@ bench-four-state:
 	done; \
 	test $$failed -eq 0
 
+# The register ring alone, in every sweep of its testbench. Two kept bad inputs must fail first: release 1.0's
+# ring ignores an update at edge 11 after a core release, and a copy term cleared by staging_valid lets a core
+# reset move the staging gate's enable between clk edges.
+RING_BENCH_DIR := build/verif/ring_bench
+RING_BENCH_CASE := tests/cases/ring_copy_cleared_by_valid.patch
+RING_BENCH_MODES := release ringreset assert s4 long fetch
+RING_BENCH_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                    rtl/iru_sync.sv rtl/iru_reset_sync.sv rtl/iru_clock_gate.sv
+
+.PHONY: ring-bench
+ring-bench:
+	rm -rf $(RING_BENCH_DIR)
+	mkdir -p $(RING_BENCH_DIR)/case/rtl
+	$(RING_BENCH_RUN) $(RING_BENCH_FILES) releases/1.0/iru_ring.sv tb/iru_ring_tb.sv +mode=release \
+	    > $(RING_BENCH_DIR)/release_1_0.log 2>&1; \
+	    test $$? -eq 1 && grep -q 'update at edge 11 after the release ignored' $(RING_BENCH_DIR)/release_1_0.log \
+	    && grep '^RING FAIL release:' $(RING_BENCH_DIR)/release_1_0.log
+	cp rtl/iru_ring.sv $(RING_BENCH_DIR)/case/rtl/
+	patch -s -p1 -d $(RING_BENCH_DIR)/case < $(RING_BENCH_CASE)
+	$(RING_BENCH_RUN) $(RING_BENCH_FILES) $(RING_BENCH_DIR)/case/rtl/iru_ring.sv tb/iru_ring_tb.sv +mode=assert \
+	    > $(RING_BENCH_DIR)/case.log 2>&1; \
+	    test $$? -eq 1 && grep -q 'copy enable changed to . between clk edges' $(RING_BENCH_DIR)/case.log \
+	    && grep '^RING FAIL assert:' $(RING_BENCH_DIR)/case.log
+	failed=0; \
+	for mode in $(RING_BENCH_MODES); do \
+	    log=$(RING_BENCH_DIR)/$$mode.log; \
+	    $(RING_BENCH_RUN) $(RING_BENCH_FILES) rtl/iru_ring.sv tb/iru_ring_tb.sv +mode=$$mode > $$log 2>&1; \
+	    status=$$?; result=$$(tail -n 1 $$log); echo "$$result"; \
+	    if [ $$status -ne 0 ] || [[ "$$result" != "RING PASS $$mode:"* ]]; then failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
 # Equivalence of the netlist after global placement with the RTL
 $(BUILD)/7_global_place.v: $(BUILD)/7_global_place.odb
 	$(PNR_NETLIST)
@@ -349,7 +474,7 @@ equivalence-placed: $(BUILD)/7_global_place.v $(BUILD)/1_synth.v
 
 # Landing check. Every step runs in this order even after a failure, and any failure fails the whole.
 ci:
-	$(MAKE) -k ci-model ci-source ci-flow equivalence-placed ci-early
+	$(MAKE) -k ci-model ci-source ring-bench ci-flow equivalence-placed ci-early
 
 ci-model:
 	python3 -m pytest -q model

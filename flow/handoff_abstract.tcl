@@ -7,7 +7,7 @@ read_liberty $::env(CELL_SLOW_LIB)
 foreach lib $::env(MACRO_SLOW_LIBS) {
     read_liberty $lib
 }
-read_db $::env(BUILD)/15_final.odb
+read_db $::env(BUILD)/$::env(FINAL).odb
 write_abstract_lef $handoff/$::env(DESIGN).lef
 
 source $::env(PLATFORM)/setRC.tcl

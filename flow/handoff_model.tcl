@@ -7,7 +7,7 @@ set corner $::env(CORNER)
 foreach lib $::env(CORNER_LIBS) {
     read_liberty $lib
 }
-read_db $::env(BUILD)/15_final.odb
+read_db $::env(BUILD)/$::env(FINAL).odb
 read_spef $handoff/$::env(DESIGN)_$corner.spef
 
 # The model's constraints leave out the ports' driving cell, which the model would otherwise count into

@@ -6,7 +6,7 @@ set report $::env(READBACK)/block_$corner.rpt
 foreach lib $::env(CORNER_LIBS) {
     read_liberty $lib
 }
-read_db $::env(BUILD)/15_final.odb
+read_db $::env(BUILD)/$::env(FINAL).odb
 read_spef $::env(HANDOFF)/$::env(DESIGN)_$corner.spef
 
 # The constraints the models were written from, read with the tree flag down so that the port budgets are

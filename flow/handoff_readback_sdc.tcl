@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 foreach lib $::env(CORNER_LIBS) {
     read_liberty $lib
 }
-read_db $::env(BUILD)/15_final.odb
+read_db $::env(BUILD)/$::env(FINAL).odb
 read_spef $::env(HANDOFF)/$::env(DESIGN)_$::env(CORNER).spef
 read_sdc $::env(SDC)
 

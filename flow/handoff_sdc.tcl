@@ -17,7 +17,7 @@ dict for {corner files} $libraries {
         read_liberty $lib
     }
 }
-read_db $::env(BUILD)/15_final.odb
+read_db $::env(BUILD)/$::env(FINAL).odb
 foreach corner $corners {
     read_spef -name $corner $handoff/${design}_$corner.spef
 }
