@@ -9,6 +9,15 @@ specification* or *Viborg-IRU interface*, and none relaxed a requirement. The
 last column names the test or run that covers it. Bench runs are those of
 *Viborg-IRU verification*.
 
+The RTL change of release 1.1 was reviewed on its own, from the change, the
+ring's RTL and the interface. Each case was worked edge by edge and run on a
+testbench of the ring alone, with the reset synchronizers wired as in the
+block, against the old RTL and the new. That gave E1 to E4, and the testbench
+became ``tb/iru_ring_tb.sv`` (``make ring-bench``). The review also worked
+ring resets before and after the core's copy during a core reset, updates
+every 10 cycles during a long core reset, the fetch with no update, and a
+second acknowledge for one request, and found no fault in them.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 32 25
@@ -131,3 +140,53 @@ last column names the test or run that covers it. Bench runs are those of
      - medium
      - The 64-hit reload lifts the average from zero.
      - model test of that case; bench run ``detector``
+   * - E1
+     - An update whose copy fell inside a core reset left ``staging_valid``
+       low, so the fetch after the release ran a second handshake and an
+       update at the 11th ``ring_clk`` edge after the release was ignored. In
+       the ring testbench release 1.0 ignored it at 73 of 640 release points,
+       all 1.6 to 39.6 ns after the update edge.
+     - medium
+     - The core copies on every cycle of a request, so a transfer still under
+       way at the release serves as the fetch. No release point from 20 ns
+       before the update edge to 300 ns after it ignored an update at edge 10
+       or 11.
+     - bench run ``reset_core``, edge 11 judged strictly with the release at
+       11 points of an update's handshake; ``make eco-bench`` on both
+       releases' routed netlists; ``make ring-bench`` sweep ``release``, which
+       release 1.0's ring fails
+   * - E2
+     - The first form of the change cleared the copy term with
+       ``staging_valid``, which the core reset clears asynchronously, so a core
+       reset could move the staging clock gate's enable between ``clk`` edges
+       (0.1 ns before one in the ring testbench). The gate's latch could then go
+       metastable and leave a mix of bits in staging during the reset, which
+       the reload at the rise of ``staging_valid`` hides at the ports.
+     - low
+     - The copy term is the synchronized request alone, which reloads the
+       same holding value on every cycle of a request.
+     - ``make ring-bench`` sweep ``assert``, which fails on the first form
+       (a kept bad input) at 227 of 501 core resets; the enable's cone after
+       synthesis (``make spare-cone``). A zero-delay testbench cannot show the
+       latch itself.
+   * - E3
+     - A ring reset 5 to 20 ns after a core release, while an update's
+       transfer is under way, leaves the update in the core, where release
+       1.0 mostly fetched the reset values. Either is a whole value, and the
+       core was released first at the ports.
+     - low
+     - *Viborg-IRU interface* states it under the ring reset.
+     - ``make ring-bench`` sweep ``ringreset``, which takes either whole
+       value; no run of the block's bench hits it
+   * - E4
+     - S4 again: a ring reset at each ``ring_clk`` edge after a taken update,
+       against the core's copy, now that the core copies until the request
+       falls. The gap from the last staging load to the next change of the
+       holding register shrinks.
+     - none
+     - No change. The request reaches the core at most 28 ns after the ring
+       reset clears it, and the holding register changes more than 80 ns
+       after it, so at least 52 ns remain. The ring testbench saw no mixed
+       value, and at least 66.5 ns from a staging load to the next change.
+     - bench run ``reset_race`` and its core-reset twin; ``make ring-bench``
+       sweep ``s4``

@@ -7,6 +7,11 @@ decimation chain on its north side and the range FFT on its south side. This
 note lists what chip integration needs beyond the port table of *Viborg-IRU
 interface*.
 
+It holds for releases 1.0 and 1.1. Release 1.1 is release 1.0's layout with
+two nets rewired on Metal1 to Metal3 (see Spare cells), so its cells, clock
+tree, pins, grid and outline are release 1.0's, and the figures below are
+release 1.0's where no other run is named.
+
 Views
 -----
 
@@ -233,6 +238,14 @@ group's own inverter, whose input is tied low. A spare flip-flop that is
 taken into use gets its clock from a leaf net of the clock tree that drives
 fewer than eight pins, since the kit's fanout limit of 8 binds the tree too,
 and it stays off the scan chains unless the change also restitches them.
+
+Release 1.1 is such a change (``eco/release_1_1.eco``). It needs no spare
+logic cell: the acknowledge input of the nor2b that forms the ring's copy term
+moves to ``spare_44_tie1_out``, which now drives seven pins, one of them
+functional. Every spare logic cell of all 51 groups is still free for later
+changes. A later change that takes ``spare_44_mux`` or ``spare_44_flop`` must
+keep ``spare_44_tie1_out`` low, or move the nor2b's input to another tie net
+first.
 
 Power
 -----

@@ -191,9 +191,11 @@ After a core reset, ``in_ready`` rises at most 9 ``clk`` cycles plus 6
 or after ``ring_rst_n`` is released if that comes later. The core's reset
 synchronizer and its fetch request take 3 ``clk`` cycles, the request passes
 two ``ring_clk`` flops and is raised at the next edge, and the copied settings
-reach ``in_ready`` 4 ``clk`` cycles after that. An update that is still under
-way at the release adds up to 2 ``clk`` and 3 ``ring_clk`` cycles, because the
-fetch waits until that update's handshake is idle. After a ring reset the
+reach ``in_ready`` 4 ``clk`` cycles after that. An update whose request the
+core's synchronizer still holds at the first ``clk`` edge after the core's
+reset ends is copied at that edge and needs no fetch. One whose handshake is
+returning to idle adds up to 2 ``clk`` and 3 ``ring_clk`` cycles, because the
+fetch waits until that handshake is idle. After a ring reset the
 ring's own synchronizer adds 2 ``ring_clk`` cycles instead, which stays within
 the same bound.
 
@@ -348,12 +350,12 @@ register keeps its value for a later update.
 
 These figures hold with ``clk`` at 142 MHz. A ``ring_update`` in the first 10
 ``ring_clk`` cycles after ``rst_n`` is released may also be ignored, because
-the core's own fetch uses the handshake then. When an update is still under
-way at the release, the fetch first waits for that update's handshake to
-return to idle, and the window is 13 cycles, whatever the table above gives
-for the spacing from that update. For example, with an update taken
-8 ns before the release, a second update at the 11th ``ring_clk`` edge after
-the release is ignored, and one at the 14th is taken.
+the core's own fetch uses the handshake then. From the 11th edge after the
+release on, an update that also comes 10 or more cycles after the last taken
+update is always taken, whatever was under way at the release. An update whose
+transfer is still under way at the release serves as the core's fetch, so it
+does not hold the ring for a second handshake. Release 1.0 gave a window of 13
+cycles when an update was under way at the release.
 
 Resets
 ------
@@ -385,7 +387,10 @@ Ring reset alone (``ring_rst_n``)
   reset through its reset synchronizer, so ``ring_shift`` and ``ring_update``
   are ignored while ``ring_rst_n`` is low
   and at the first two ``ring_clk`` edges after it rises, and taken from the
-  third edge on.
+  third edge on. This also holds for a ring reset that comes just after a core
+  release. When an update's transfer is under way then, the core may have
+  copied it at its first ``clk`` edge, up to 3 ``clk`` cycles after ``rst_n``
+  rises, and it keeps that value.
 
 Both resets
   At power-up both resets must be asserted together for at least four cycles
@@ -406,9 +411,9 @@ Requests that meet
      - allowed, and the transfer is not disturbed because it carries the
        holding register
    * - ring update during a core reset
-     - the transfer completes, and the core's fetch after the release copies
-       the holding register again, so the update is in force from the first
-       chirp after the release
+     - the transfer completes, and the core copies the holding register
+       again after the release, by its fetch or by a transfer still under way,
+       so the update is in force from the first chirp after the release
    * - ring reset and a transfer into the core
      - the core receives the whole transfer or none of it
    * - release of the core reset during a ring reset

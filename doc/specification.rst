@@ -574,8 +574,15 @@ Spare cells
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8151635. The first full pass to GDS and the
-whole sign-off run showed no further need for RTL changes. A later change to
-``rtl/`` needs a reason from a report, a review or a failing test, and is
-made as an engineering change order with its own sign-off configuration.
+The RTL of release 1.0 was frozen at commit 8151635, after the first full
+pass to GDS and the whole sign-off run. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and is made as an
+engineering change order with its own sign-off configuration.
+
+Release 1.1 changes one line of the register ring for the failing case of
+``reset_core`` (*Viborg-IRU verification*, Interface corrected by a run): the
+core's copy term is the synchronized request alone. The RTL is frozen again
+at commit b764fb1. The change is made in metal on release 1.0's routed layout
+(``eco/release_1_1.eco``), and release 1.0's ring is kept in ``releases/1.0/``
+so that both releases still build.
 

@@ -103,8 +103,8 @@ Runs
    * - ``reset_core``
      - core reset in mid-traffic, a sample offered in the first cycle after
        the release, updates during a core reset, and updates at ``ring_clk``
-       edges 1 to 12 after the release, two of them after an update taken
-       just before the release
+       edges 1 to 14 after the release, eleven of them with the release at
+       points of an earlier update's handshake
    * - ``reset_ring``
      - ring reset in mid-traffic and during an update, ring access in the first
        cycles after the release, and a core reset inside a ring reset of 24
@@ -186,8 +186,8 @@ state whichever setting the chirp ran with.
 In ``reset_core`` an update during a core reset, released 12 ``ring_clk``
 cycles later or right after it, must be in force for the first chirp after
 the release. The updates after a release follow the interface's rule for the
-first 10 ``ring_clk`` cycles after a release, or 13 where an update was
-under way at the release, and its spacing table otherwise. In
+first 10 ``ring_clk`` cycles after a release, whatever was under way at the
+release, and its spacing table otherwise. In
 ``reset_ring`` the core is reset and released inside a ring reset of 24
 cycles, and the next chirp must run with the reset values. In ``backpressure``
 the testbench holds ``out_ready`` low at ``out_last`` of chirp 1 until chirp 2
@@ -288,13 +288,21 @@ with the first update's settings::
 
     RACE 8 chirp 14: update at ring_clk edge 11 after a core release that came 7.6 ns after a taken update: old settings (only the new allowed)
 
-The core's fetch after the release waits until the first update's handshake
-is idle, about six ``ring_clk`` cycles, and then runs a handshake of its own,
-so the ring stays busy until the 12th edge after the release. That wait is
-the designed order, which the fetch bound under Sample input already counts,
-and an update that meets a busy ring is ignored by design. The window after a
-release had been worked out without it. *Viborg-IRU interface* now gives a
-window of 13 cycles when an update is under way at the release, and the RTL
-was left as it is. The case stays in the run and now accepts either outcome
-at edge 11 (it sees the old settings), and a further case at edge 14 must see
-the new ones.
+The first update's copy fell inside the core reset, which kept
+``staging_valid`` low, so the core's fetch after the release waited until that
+handshake was idle and then ran a handshake of its own. The ring stayed busy
+until the 12th edge after the release. For release 1.0 the interface was
+widened to a window of 13 cycles in that case and the RTL was left as it was.
+
+Release 1.1 changes the RTL instead. The core copies the holding register on
+every cycle of a request, so a transfer still under way at the release serves
+as the fetch, and the single rule of *Viborg-IRU interface* holds again. The
+run judges edge 11 strictly, and its release points now span an update's
+handshake: the release comes 2 to 34 ``clk`` falling edges after a taken
+update, or 1 or 2 ``clk`` periods before its edge, and the second update comes
+at edge 11 (at edge 14 for one point). Release 1.0's RTL still fails the run
+at the first case, and passes it with ``+release=1.0``, which restores the
+13-cycle rule for building and signing off release 1.0. ``make eco-bench``
+runs the case on both releases' routed netlists in gate simulation (release
+1.0 sees the old settings, release 1.1 the new), and ``runs/eco_release_1_1.rst``
+records the change.
