@@ -173,6 +173,18 @@ eco-bench: $(BUILD)/$(FINAL).odb
 	grep -E '^RACE 8 .*edge 11 .*: new settings' $(ECO_BENCH_DIR)/release_1_1.log
 	tail -n 1 $(ECO_BENCH_DIR)/release_1_1.log | grep -x 'BENCH PASS'
 
+# Worst paths through the patched pin at every corner and mode, on both releases' final databases
+ECO_PINS := _26268_/Y
+
+.PHONY: eco-timing
+eco-timing: $(BUILD)/$(FINAL).odb
+	mkdir -p build/eco_timing
+	BUILD=$(BASE_BUILD) FINAL=15_final ECO_PINS=$(ECO_PINS) REPORT=build/eco_timing/release_1_0.rpt \
+	    $(PNR_RUN) flow/eco_timing.tcl > build/eco_timing/release_1_0.log 2>&1
+	BUILD=$(BUILD) FINAL=$(FINAL) ECO_PINS=$(ECO_PINS) REPORT=build/eco_timing/release_1_1.rpt \
+	    $(PNR_RUN) flow/eco_timing.tcl > build/eco_timing/release_1_1.log 2>&1
+	paste build/eco_timing/release_1_0.rpt build/eco_timing/release_1_1.rpt | grep -E 'setup|hold|_26268_|^[a-z_]'
+
 $(BUILD)/17_eco_final.odb: $(STAMPS)/17_eco_final.sum
 	SDC=$(SDC_FUNC) ROUTED=16_eco FINAL=17_eco_final $(PNR_RUN) flow/15_final.tcl 2>&1 | tee $(LOGS)/17_eco_final.log
 
