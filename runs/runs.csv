@@ -20,3 +20,6 @@ release_signoff,cf688c1,15_final,0.700,0.000,0.086,0,0,662154,flow's own figures
 release_signoff,cf688c1,signoff,0.609,0.000,0.079,0,0,662154,make signoff with --record on a clean checkout: SIGNOFF PASS with 29 checks; die area 1977286 um2 within its goal; IR drop 0.083%; power 27.76 mW on the sustained workload; project checks passed
 release_signoff,cf688c1,signoff --only power ir,,,,,,662154,same layout with the SoC's straps every 200 um: IR drop 0.087%; one strap of each net: 0.238%
 release_signoff,1e815c7,signoff --release,0.609,0.000,0.079,0,0,662154,make signoff with --release on a clean checkout of release 1.0: SIGNOFF PASS with 30 checks and nothing open; record within 2% on all 17 figures; DRC main rules only at a release; project checks passed
+eco_1_1,5f410d0,16_eco,,,,,0,662154,patch of eco/release_1_1.eco on release 1.0's 15_final.odb: 1 pin moved; 2 nets rerouted; 0 router and antenna violations; no cell added or moved
+eco_1_1,5f410d0,signoff --record,0.609,0.000,0.079,0,0,662154,make signoff SIGNOFF_FLAGS=--record on a clean checkout: SIGNOFF PASS with 30 checks; frozen passed with 0 cells added; removed; resized or moved and 2 nets rerouted; project checks passed
+release_1_0_rebuild,5f410d0,signoff,0.609,0.000,0.079,0,0,662154,make signoff RELEASE=1.0 on a clean checkout: SIGNOFF PASS with 30 checks; record within 2% of release 1.0 on all 17 figures

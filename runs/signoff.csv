@@ -9,8 +9,8 @@ iru,exceptions,12
 iru,hold_slack_ns,0.079426
 iru,max_delays_ns,7
 iru,period_ns,7.042
-iru,power_mw,27.764
+iru,power_mw,27.7643
 iru,setup_slack_ns,0.609281
-iru,synth_cells,31431
+iru,synth_cells,31562
 iru,timed_endpoints,24403
-iru,wire_length_um,2.04823e+06
+iru,wire_length_um,2.04826e+06
