@@ -245,6 +245,23 @@ Checks beyond the testbench
      - a random pattern comes out of every ``scan_out`` after exactly its
        chain's length on the final netlist; it must first fail on a copy with
        one flop of chain 3 bypassed
+   * - register ring testbench
+     - ``make ring-bench``
+     - the ring and its two reset synchronizers alone, in six sweeps: core
+       releases from 20 ns before an update edge to 300 ns after it, ring
+       resets around a core release, core resets during a transfer, ring
+       resets at every edge of the handshake (S4), updates during a long core
+       reset, and the fetch. Holding must be stable at every staging load,
+       each request gets one acknowledge, staging equals holding when
+       ``staging_valid`` rises, the staging gate's enable changes only at
+       ``clk`` edges, and an update at edge 11 after a release is taken. It
+       must first fail on release 1.0's ring (sweep ``release``) and on the
+       first form of release 1.1's copy term (sweep ``assert``)
+   * - failing case on the routed netlists
+     - ``make eco-bench``
+     - ``reset_core`` in gate simulation from a random start: release 1.0's
+       netlist must keep the old settings at edge 11 and fail, release 1.1's
+       must pass
    * - model tests
      - ``python3 -m pytest model``
      - the transform against a floating-point DFT on single tones, rounding,
@@ -258,7 +275,10 @@ which only the tester takes), and caught 27 of 30 mutants over all modules and
 19 of 20 in control logic. With ``reset_race`` added and ``workload`` made
 sustained, the runs of the working tree on top of commit 07548c0 reach the
 same figures (``signoff run signoff/iru.toml --only bench,coverage,mutants``),
-with 12.7 s of RTL simulation for the twelve runs.
+with 12.7 s of RTL simulation for the twelve runs. Release 1.1's RTL, with the
+stricter ``reset_core``, reaches them too in its recorded sign-off
+(``runs/eco_release_1_1.rst``): 100% of lines and branches, 90% of all mutants
+and 95% of control mutants, with 10.9 s of RTL simulation.
 
 With the requests that meet added, the bench reaches 100% of lines and
 branches and catches 27 of 30 and 19 of 20 mutants, with the same four

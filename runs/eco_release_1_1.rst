@@ -259,3 +259,20 @@ What went unchecked
   core release leaves the update in the core) could also arise with the ring reset a few ns before the
   release at the pins. Only the ring's testbench runs E3; no run of the block's bench does.
 * No spare logic cell was used, so a metal-only change through one is still untried on this block.
+
+Release run
+-----------
+
+Commit a9a7750 holds these records and is release 1.1. ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of it, with an empty ``HOME``, rebuilt release 1.0's layout, patched it, ran the
+project's own checks and then the sign-off command with the release bars, in 32 minutes::
+
+    SIGNOFF PASS iru: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  frozen       15 of 15 items passed, 165 s
+    PASS  record       17 of 17 items passed, 0 s
+
+Nothing was open, and the record check found all 17 figures within 2% of the recorded run above. As
+for release 1.0, the DRC of a release of over 10,000 cells ran the kit's main rules only (``note: the
+kit's extra rules were not run: this is a release of over 10,000 cells``). The extra rules ran with
+no marker in the recorded run on the same layout. The project's own checks passed as in the recorded
+run, each after its kept bad input had failed.

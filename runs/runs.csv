@@ -23,3 +23,4 @@ release_signoff,1e815c7,signoff --release,0.609,0.000,0.079,0,0,662154,make sign
 eco_1_1,5f410d0,16_eco,,,,,0,662154,patch of eco/release_1_1.eco on release 1.0's 15_final.odb: 1 pin moved; 2 nets rerouted; 0 router and antenna violations; no cell added or moved
 eco_1_1,5f410d0,signoff --record,0.609,0.000,0.079,0,0,662154,make signoff SIGNOFF_FLAGS=--record on a clean checkout: SIGNOFF PASS with 30 checks; frozen passed with 0 cells added; removed; resized or moved and 2 nets rerouted; project checks passed
 release_1_0_rebuild,5f410d0,signoff,0.609,0.000,0.079,0,0,662154,make signoff RELEASE=1.0 on a clean checkout: SIGNOFF PASS with 30 checks; record within 2% of release 1.0 on all 17 figures
+release_1_1,a9a7750,signoff --release,0.609,0.000,0.079,0,0,662154,make signoff SIGNOFF_FLAGS=--release on a clean checkout of release 1.1: SIGNOFF PASS with 31 checks and nothing open; frozen passed; record within 2% on all 17 figures; DRC main rules only at a release; project checks passed
