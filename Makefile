@@ -7,30 +7,49 @@ DESIGN := iru
 THREADS := 4
 .DEFAULT_GOAL := all
 
-# Releases. Release 1.0 is built from its own RTL through the whole flow. Release 1.1 is the routed layout of
-# 1.0 with the metal-only change of eco/, and its own synthesis is only the reference for equivalence.
-RELEASE ?= 1.1
+# Releases. Releases 1.0 and 1.1 are built from their own copies under releases/, which later work leaves as
+# they are: 1.0 through the whole flow from its RTL, and 1.1 as the routed layout of 1.0 with the metal-only
+# change of eco/, whose own synthesis is only the reference for equivalence. Release 1.2 is a new layout from
+# rtl/ and flow/.
+RELEASE ?= 1.2
 BASE_BUILD := build/$(DESIGN)-1.0
 ifeq ($(RELEASE),1.0)
 BUILD := $(BASE_BUILD)
 DESIGN_JSON := releases/1.0/design.json
+FLOW_DIR := releases/1.1/flow
 SIGNOFF_CONFIG := signoff/iru_1_0.toml
+POWER_CONFIG := signoff/iru.power.toml
 FINAL := 15_final
 else ifeq ($(RELEASE),1.1)
+BUILD := build/$(DESIGN)-1.1
+DESIGN_JSON := releases/1.1/design.json
+FLOW_DIR := releases/1.1/flow
+SIGNOFF_CONFIG := signoff/iru_1_1.toml
+POWER_CONFIG := signoff/iru.power.toml
+FINAL := 17_eco_final
+else ifeq ($(RELEASE),1.2)
 BUILD := build/$(DESIGN)
 DESIGN_JSON := design.json
+FLOW_DIR := flow
 SIGNOFF_CONFIG := signoff/iru.toml
-FINAL := 17_eco_final
+POWER_CONFIG := signoff/iru_1_2.power.toml
+FINAL := 15_final
 else
-$(error RELEASE must be 1.0 or 1.1)
+$(error RELEASE must be 1.0, 1.1 or 1.2)
 endif
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
+SUFFIX := $(if $(filter 1.2,$(RELEASE)),,-$(RELEASE))
+VERIF := build/verif$(SUFFIX)
+
+# Release 1.1 keeps release 1.0's floorplan and scan chains
+LAYOUT_BASE := $(if $(filter 1.1,$(RELEASE)),$(BASE_BUILD),$(BUILD))
 
 include tools/tools.mk
 
 # Sources of the release
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+RTL_DIR := $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
 
 # Kit views. The SRAMs' come from the kit's own folder, since the platform's copy of the 256x64 Liberty
 # limits A_DOUT to 6.4e-14 pF, which no net can meet.
@@ -88,10 +107,10 @@ synth: $(BUILD)/1_synth.v
 define stage
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $(LOGS)
-	SDC=$(SDC_FUNC) $$(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+	SDC=$(SDC_FUNC) $$(PNR_RUN) $(FLOW_DIR)/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
 
 $(STAMPS)/$(1).sum: $(2) FORCE
-	$$(call stamp,flow/$(1).tcl flow/settings.tcl $(2))
+	$$(call stamp,$(FLOW_DIR)/$(1).tcl $(FLOW_DIR)/settings.tcl $(2))
 endef
 
 $(eval $(call stage,2_floorplan,$(BUILD)/1_synth.v))
@@ -119,10 +138,10 @@ base-layout:
 
 $(BUILD)/16_eco.odb: $(STAMPS)/16_eco.sum
 	@mkdir -p $(LOGS)
-	ECO_BASE=$(BASE_BUILD)/15_final.odb ECO_PATCH=$(ECO_PATCH) $(PNR_RUN) flow/16_eco.tcl 2>&1 | tee $(LOGS)/16_eco.log
+	ECO_BASE=$(BASE_BUILD)/15_final.odb ECO_PATCH=$(ECO_PATCH) $(PNR_RUN) $(FLOW_DIR)/16_eco.tcl 2>&1 | tee $(LOGS)/16_eco.log
 
 $(STAMPS)/16_eco.sum: base-layout $(BUILD)/1_synth.v FORCE
-	$(call stamp,flow/16_eco.tcl flow/settings.tcl $(ECO_PATCH) $(BASE_BUILD)/15_final.odb)
+	$(call stamp,$(FLOW_DIR)/16_eco.tcl $(FLOW_DIR)/settings.tcl $(ECO_PATCH) $(BASE_BUILD)/15_final.odb)
 
 # The patch's kept bad input names a pin on the wrong net, and the stage must stop at it
 ECO_CASE := tests/cases/eco_wrong_pin.eco
@@ -131,7 +150,7 @@ ECO_CASE := tests/cases/eco_wrong_pin.eco
 eco-case: base-layout
 	rm -rf build/eco_case
 	mkdir -p build/eco_case
-	BUILD=build/eco_case ECO_BASE=$(BASE_BUILD)/15_final.odb ECO_PATCH=$(ECO_CASE) $(PNR_RUN) flow/16_eco.tcl \
+	BUILD=build/eco_case ECO_BASE=$(BASE_BUILD)/15_final.odb ECO_PATCH=$(ECO_CASE) $(PNR_RUN) $(FLOW_DIR)/16_eco.tcl \
 	    > build/eco_case/16_eco.log 2>&1; test $$? -ne 0
 	grep 'patch line 4: spare_44_mux/A1 is on spare_44_tie0_out, not spare_44_tie1_out' build/eco_case/16_eco.log
 	test ! -e build/eco_case/16_eco.odb
@@ -141,7 +160,7 @@ eco-case: base-layout
 # spare lies.
 SPARE_DIR := build/spare_cone
 SPARE_TYPES := sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1
-RING_SOURCES := rtl/iru_pkg.sv rtl/iru_clock_gate.sv rtl/iru_sync.sv
+RING_SOURCES := releases/1.1/rtl/iru_pkg.sv releases/1.1/rtl/iru_clock_gate.sv releases/1.1/rtl/iru_sync.sv
 SPARE_CONE = python3 scripts/spare_cone.py --before $(SPARE_DIR)/ring_1_0.v --after $(SPARE_DIR)/ring_1_1.v \
     --pin u_staging_gate.u_gate/GATE --spares $(SPARE_TYPES) --def $(BASE_BUILD)/15_final.def --near _26268_
 
@@ -149,16 +168,16 @@ SPARE_CONE = python3 scripts/spare_cone.py --before $(SPARE_DIR)/ring_1_0.v --af
 spare-cone: base-layout
 	rm -rf $(SPARE_DIR)
 	mkdir -p $(SPARE_DIR)
-	SPARE_TYPES="$(SPARE_TYPES)" $(SPARE_CONE_SYNTH) $(SPARE_DIR)/ring_1_0.v $(RING_SOURCES) releases/1.0/iru_ring.sv \
+	SPARE_TYPES="$(SPARE_TYPES)" $(SPARE_CONE_SYNTH) $(SPARE_DIR)/ring_1_0.v $(RING_SOURCES) releases/1.0/rtl/iru_ring.sv \
 	    > $(SPARE_DIR)/ring_1_0.log 2>&1
-	SPARE_TYPES="$(SPARE_TYPES)" $(SPARE_CONE_SYNTH) $(SPARE_DIR)/ring_1_1.v $(RING_SOURCES) rtl/iru_ring.sv \
+	SPARE_TYPES="$(SPARE_TYPES)" $(SPARE_CONE_SYNTH) $(SPARE_DIR)/ring_1_1.v $(RING_SOURCES) releases/1.1/rtl/iru_ring.sv \
 	    > $(SPARE_DIR)/ring_1_1.log 2>&1
 	$(SPARE_CONE) --radius 20 > $(SPARE_DIR)/case.txt; test $$? -eq 1 && grep '^FAIL' $(SPARE_DIR)/case.txt
 	$(SPARE_CONE) --radius 250 | tee $(SPARE_DIR)/cone.txt
 
 # The case that release 1.0 failed, in gate simulation of both releases' final netlists: release 1.0 keeps the
 # old settings at edge 11, and release 1.1 takes the update there and passes the whole run
-ECO_BENCH_DIR := build/verif/eco_bench
+ECO_BENCH_DIR := $(VERIF)/eco_bench
 
 .PHONY: eco-bench
 eco-bench: $(BUILD)/$(FINAL).odb
@@ -180,37 +199,37 @@ ECO_PINS := _26268_/Y
 eco-timing: $(BUILD)/$(FINAL).odb
 	mkdir -p build/eco_timing
 	BUILD=$(BASE_BUILD) FINAL=15_final ECO_PINS=$(ECO_PINS) REPORT=build/eco_timing/release_1_0.rpt \
-	    $(PNR_RUN) flow/eco_timing.tcl > build/eco_timing/release_1_0.log 2>&1
+	    $(PNR_RUN) $(FLOW_DIR)/eco_timing.tcl > build/eco_timing/release_1_0.log 2>&1
 	BUILD=$(BUILD) FINAL=$(FINAL) ECO_PINS=$(ECO_PINS) REPORT=build/eco_timing/release_1_1.rpt \
-	    $(PNR_RUN) flow/eco_timing.tcl > build/eco_timing/release_1_1.log 2>&1
+	    $(PNR_RUN) $(FLOW_DIR)/eco_timing.tcl > build/eco_timing/release_1_1.log 2>&1
 	paste build/eco_timing/release_1_0.rpt build/eco_timing/release_1_1.rpt | grep -E 'setup|hold|_26268_|^[a-z_]'
 
 $(BUILD)/17_eco_final.odb: $(STAMPS)/17_eco_final.sum
-	SDC=$(SDC_FUNC) ROUTED=16_eco FINAL=17_eco_final $(PNR_RUN) flow/15_final.tcl 2>&1 | tee $(LOGS)/17_eco_final.log
+	SDC=$(SDC_FUNC) ROUTED=16_eco FINAL=17_eco_final $(PNR_RUN) $(FLOW_DIR)/15_final.tcl 2>&1 | tee $(LOGS)/17_eco_final.log
 
 $(STAMPS)/17_eco_final.sum: $(BUILD)/16_eco.odb $(SDC_FILES) FORCE
-	$(call stamp,flow/15_final.tcl flow/settings.tcl $(BUILD)/16_eco.odb $(SDC_FILES))
+	$(call stamp,$(FLOW_DIR)/15_final.tcl $(FLOW_DIR)/settings.tcl $(BUILD)/16_eco.odb $(SDC_FILES))
 
 # Timing after global placement, a report only
 $(BUILD)/8_timing.rpt: $(STAMPS)/8_timing.sum
 	@mkdir -p $(LOGS)
-	SDC=$(SDC_FUNC) $(PNR_RUN) flow/8_timing.tcl 2>&1 | tee $(LOGS)/8_timing.log
+	SDC=$(SDC_FUNC) $(PNR_RUN) $(FLOW_DIR)/8_timing.tcl 2>&1 | tee $(LOGS)/8_timing.log
 
 $(STAMPS)/8_timing.sum: $(BUILD)/7_global_place.odb $(SDC_FILES) FORCE
-	$(call stamp,flow/8_timing.tcl flow/settings.tcl $(BUILD)/7_global_place.odb $(SDC_FILES))
+	$(call stamp,$(FLOW_DIR)/8_timing.tcl $(FLOW_DIR)/settings.tcl $(BUILD)/7_global_place.odb $(SDC_FILES))
 
 floorplan: $(BUILD)/6_scan.odb
 
 # Checks of a placed database: constraints in both modes, macros and supplies, then the floorplan targets
 define placed_checks
-CHECK_STAGE=$(1) MODE=func SDC=$(SDC_FUNC) $(PNR_RUN) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/$(1)_checks_func.log
-CHECK_STAGE=$(1) MODE=shift SDC=$(SDC_SHIFT) $(PNR_RUN) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/$(1)_checks_shift.log
-python3 flow/checks/floorplan.py --start $(BUILD)/6_scan.def --placed $(BUILD)/$(1).def $(2) \
-    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+CHECK_STAGE=$(1) MODE=func SDC=$(SDC_FUNC) $(PNR_RUN) $(FLOW_DIR)/ci_checks.tcl 2>&1 | tee $(LOGS)/$(1)_checks_func.log
+CHECK_STAGE=$(1) MODE=shift SDC=$(SDC_SHIFT) $(PNR_RUN) $(FLOW_DIR)/ci_checks.tcl 2>&1 | tee $(LOGS)/$(1)_checks_shift.log
+python3 $(FLOW_DIR)/checks/floorplan.py --start $(BUILD)/6_scan.def --placed $(BUILD)/$(1).def $(2) \
+    --settings $(FLOW_DIR)/settings.tcl --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 endef
 
 checks: $(BUILD)/7_global_place.odb
-	python3 flow/checks/sdc_exceptions.py --netlist $(BUILD)/1_synth.v $(SDC_FUNC) $(SDC_SHIFT)
+	python3 $(FLOW_DIR)/checks/sdc_exceptions.py --netlist $(BUILD)/1_synth.v $(SDC_FUNC) $(SDC_SHIFT)
 	$(call placed_checks,7_global_place)
 
 ci-flow: checks check-cases $(BUILD)/8_timing.rpt
@@ -222,10 +241,10 @@ place: ci-flow $(BUILD)/9_detail_place.odb $(BUILD)/iru_placed.png
 # Picture of the placed block
 $(BUILD)/iru_placed.png: $(STAMPS)/image.sum
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/9_detail_place.def IMAGE=$@ \
-	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/image.tcl 2>&1 | tee $(LOGS)/image.log
+	    openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW_DIR)/image.tcl 2>&1 | tee $(LOGS)/image.log
 
 $(STAMPS)/image.sum: $(BUILD)/9_detail_place.odb FORCE
-	$(call stamp,flow/image.tcl $(BUILD)/9_detail_place.def)
+	$(call stamp,$(FLOW_DIR)/image.tcl $(BUILD)/9_detail_place.def)
 
 # Routed block: GDS from the final DEF with the kit's cell and SRAM layouts, and its picture
 CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
@@ -234,18 +253,18 @@ MACRO_GDS := $(foreach macro,$(MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
 .PHONY: route
 route: $(BUILD)/$(DESIGN).gds $(BUILD)/iru_routed.png
 
-$(BUILD)/$(DESIGN).gds: $(BUILD)/$(FINAL).odb flow/gds.py
-	python3 flow/gds.py --def $(BUILD)/$(FINAL).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+$(BUILD)/$(DESIGN).gds: $(BUILD)/$(FINAL).odb $(FLOW_DIR)/gds.py
+	python3 $(FLOW_DIR)/gds.py --def $(BUILD)/$(FINAL).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	    --gds $(CELL_GDS) $(MACRO_GDS) --map $(PLATFORM)/sg13g2.map --top $(DESIGN) --out $@ 2>&1 | tee $(LOGS)/gds.log
 
-$(BUILD)/iru_routed.png: $(BUILD)/$(FINAL).odb flow/image.tcl
+$(BUILD)/iru_routed.png: $(BUILD)/$(FINAL).odb $(FLOW_DIR)/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(FINAL).def IMAGE=$@ \
-	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/image.tcl 2>&1 | tee $(LOGS)/image_routed.log
+	    openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW_DIR)/image.tcl 2>&1 | tee $(LOGS)/image_routed.log
 
 # The README's picture of the routed block, small enough to commit
-doc/iru_layout.png: $(BUILD)/$(FINAL).odb flow/image.tcl
+doc/iru_layout.png: $(BUILD)/$(FINAL).odb $(FLOW_DIR)/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(FINAL).def IMAGE=$@ IMAGE_WIDTH=1200 \
-	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/image.tcl 2>&1 | tee $(LOGS)/image_doc.log
+	    openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW_DIR)/image.tcl 2>&1 | tee $(LOGS)/image_doc.log
 
 # Scan shift through every chain of the final netlist, then on a copy with one flop of chain 3 bypassed,
 # which must fail
@@ -253,7 +272,7 @@ SCAN_DIR := $(BUILD)/scan_shift
 SCAN_MODELS := $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(foreach macro,$(MACROS),$(SRAM_VIEWS)/verilog/$(macro).v) \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
-SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(BASE_BUILD)/scan_chains.txt --netlist $(BUILD)/$(FINAL).v \
+SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(LAYOUT_BASE)/scan_chains.txt --netlist $(BUILD)/$(FINAL).v \
     --cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v --models $(SCAN_MODELS)
 
 .PHONY: scan-shift scan-shift-case
@@ -273,7 +292,7 @@ scan-shift-case: $(BUILD)/$(FINAL).odb
 # model is written in a session with its own corner alone, from constraints without the ports' driving
 # cell, which the model would otherwise count into every arc. The SoC reads each mode's constraints
 # alone, so none of them may source another file.
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(SUFFIX)
 MODEL_SDC := $(BUILD)/model_sdc
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CORNER_LIBS_slow_1p08V_125C := $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
@@ -282,7 +301,7 @@ CORNER_LIBS_fast_1p32V_m40C := $(CELL_FAST_LIB) $(MACRO_FAST_LIBS)
 
 define handoff_model
 FINAL=$(FINAL) HANDOFF=$(HANDOFF) CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" MODEL_SDC=$(MODEL_SDC)/$(SDC_FUNC) \
-    $(PNR_RUN) flow/handoff_model.tcl 2>&1 | tee $(LOGS)/handoff_$(1).log
+    $(PNR_RUN) $(FLOW_DIR)/handoff_model.tcl 2>&1 | tee $(LOGS)/handoff_$(1).log
 
 endef
 
@@ -292,13 +311,13 @@ handoff: $(BUILD)/$(DESIGN).gds
 	mkdir -p $(HANDOFF) $(MODEL_SDC)/constraints
 	cp $(BUILD)/$(DESIGN).gds $(HANDOFF)/
 	cp $(BUILD)/$(FINAL).v $(HANDOFF)/$(DESIGN).v
-	FINAL=$(FINAL) HANDOFF=$(HANDOFF) $(PNR_RUN) flow/handoff_abstract.tcl 2>&1 | tee $(LOGS)/handoff_abstract.log
+	FINAL=$(FINAL) HANDOFF=$(HANDOFF) $(PNR_RUN) $(FLOW_DIR)/handoff_abstract.tcl 2>&1 | tee $(LOGS)/handoff_abstract.log
 	sed -i 's/^  CLASS BLOCK ;$$/&\n  SYMMETRY X Y ;/' $(HANDOFF)/$(DESIGN).lef
 	grep -q '^  SYMMETRY X Y ;$$' $(HANDOFF)/$(DESIGN).lef
 	python3 scripts/scale_spef.py $(HANDOFF)/$(DESIGN)_nominal.spef 1.12 $(HANDOFF)/$(DESIGN)_slow_1p08V_125C.spef
 	python3 scripts/scale_spef.py $(HANDOFF)/$(DESIGN)_nominal.spef 0.88 $(HANDOFF)/$(DESIGN)_fast_1p32V_m40C.spef
 	mv $(HANDOFF)/$(DESIGN)_nominal.spef $(HANDOFF)/$(DESIGN)_typ_1p20V_25C.spef
-	FINAL=$(FINAL) HANDOFF=$(HANDOFF) $(PNR_RUN) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc.log
+	FINAL=$(FINAL) HANDOFF=$(HANDOFF) $(PNR_RUN) $(FLOW_DIR)/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc.log
 	! grep -l '^source' $(HANDOFF)/*.sdc
 	for file in $(SDC_FILES); do \
 	    grep -v '^set_driving_cell' $$file | sed 's#^source constraints/#source $(MODEL_SDC)/constraints/#' \
@@ -311,21 +330,21 @@ handoff: $(BUILD)/$(DESIGN).gds
 # corner's Liberty, against the block's own timing of that corner from the routed database, and the hand-off
 # constraints against the project's. The kept bad inputs, an abstract with a pin off its edge and an
 # obstruction on TopMetal2 and a layout with a TopMetal2 shape, must fail first.
-READBACK := build/handoff_readback
+READBACK := build/handoff_readback$(SUFFIX)
 READBACK_CASE_LEF := tests/cases/readback_pin_off_edge.lef
 READBACK_CASE_GDS := tests/cases/readback_topmetal2.gdstxt
-READBACK_JUDGE = python3 flow/checks/handoff_readback.py --block $(READBACK)
+READBACK_JUDGE = python3 $(FLOW_DIR)/checks/handoff_readback.py --block $(READBACK)
 
 define readback_top
 CORNER=$(1) HANDOFF=$(HANDOFF) READBACK=$(2) READBACK_LEF=$(3) \
-    BOUNDARY_SDC=$(MODEL_SDC)/constraints/iru_boundary.sdc $(PNR_RUN) flow/handoff_readback_top.tcl \
+    BOUNDARY_SDC=$(MODEL_SDC)/constraints/iru_boundary.sdc $(PNR_RUN) $(FLOW_DIR)/handoff_readback_top.tcl \
     > $(2)/top_$(1).log 2>&1 || { tail -5 $(2)/top_$(1).log; false; }
 
 endef
 
 define readback_corner
 FINAL=$(FINAL) CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" HANDOFF=$(HANDOFF) READBACK=$(READBACK) \
-    MODEL_SDC=$(MODEL_SDC)/$(SDC_FUNC) $(PNR_RUN) flow/handoff_readback_block.tcl \
+    MODEL_SDC=$(MODEL_SDC)/$(SDC_FUNC) $(PNR_RUN) $(FLOW_DIR)/handoff_readback_block.tcl \
     > $(READBACK)/block_$(1).log 2>&1 || { tail -5 $(READBACK)/block_$(1).log; false; }
 $(call readback_top,$(1),$(READBACK),$(HANDOFF)/$(DESIGN).lef)
 $(call readback_sdc,$(1),func,project,$(SDC_FUNC))
@@ -336,7 +355,7 @@ endef
 
 define readback_sdc
 FINAL=$(FINAL) CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" HANDOFF=$(HANDOFF) SDC=$(4) \
-    REPORT=$(READBACK)/sdc_$(2)_$(3)_$(1).rpt $(PNR_RUN) flow/handoff_readback_sdc.tcl \
+    REPORT=$(READBACK)/sdc_$(2)_$(3)_$(1).rpt $(PNR_RUN) $(FLOW_DIR)/handoff_readback_sdc.tcl \
     > $(READBACK)/sdc_$(2)_$(3)_$(1).log 2>&1 || { tail -5 $(READBACK)/sdc_$(2)_$(3)_$(1).log; false; }
 
 endef
@@ -357,27 +376,40 @@ handoff-readback:
 
 # Feed points of the IR check, where the SoC's TopMetal2 straps cross the block's TopMetal1 straps. The grid is
 # release 1.0's in both releases.
-signoff/iru.power.toml: base-layout scripts/power_sources.py
+ifeq ($(RELEASE),1.2)
+$(POWER_CONFIG): $(BUILD)/$(FINAL).odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(BUILD)/$(FINAL).def --pitch 100 --offset 25 --out $@
+else
+$(POWER_CONFIG): base-layout scripts/power_sources.py
 	python3 scripts/power_sources.py $(BASE_BUILD)/15_final.def --pitch 100 --offset 25 --out $@
+endif
 
 # Whole sign-off of the routed block: the layout rebuilt as needed, the project's own checks of it, then the
 # sign-off run. Every step runs even after a failure, and any failure fails the whole.
-SIGNOFF_OUT := build/backend/signoff$(if $(filter 1.0,$(RELEASE)),-1.0)
+SIGNOFF_OUT := build/backend/signoff$(SUFFIX)
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-floorplan signoff-run
-RELEASE_CHECKS := $(if $(filter 1.1,$(RELEASE)),ring-bench eco-case spare-cone eco-bench)
+RELEASE_CHECKS_1.1 := ring-bench eco-case spare-cone eco-bench
+RELEASE_CHECKS_1.2 := ring-bench
+RELEASE_CHECKS := $(RELEASE_CHECKS_$(RELEASE))
 
 signoff:
 	$(MAKE) -k route handoff handoff-readback scan-shift scan-shift-case xcheck bench-four-state signoff-floorplan \
 	    $(RELEASE_CHECKS) signoff-run
 
 signoff-floorplan: $(BUILD)/$(FINAL).odb
-	python3 flow/checks/floorplan.py --start $(BASE_BUILD)/6_scan.def --placed $(BUILD)/$(FINAL).def --legal \
-	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+	python3 $(FLOW_DIR)/checks/floorplan.py --start $(LAYOUT_BASE)/6_scan.def --placed $(BUILD)/$(FINAL).def --legal \
+	    --settings $(FLOW_DIR)/settings.tcl --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
 # The LVS extractor crashes at start-up without a HOME, so a run without one gets a folder under build/
-signoff-run: route signoff/iru.power.toml
+# Release 1.2 is held to release 1.1's final layout, which is built first
+FROZEN_START_1.2 := frozen-start
+.PHONY: frozen-start
+frozen-start:
+	$(MAKE) RELEASE=1.1 build/$(DESIGN)-1.1/17_eco_final.odb
+
+signoff-run: route $(POWER_CONFIG) $(FROZEN_START_$(RELEASE))
 	mkdir -p build/home
 	HOME="$${HOME:-$(CURDIR)/build/home}" signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(LOGS)/signoff.log
@@ -385,9 +417,9 @@ signoff-run: route signoff/iru.power.toml
 # Each check must reject its kept bad input, with a finding rather than a crash
 check-cases:
 	@mkdir -p $(LOGS)
-	python3 flow/checks/sdc_exceptions.py tests/cases/sorter_exception.sdc > $(LOGS)/case_sorter_exception.log; \
+	python3 $(FLOW_DIR)/checks/sdc_exceptions.py tests/cases/sorter_exception.sdc > $(LOGS)/case_sorter_exception.log; \
 	    test $$? -eq 1 && tail -1 $(LOGS)/case_sorter_exception.log
-	python3 flow/checks/floorplan.py --start tests/cases/floorplan_flipped_bank.def --legal \
+	python3 $(FLOW_DIR)/checks/floorplan.py --start tests/cases/floorplan_flipped_bank.def --legal \
 	    --placed tests/cases/floorplan_flipped_bank.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	    > $(LOGS)/case_floorplan_flipped_bank.log; test $$? -eq 1 && tail -1 $(LOGS)/case_floorplan_flipped_bank.log
 
@@ -400,7 +432,7 @@ FORCE:
 
 # Four-state reset check of the RTL. The kept bad input, a copy of the output stage without the
 # reset of out_valid, must fail it first.
-XCHECK_DIR := build/verif/xcheck
+XCHECK_DIR := $(VERIF)/xcheck
 XCHECK_CASE := tests/cases/xcheck_out_valid_unreset.patch
 XCHECK_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -411,9 +443,9 @@ XCHECK_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_u
 xcheck:
 	rm -rf $(XCHECK_DIR)
 	mkdir -p $(XCHECK_DIR)/case
-	cp rtl/iru_output.sv $(XCHECK_DIR)/case/
+	cp $(RTL_DIR)/iru_output.sv $(XCHECK_DIR)/case/
 	patch -s -p1 -d $(XCHECK_DIR)/case < $(XCHECK_CASE)
-	$(XCHECK_RUN) $(XCHECK_MODELS) $(patsubst rtl/iru_output.sv,$(XCHECK_DIR)/case/iru_output.sv,$(RTL_FILES)) \
+	$(XCHECK_RUN) $(XCHECK_MODELS) $(patsubst $(RTL_DIR)/iru_output.sv,$(XCHECK_DIR)/case/iru_output.sv,$(RTL_FILES)) \
 	    tb/iru_xcheck_tb.sv > $(XCHECK_DIR)/case.log 2>&1; \
 	    test $$? -eq 1 && grep -q 'out_valid is x' $(XCHECK_DIR)/case.log && grep '^XCHECK FAIL' $(XCHECK_DIR)/case.log
 	$(XCHECK_RUN) $(XCHECK_MODELS) $(RTL_FILES) tb/iru_xcheck_tb.sv 2>&1 | tee $(XCHECK_DIR)/xcheck.log
@@ -421,7 +453,7 @@ xcheck:
 
 # Every bench run of design.json in four-state simulation, where an X that reaches a checked output fails.
 # The reset check's kept bad input, an output stage without the reset of out_valid, must fail it first.
-FOUR_STATE_DIR := build/verif/four_state
+FOUR_STATE_DIR := $(VERIF)/four_state
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
@@ -429,9 +461,9 @@ BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",")
 bench-four-state:
 	rm -rf $(FOUR_STATE_DIR)
 	mkdir -p $(FOUR_STATE_DIR)/case
-	cp rtl/iru_output.sv $(FOUR_STATE_DIR)/case/
+	cp $(RTL_DIR)/iru_output.sv $(FOUR_STATE_DIR)/case/
 	patch -s -p1 -d $(FOUR_STATE_DIR)/case < $(XCHECK_CASE)
-	$(BENCH_SIM_RUN) $(XCHECK_MODELS) $(patsubst rtl/iru_output.sv,$(FOUR_STATE_DIR)/case/iru_output.sv,$(RTL_FILES)) \
+	$(BENCH_SIM_RUN) $(XCHECK_MODELS) $(patsubst $(RTL_DIR)/iru_output.sv,$(FOUR_STATE_DIR)/case/iru_output.sv,$(RTL_FILES)) \
 	    $(BENCH_FILES) +test=arithmetic +period_ns=7.042 > $(FOUR_STATE_DIR)/case.log 2>&1; \
 	    grep -m1 'out_valid x' $(FOUR_STATE_DIR)/case.log && tail -1 $(FOUR_STATE_DIR)/case.log | grep -x 'BENCH FAIL'
 	failed=0; \
@@ -446,22 +478,22 @@ bench-four-state:
 # The register ring alone, in every sweep of its testbench. Two kept bad inputs must fail first: release 1.0's
 # ring ignores an update at edge 11 after a core release, and a copy term cleared by staging_valid lets a core
 # reset move the staging gate's enable between clk edges.
-RING_BENCH_DIR := build/verif/ring_bench
+RING_BENCH_DIR := $(VERIF)/ring_bench
 RING_BENCH_CASE := tests/cases/ring_copy_cleared_by_valid.patch
 RING_BENCH_MODES := release ringreset assert s4 long fetch
 RING_BENCH_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-                    rtl/iru_sync.sv rtl/iru_reset_sync.sv rtl/iru_clock_gate.sv
+                    $(RTL_DIR)/iru_sync.sv $(RTL_DIR)/iru_reset_sync.sv $(RTL_DIR)/iru_clock_gate.sv
 
 .PHONY: ring-bench
 ring-bench:
 	rm -rf $(RING_BENCH_DIR)
 	mkdir -p $(RING_BENCH_DIR)/case/rtl
-	$(RING_BENCH_RUN) $(RING_BENCH_FILES) releases/1.0/iru_ring.sv tb/iru_ring_tb.sv +mode=release \
+	$(RING_BENCH_RUN) $(RING_BENCH_FILES) releases/1.0/rtl/iru_ring.sv tb/iru_ring_tb.sv +mode=release \
 	    > $(RING_BENCH_DIR)/release_1_0.log 2>&1; \
 	    test $$? -eq 1 && grep -q 'update at edge 11 after the release ignored' $(RING_BENCH_DIR)/release_1_0.log \
 	    && grep '^RING FAIL release:' $(RING_BENCH_DIR)/release_1_0.log
-	cp rtl/iru_ring.sv $(RING_BENCH_DIR)/case/rtl/
+	cp $(RTL_DIR)/iru_ring.sv $(RING_BENCH_DIR)/case/rtl/
 	patch -s -p1 -d $(RING_BENCH_DIR)/case < $(RING_BENCH_CASE)
 	$(RING_BENCH_RUN) $(RING_BENCH_FILES) $(RING_BENCH_DIR)/case/rtl/iru_ring.sv tb/iru_ring_tb.sv +mode=assert \
 	    > $(RING_BENCH_DIR)/case.log 2>&1; \
@@ -470,7 +502,7 @@ ring-bench:
 	failed=0; \
 	for mode in $(RING_BENCH_MODES); do \
 	    log=$(RING_BENCH_DIR)/$$mode.log; \
-	    $(RING_BENCH_RUN) $(RING_BENCH_FILES) rtl/iru_ring.sv tb/iru_ring_tb.sv +mode=$$mode > $$log 2>&1; \
+	    $(RING_BENCH_RUN) $(RING_BENCH_FILES) $(RTL_DIR)/iru_ring.sv tb/iru_ring_tb.sv +mode=$$mode > $$log 2>&1; \
 	    status=$$?; result=$$(tail -n 1 $$log); echo "$$result"; \
 	    if [ $$status -ne 0 ] || [[ "$$result" != "RING PASS $$mode:"* ]]; then failed=1; fi; \
 	done; \
@@ -492,8 +524,8 @@ ci-model:
 	python3 -m pytest -q model
 
 ci-source:
-	signoff run signoff/iru.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/source
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/source
 
 # SIGNOFF PARTIAL is the best verdict before routing
 ci-early: $(BUILD)/7_global_place.odb
-	signoff run signoff/iru.toml -j $(THREADS) --early $(BUILD)/7_global_place.def --out build/ci/early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/7_global_place.def --out build/ci/early

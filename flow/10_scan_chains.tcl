@@ -1,5 +1,5 @@
 # Scan chains: stitched by location on the placed flops
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 open_stage 9_spare_cells
 read_sdc $::env(SDC)
 

@@ -1,5 +1,5 @@
 # Clock tree: the registers' tree first, then an early branch for the SRAM clock pins
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 open_stage 10_scan_chains
 read_sdc $::env(SDC)
 

@@ -1,5 +1,5 @@
 # Timing repair behind the tree: both modes, setup at the slow corner, hold at both corners
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 
 # The tree is built, so the SDC propagates the clocks and counts port budgets from the mean arrival
 set ::clock_tree_built 1

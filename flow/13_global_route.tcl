@@ -1,5 +1,5 @@
 # Global routing, timing repair on its wires, and antenna repair
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 open_scenes 12_repair_timing {estimate_parasitics -placement}
 

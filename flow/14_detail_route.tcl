@@ -1,5 +1,5 @@
 # Filler cells and detailed routing
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 open_scenes 13_global_route {estimate_parasitics -global_routing}
 

@@ -1,5 +1,5 @@
 # Final database, netlist and the routed block's figures on extracted wires
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 
 # Release 1.1 runs this stage on its patched database, under its own names

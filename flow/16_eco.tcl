@@ -1,6 +1,6 @@
 # Metal-only change on the routed database of the release before: cells rewired as the patch file says,
 # and only the nets that it touches routed again
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 
 foreach lib [concat $::env(CELL_SLOW_LIB) $::env(MACRO_SLOW_LIBS)] {

@@ -1,5 +1,5 @@
 # Floorplan: a 4:1 outline sized from the netlist
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)

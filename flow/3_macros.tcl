@@ -1,5 +1,5 @@
 # Macro placement: chirp buffers along the north edge, work banks along the south edge
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 open_stage 2_floorplan
 
 set block [ord::get_db_block]

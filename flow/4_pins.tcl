@@ -1,5 +1,5 @@
 # Pin placement: samples in on the north edge, samples out on the south edge, ring and scan at the east end
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 open_stage 3_macros
 
 set block [ord::get_db_block]

@@ -1,5 +1,5 @@
 # Power grid: Metal1 rails, TopMetal1 straps over the block, Metal5 straps across the SRAMs
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 open_stage 4_pins
 
 connect_supplies

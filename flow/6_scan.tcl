@@ -1,5 +1,5 @@
 # Scan flops: each flop with reset becomes its scan twin
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 open_stage 5_grid
 
 set db [ord::get_db]

@@ -1,5 +1,5 @@
 # Global placement, timing driven at the slow corner in functional mode
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 open_stage 6_scan
 read_sdc $::env(SDC)
 

@@ -1,5 +1,5 @@
 # Timing after global placement: slow corner, functional mode, with the SDC's derates and uncertainties
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 open_stage 7_global_place
 read_sdc $::env(SDC)
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 # Detailed placement after repair of slew, load and fanout
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 open_stage 7_global_place
 read_sdc $::env(SDC)
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 # Spare cells: small groups spread over the logic area for later metal-only changes
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 open_stage 9_detail_place
 read_sdc $::env(SDC)
 

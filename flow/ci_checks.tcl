@@ -1,5 +1,5 @@
 # Checks of a placed database in one mode: constraints, macros and supplies
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 set stage $::env(CHECK_STAGE)
 open_stage $stage
 

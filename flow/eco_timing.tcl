@@ -1,5 +1,5 @@
 # Worst paths through the patched pins, on one final database with its extraction, at both corners and modes
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 
 foreach lib [concat $::env(CELL_SLOW_LIB) $::env(MACRO_SLOW_LIBS) $::env(CELL_FAST_LIB) $::env(MACRO_FAST_LIBS)] {

@@ -1,5 +1,5 @@
 # Hand-off: the block's abstract and its parasitics on the kit's nominal rules
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 set handoff $::env(HANDOFF)
 

@@ -1,5 +1,5 @@
 # Hand-off: the block's timing model at one corner, in a session that loads that corner alone
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 set handoff $::env(HANDOFF)
 set corner $::env(CORNER)

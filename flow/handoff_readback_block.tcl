@@ -1,5 +1,5 @@
 # Read-back of the hand-off views: the block's own port timing at one corner, from the routed database
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 set corner $::env(CORNER)
 set report $::env(READBACK)/block_$corner.rpt
 

@@ -1,5 +1,5 @@
 # Read-back of the hand-off views: worst slack of the routed block at one corner under one set of constraints
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 
 foreach lib $::env(CORNER_LIBS) {

@@ -7,7 +7,7 @@ read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 read_lef $::env(READBACK_LEF)
 read_liberty $::env(HANDOFF)/${design}_$corner.lib
-read_verilog flow/handoff_readback_top.v
+read_verilog [file join [file dirname [info script]] handoff_readback_top.v]
 link_design iru_readback
 
 # A small die with a margin round the block

@@ -1,5 +1,5 @@
 # Hand-off: the constraints of both modes as the timer reads them, written out whole
-source flow/settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 set handoff $::env(HANDOFF)
 set design $::env(DESIGN)

@@ -1,21 +1,25 @@
-include = ["signoff/iru.limits.toml", "signoff/iru.power.toml", "signoff/iru.common.toml"]
+include = ["signoff/iru.limits.toml", "signoff/iru_1_2.power.toml", "signoff/iru.common.toml"]
+name = "iru-1.2"
 design = "design.json"
 
-# Release 1.1: release 1.0's layout with the metal-only change of eco/. A trial layout elsewhere is judged
+# Release 1.2: a new layout for power on release 1.1's floorplan plan. A trial layout elsewhere is judged
 # with -D build=FOLDER.
 [vars]
 build = "build/iru"
-base = "build/iru-1.0"
+previous = "build/iru-1.1"
 
 [files]
 synth = "$build/1_synth.v"
-def = "$build/17_eco_final.def"
+def = "$build/15_final.def"
 gds = "$build/iru.gds"
 
-# A metal-only change: one input of a gate moved to a spare tie net, and two nets routed again. Metal1 to
-# Metal3 and Via1 and Via2 change, and every layer above them is held.
+# A drop-in for release 1.1: the same outline, pins and pin order
 [frozen]
-start = "$base/15_final.def"
-keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "ports", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.1 is release 1.0's routed layout with the metal-only change of eco/release_1_1.eco"
+start = "$previous/17_eco_final.def"
+keep = ["pins", "pin_order", "ports", "outline"]
+reason = "release 1.2 replaces release 1.1 in the SoC, so its outline and pins stay those of release 1.1"
+
+# Sustained workload power at the typical corner, about 13.5% below release 1.1's 27.76 mW
+[[goal]]
+figure = "power_mw"
+max = 24.0

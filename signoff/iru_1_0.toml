@@ -1,5 +1,5 @@
-include = ["signoff/iru.limits.toml", "signoff/iru.power.toml", "signoff/iru.common.toml"]
-name = "iru"
+include = ["signoff/iru.limits.toml", "signoff/iru.power.toml", "signoff/iru_1_1.common.toml"]
+name = "iru-1.0"
 design = "releases/1.0/design.json"
 
 # Release 1.0, built through the whole flow from its own RTL

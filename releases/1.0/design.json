@@ -1,23 +1,23 @@
 {
   "top": "iru",
   "files": [
-    "rtl/iru_pkg.sv",
-    "rtl/iru_clock_gate.sv",
-    "rtl/iru_sync.sv",
-    "rtl/iru_reset_sync.sv",
-    "rtl/iru_sram_256x64.sv",
-    "rtl/iru_sram_256x32.sv",
-    "releases/1.0/iru_ring.sv",
-    "rtl/iru_burst_detector.sv",
-    "rtl/iru_chirp_writer.sv",
-    "rtl/iru_twiddle_rom.sv",
-    "rtl/iru_butterfly.sv",
-    "rtl/iru_fft_engine.sv",
-    "rtl/iru_sort_element.sv",
-    "rtl/iru_sorter.sv",
-    "rtl/iru_output.sv",
-    "rtl/iru_sequencer.sv",
-    "rtl/iru.sv"
+    "releases/1.0/rtl/iru_pkg.sv",
+    "releases/1.0/rtl/iru_clock_gate.sv",
+    "releases/1.0/rtl/iru_sync.sv",
+    "releases/1.0/rtl/iru_reset_sync.sv",
+    "releases/1.0/rtl/iru_sram_256x64.sv",
+    "releases/1.0/rtl/iru_sram_256x32.sv",
+    "releases/1.0/rtl/iru_ring.sv",
+    "releases/1.0/rtl/iru_burst_detector.sv",
+    "releases/1.0/rtl/iru_chirp_writer.sv",
+    "releases/1.0/rtl/iru_twiddle_rom.sv",
+    "releases/1.0/rtl/iru_butterfly.sv",
+    "releases/1.0/rtl/iru_fft_engine.sv",
+    "releases/1.0/rtl/iru_sort_element.sv",
+    "releases/1.0/rtl/iru_sorter.sv",
+    "releases/1.0/rtl/iru_output.sv",
+    "releases/1.0/rtl/iru_sequencer.sv",
+    "releases/1.0/rtl/iru.sv"
   ],
   "inc": [],
   "clocks": [
@@ -78,7 +78,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/settings.tcl",
+    "config": "releases/1.1/flow/settings.tcl",
     "sdc": [
       "constraints/iru_func.sdc"
     ]

@@ -1,0 +1,56 @@
+// Chirp buffer SRAM (256x64) with registered pins
+module iru_sram_256x64 (
+  input  logic        clk,
+  input  logic        request,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
+  output logic [63:0] read_data
+);
+
+  // Request registers
+  logic        request_q;
+  logic        write_q;
+  logic [7:0]  address_q;
+  logic [63:0] write_data_q;
+  logic [63:0] write_mask_q;
+
+  always_ff @(posedge clk) begin
+    request_q <= request;
+    write_q <= request & write;
+    address_q <= address;
+    write_data_q <= write_data;
+    write_mask_q <= write_mask;
+  end
+
+  // Macro
+  logic [63:0] macro_data;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (request_q),
+    .A_WEN       (write_q),
+    .A_REN       (request_q & ~write_q),
+    .A_ADDR      (address_q),
+    .A_DIN       (write_data_q),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_data),
+    .A_BM        (write_mask_q),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // The read data is registered right at the pins because the macro's
+  // clock-to-output takes most of the cycle at the slow corner.
+  always_ff @(posedge clk) begin
+    read_data <= macro_data;
+  end
+
+endmodule
