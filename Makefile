@@ -115,7 +115,7 @@ endef
 
 $(eval $(call stage,2_floorplan,$(BUILD)/1_synth.v))
 $(eval $(call stage,3_macros,$(BUILD)/2_floorplan.odb))
-$(eval $(call stage,4_pins,$(BUILD)/3_macros.odb))
+$(eval $(call stage,4_pins,$(BUILD)/3_macros.odb $(wildcard $(FLOW_DIR)/pins_*.tcl)))
 $(eval $(call stage,5_grid,$(BUILD)/4_pins.odb))
 $(eval $(call stage,6_scan,$(BUILD)/5_grid.odb))
 $(eval $(call stage,7_global_place,$(BUILD)/6_scan.odb $(SDC_FILES)))
@@ -209,6 +209,11 @@ $(BUILD)/17_eco_final.odb: $(STAMPS)/17_eco_final.sum
 
 $(STAMPS)/17_eco_final.sum: $(BUILD)/16_eco.odb $(SDC_FILES) FORCE
 	$(call stamp,$(FLOW_DIR)/15_final.tcl $(FLOW_DIR)/settings.tcl $(BUILD)/16_eco.odb $(SDC_FILES))
+
+# Release 1.1's pins for release 1.2, which keeps them
+.PHONY: kept-pins
+kept-pins: frozen-start
+	python3 scripts/kept_pins.py build/$(DESIGN)-1.1/17_eco_final.def --out flow/pins_release_1_1.tcl
 
 # Timing after global placement, a report only
 $(BUILD)/8_timing.rpt: $(STAMPS)/8_timing.sum
@@ -393,10 +398,13 @@ SIGNOFF_FLAGS ?=
 RELEASE_CHECKS_1.1 := ring-bench eco-case spare-cone eco-bench
 RELEASE_CHECKS_1.2 := ring-bench
 RELEASE_CHECKS := $(RELEASE_CHECKS_$(RELEASE))
+AFTER_SIGNOFF_1.1 := power-breakdown idle-power
+AFTER_SIGNOFF_1.2 := power-breakdown idle-power
+AFTER_SIGNOFF := $(AFTER_SIGNOFF_$(RELEASE))
 
 signoff:
-	$(MAKE) -k route handoff handoff-readback scan-shift scan-shift-case xcheck bench-four-state signoff-floorplan \
-	    $(RELEASE_CHECKS) signoff-run
+	$(MAKE) -k route handoff handoff-readback scan-shift scan-shift-case xcheck bench-four-state signoff-floorplan clock-report \
+	    $(RELEASE_CHECKS) signoff-run $(AFTER_SIGNOFF)
 
 signoff-floorplan: $(BUILD)/$(FINAL).odb
 	python3 $(FLOW_DIR)/checks/floorplan.py --start $(LAYOUT_BASE)/6_scan.def --placed $(BUILD)/$(FINAL).def --legal \
@@ -413,6 +421,46 @@ signoff-run: route $(POWER_CONFIG) $(FROZEN_START_$(RELEASE))
 	mkdir -p build/home
 	HOME="$${HOME:-$(CURDIR)/build/home}" signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(LOGS)/signoff.log
+
+# Power of the last sign-off run by unit and kind, with each clock gate's enable duty. Cells other than
+# registers, gates and macros take the unit of the nearest registers that they feed. The kept bad input, the
+# run's table without one work bank's row, must fail first.
+POWER_RUN ?= $(SIGNOFF_OUT)
+POWER_TABLE := $(POWER_RUN)/power_breakdown.rst
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --netlist $(POWER_RUN)/layout/final.v \
+    --activity $(POWER_RUN)/activity/activity.tcl --liberty $(CELL_TYP_LIB) $(MACRO_TYP_LIBS) \
+    --report $(POWER_RUN)/report.json
+
+.PHONY: power-breakdown
+power-breakdown:
+	grep -v '^u_work_bank0\.u_macro	' $(POWER_RUN)/power/instances.tsv > $(POWER_RUN)/power_case.tsv
+	$(POWER_BREAKDOWN) --instances $(POWER_RUN)/power_case.tsv > $(POWER_RUN)/power_case.txt; \
+	    test $$? -eq 1 && grep 'FAIL power breakdown: 1 instances of the netlist have no power row, first u_work_bank0.u_macro' \
+	    $(POWER_RUN)/power_case.txt
+	$(POWER_BREAKDOWN) --instances $(POWER_RUN)/power/instances.tsv --title "Power of $(notdir $(POWER_RUN))" \
+	    --source "$(POWER_RUN)" --out $(POWER_TABLE) > /dev/null
+	sed -n '/^By unit$$/,/^By unit and kind/p' $(POWER_TABLE)
+
+# Clock tree figures of the final database: its cells, and insertion delay and skew at the registers
+.PHONY: clock-report
+clock-report: $(BUILD)/$(FINAL).odb
+	BUILD=$(BUILD) FINAL=$(FINAL) REPORT=$(BUILD)/$(FINAL)_clock_tree.rpt $(PNR_RUN) flow/clock_tree_report.tcl \
+	    > $(LOGS)/clock_tree_report.log 2>&1 || { tail -5 $(LOGS)/clock_tree_report.log; false; }
+	cat $(BUILD)/$(FINAL)_clock_tree.rpt
+
+# Idle power: the same layout and workload run, with the power window on the run's idle tail
+IDLE_CONFIG_1.1 := signoff/iru_1_1_idle.toml
+IDLE_CONFIG_1.2 := signoff/iru_idle.toml
+IDLE_OUT := build/backend/idle$(SUFFIX)
+
+.PHONY: idle-power
+idle-power: route $(POWER_CONFIG)
+	test -n "$(IDLE_CONFIG_$(RELEASE))"
+	mkdir -p build/home
+	HOME="$${HOME:-$(CURDIR)/build/home}" signoff run $(IDLE_CONFIG_$(RELEASE)) -j $(THREADS) -D build=$(BUILD) \
+	    --only power --out $(IDLE_OUT) 2>&1 | tee $(LOGS)/idle_power.log
+	grep -q '^PASS  power' $(LOGS)/idle_power.log
+	$(MAKE) power-breakdown POWER_RUN=$(IDLE_OUT)
 
 # Each check must reject its kept bad input, with a finding rather than a crash
 check-cases:

@@ -1,16 +1,31 @@
 name,figure,value
-iru,bench_chirp_cycles,24294
-iru,bench_iteration_cycles,4754
-iru,cell_area_um2,662154
-iru,core_area_um2,1.89979e+06
-iru,die_area_um2,1.97729e+06
-iru,excepted_endpoints,984
-iru,exceptions,12
-iru,hold_slack_ns,0.079426
-iru,max_delays_ns,7
-iru,period_ns,7.042
-iru,power_mw,27.7643
-iru,setup_slack_ns,0.609281
-iru,synth_cells,31562
-iru,timed_endpoints,24403
-iru,wire_length_um,2.04826e+06
+iru-1.0,bench_chirp_cycles,24294
+iru-1.0,bench_iteration_cycles,4754
+iru-1.0,cell_area_um2,662154
+iru-1.0,core_area_um2,1.89979e+06
+iru-1.0,die_area_um2,1.97729e+06
+iru-1.0,excepted_endpoints,984
+iru-1.0,exceptions,12
+iru-1.0,hold_slack_ns,0.079426
+iru-1.0,max_delays_ns,7
+iru-1.0,period_ns,7.042
+iru-1.0,power_mw,27.764
+iru-1.0,setup_slack_ns,0.609281
+iru-1.0,synth_cells,31431
+iru-1.0,timed_endpoints,24403
+iru-1.0,wire_length_um,2.04823e+06
+iru-1.1,bench_chirp_cycles,24294
+iru-1.1,bench_iteration_cycles,4754
+iru-1.1,cell_area_um2,662154
+iru-1.1,core_area_um2,1.89979e+06
+iru-1.1,die_area_um2,1.97729e+06
+iru-1.1,excepted_endpoints,984
+iru-1.1,exceptions,12
+iru-1.1,hold_slack_ns,0.079426
+iru-1.1,max_delays_ns,7
+iru-1.1,period_ns,7.042
+iru-1.1,power_mw,27.7643
+iru-1.1,setup_slack_ns,0.609281
+iru-1.1,synth_cells,31562
+iru-1.1,timed_endpoints,24403
+iru-1.1,wire_length_um,2.04826e+06
