@@ -1,4 +1,4 @@
-# Floorplan: a 4:1 outline sized from the netlist
+# Floorplan: a 4:1 outline sized from the netlist, or kept from an earlier release
 source [file join [file dirname [info script]] settings.tcl]
 
 read_lef $::env(TECH_LEF)
@@ -51,6 +51,12 @@ set a $core_aspect
 set b [expr {-2.0 * ($a * $my + $mx)}]
 set c [expr {4.0 * $mx * $my - $core_area}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+
+# A die kept from an earlier release overrides the one sized here, while the start utilization stays
+# within the floorplan check's band
+if {[info exists kept_die]} {
+    set die_height [lindex $kept_die 1]
+}
 set rows [expr {round(($die_height - 2.0 * $my) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $my}]

@@ -42,10 +42,16 @@ set south_start [expr {$south_end + $macro_halo}]
 set north_stop [expr {min($north_start + $pin_group_length, $core_right)}]
 set south_stop [expr {min($south_start + $pin_group_length, $core_right)}]
 
-set_io_pin_constraint -pin_names [ports_matching {in_* clk rst_n}] -region top:$north_start-$north_stop
-set_io_pin_constraint -pin_names [ports_matching {out_*}] -region bottom:$south_start-$south_stop
-set_io_pin_constraint -pin_names [ports_matching {ring_* scan_*}] -region right:*
+# Pins kept from an earlier release stand where they stood, in the same order. Else the placer orders them
+# within their groups by the netlist.
+if {[info exists kept_pins]} {
+    source [file join [file dirname [info script]] $kept_pins]
+} else {
+    set_io_pin_constraint -pin_names [ports_matching {in_* clk rst_n}] -region top:$north_start-$north_stop
+    set_io_pin_constraint -pin_names [ports_matching {out_*}] -region bottom:$south_start-$south_stop
+    set_io_pin_constraint -pin_names [ports_matching {ring_* scan_*}] -region right:*
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 save_stage 4_pins

@@ -7,6 +7,10 @@ set core_margin_x 10.08
 set core_margin_y 11.34
 set site CoreSite
 
+# Release 1.1's die (2,812.32 x 703.08 um), so that release 1.2 drops into the SoC in its place. The width
+# follows from the height by the aspect and the margins.
+set kept_die {2812.32 703.08}
+
 # Macros
 set north_row_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set south_row_master RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -18,6 +22,9 @@ set macro_gap 20.16
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set pin_group_length 240.0
+
+# Release 1.1's pins, made by make kept-pins from its final layout
+set kept_pins pins_release_1_1.tcl
 
 # Routing: signals stay below TopMetal1, which carries the supply straps, and TopMetal2 is left to the SoC
 set signal_layers Metal1-Metal5
