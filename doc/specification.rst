@@ -135,7 +135,8 @@ Units
 Clock gates (``iru_clock_gate``) sit on the sorting chain, the engine's data
 path, the output store and output register, the detector's magnitude and
 average registers, the writer's settings, sample, pairing and per-buffer
-registers, and the ring's shift, holding and staging registers. The output
+registers, the ring's shift, holding and staging registers, and, in every SRAM
+wrapper, the address, write data and read data registers. The output
 register's gate takes its enable from ``out_ready``. Synchronizers use
 ``iru_sync``.
 
@@ -345,7 +346,14 @@ SRAM read data is registered right at the macro pins, with no logic in front of
 that register, because the slow-corner clock-to-output is about 5.2 ns of the
 7.04 ns period. The bank swap, the pair select and the twiddle product follow
 that register. Address, write data and mask are registered in the SRAM wrapper
-in front of the macro.
+in front of the macro. The work banks write whole words, so their bit mask is
+tied to ones.
+
+Each wrapper clocks its registers only when the macro needs them. The address
+register loads with a request, the write data and mask registers with a write,
+and the read data register at the edge after a read, which is the only edge
+whose data the engine takes (a read requested in cycle t is used in cycle
+t + 3). The request and write flags themselves load every cycle.
 
 The sorting chain
 ~~~~~~~~~~~~~~~~~
@@ -583,6 +591,13 @@ Release 1.1 changes one line of the register ring for the failing case of
 ``reset_core`` (*Viborg-IRU verification*, Interface corrected by a run): the
 core's copy term is the synchronized request alone. The RTL is frozen again
 at commit b764fb1. The change is made in metal on release 1.0's routed layout
-(``eco/release_1_1.eco``), and release 1.0's ring is kept in ``releases/1.0/``
-so that both releases still build.
+(``eco/release_1_1.eco``). Releases 1.0 and 1.1 keep their RTL, design
+description and flow under ``releases/``, so that both still build as
+released.
+
+Release 1.2 recovers power in a new layout on the same floorplan plan. Its RTL
+changes the SRAM wrappers alone: clock gates on their address, write data and
+read data registers, and no mask registers in the work banks. Function, cycle
+counts and every port stay as in release 1.1. The RTL is frozen again at the
+commit of that change, named in ``runs/power_release_1_2.rst``.
 

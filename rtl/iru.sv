@@ -169,64 +169,66 @@ module iru #(
   end
 
   iru_sram_256x64 u_chirp_buffer0 (
-    .clk       (clk),
-    .request   (chirp_request[0]),
-    .write     (chirp_write_enable[0]),
-    .address   (chirp_address[0]),
-    .write_data(chirp_write_data),
-    .write_mask(chirp_write_mask),
-    .read_data (chirp_read_data[0])
+    .clk        (clk),
+    .test_enable(scan_en),
+    .request    (chirp_request[0]),
+    .write      (chirp_write_enable[0]),
+    .address    (chirp_address[0]),
+    .write_data (chirp_write_data),
+    .write_mask (chirp_write_mask),
+    .read_data  (chirp_read_data[0])
   );
 
   iru_sram_256x64 u_chirp_buffer1 (
-    .clk       (clk),
-    .request   (chirp_request[1]),
-    .write     (chirp_write_enable[1]),
-    .address   (chirp_address[1]),
-    .write_data(chirp_write_data),
-    .write_mask(chirp_write_mask),
-    .read_data (chirp_read_data[1])
+    .clk        (clk),
+    .test_enable(scan_en),
+    .request    (chirp_request[1]),
+    .write      (chirp_write_enable[1]),
+    .address    (chirp_address[1]),
+    .write_data (chirp_write_data),
+    .write_mask (chirp_write_mask),
+    .read_data  (chirp_read_data[1])
   );
 
   // Work banks, whole words only
   iru_sram_256x32 u_work_bank0 (
-    .clk       (clk),
-    .request   (bank_request[0]),
-    .write     (bank_write[0]),
-    .address   (bank_address[0]),
-    .write_data(bank_write_data[0]),
-    .write_mask('1),
-    .read_data (bank_read_data[0])
+    .clk        (clk),
+    .test_enable(scan_en),
+    .request    (bank_request[0]),
+    .write      (bank_write[0]),
+    .address    (bank_address[0]),
+    .write_data (bank_write_data[0]),
+    .read_data  (bank_read_data[0])
   );
 
   iru_sram_256x32 u_work_bank1 (
-    .clk       (clk),
-    .request   (bank_request[1]),
-    .write     (bank_write[1]),
-    .address   (bank_address[1]),
-    .write_data(bank_write_data[1]),
-    .write_mask('1),
-    .read_data (bank_read_data[1])
+    .clk        (clk),
+    .test_enable(scan_en),
+    .request    (bank_request[1]),
+    .write      (bank_write[1]),
+    .address    (bank_address[1]),
+    .write_data (bank_write_data[1]),
+    .read_data  (bank_read_data[1])
   );
 
   iru_sram_256x32 u_work_bank2 (
-    .clk       (clk),
-    .request   (bank_request[2]),
-    .write     (bank_write[2]),
-    .address   (bank_address[2]),
-    .write_data(bank_write_data[2]),
-    .write_mask('1),
-    .read_data (bank_read_data[2])
+    .clk        (clk),
+    .test_enable(scan_en),
+    .request    (bank_request[2]),
+    .write      (bank_write[2]),
+    .address    (bank_address[2]),
+    .write_data (bank_write_data[2]),
+    .read_data  (bank_read_data[2])
   );
 
   iru_sram_256x32 u_work_bank3 (
-    .clk       (clk),
-    .request   (bank_request[3]),
-    .write     (bank_write[3]),
-    .address   (bank_address[3]),
-    .write_data(bank_write_data[3]),
-    .write_mask('1),
-    .read_data (bank_read_data[3])
+    .clk        (clk),
+    .test_enable(scan_en),
+    .request    (bank_request[3]),
+    .write      (bank_write[3]),
+    .address    (bank_address[3]),
+    .write_data (bank_write_data[3]),
+    .read_data  (bank_read_data[3])
   );
 
 endmodule
