@@ -18,6 +18,19 @@ ring resets before and after the core's copy during a core reset, updates
 every 10 cycles during a long core reset, the fetch with no update, and a
 second acknowledge for one request, and found no fault in them.
 
+The RTL change of release 1.2, clock gates in the SRAM wrappers, was reviewed
+on its own in the same way, from the change, the RTL and the specification.
+Every consumer of the read data was worked cycle by cycle, and the new RTL was
+run against release 1.1's at the ports and at every macro access over all
+twelve bench runs, also with the read data replaced by other values or by X
+in every cycle but the one after a read, from a random start, and with
+``scan_en`` raised at random. The ports matched in every case. That gave P1
+to P4. The review also worked resets in the middle of a chirp, the shared
+chirp buffer port of writer and core, scan shift through the eight chains of
+a 1.2 netlist, and the timing of the gates' enables on a trial layout (at
+least 2.29 ns of setup slack at the slow corner), and found no fault in them.
+It did not run equivalence between the two releases' RTL.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 32 25
@@ -190,3 +203,35 @@ second acknowledge for one request, and found no fault in them.
        value, and at least 66.5 ns from a staging load to the next change.
      - bench run ``reset_race`` and its core-reset twin; ``make ring-bench``
        sweep ``s4``
+   * - P1
+     - The first form of the read data gate took its enable from the access
+       flag of the wrapper's own cycle, so the register loaded at the edge at
+       which the macro was read, one edge before its data, and every output
+       sample came one word late.
+     - high
+     - The enable is the read flag registered once more (``read_q``), so the
+       register loads at the edge after the read (a read requested in cycle
+       t is used in cycle t + 3).
+     - all twelve bench runs; the first form failed all twelve
+   * - P2
+     - The specification still listed the clock gates without the SRAM
+       wrappers, and the work banks with a mask register.
+     - low
+     - *Viborg-IRU specification* corrected.
+     - none needed
+   * - P3
+     - A gate on the output register that opens only when a sample is due
+       would hold ``out_data`` while ``out_valid`` is low. The present enable,
+       drawn as a mutant, would then change a port in cycles that the bench
+       does not judge, and survive.
+     - low
+     - Not made. The output register keeps its gate and enable.
+     - sign-off's mutants check (28 of 30 and 19 of 20 caught)
+   * - P4
+     - Hold into the SRAMs' input pins stays the tightest in the block, at
+       0.075 ns on chirp buffer 0's ``A_DIN[2]`` at the fast corner of a trial
+       layout, because the registers behind the new gates still launch into
+       the SRAM branch's early clock.
+     - low
+     - Hold repair with its 0.1 ns margin, as before.
+     - sign-off's slack check at both corners

@@ -7,10 +7,14 @@ decimation chain on its north side and the range FFT on its south side. This
 note lists what chip integration needs beyond the port table of *Viborg-IRU
 interface*.
 
-It holds for releases 1.0 and 1.1. Release 1.1 is release 1.0's layout with
-two nets rewired on Metal1 to Metal3 (see Spare cells), so its cells, clock
-tree, pins, grid and outline are release 1.0's, and the figures below are
-release 1.0's where no other run is named.
+It holds for release 1.2. Release 1.2 is a new layout of the block, with clock
+gates added in its SRAM wrappers for power, on release 1.1's die, pins, pin
+order, grid and floorplan plan, so it drops into the SoC in place of release
+1.1. What changes for the SoC is the clock insertion delay (0.12 ns longer at
+the slow corner), the power and the spare cells' places. The figures below
+are release 1.2's, from its recorded sign-off on a clean checkout of commit
+7cf8552 and the read-back of its views, where no other run is named. Release
+1.1 is release 1.0's layout with two nets rewired on Metal1 to Metal3.
 
 Views
 -----
@@ -138,17 +142,17 @@ clock pin inside (rising edge):
      - ``clk``, earliest to latest pin in the models (ns)
      - ``ring_clk``, mean at the registers (ns)
    * - slow_1p08V_125C
-     - 1.500
-     - 0.797 to 1.433
-     - 1.258
+     - 1.620 (1.500 in release 1.1)
+     - 0.904 to 1.587
+     - 1.252
    * - typ_1p20V_25C
-     - 0.944
-     - 0.496 to 0.891
+     - 1.021 (0.944)
+     - 0.562 to 0.979
      - 0.790
    * - fast_1p32V_m40C
-     - 0.626
-     - 0.334 to 0.583
-     - 0.521
+     - 0.679 (0.626)
+     - 0.378 to 0.634
+     - 0.526
 
 The earliest pins are the SRAMs' clock pins, which the block clocks about
 0.5 ns ahead of its registers on a branch of their own. The mean arrival
@@ -190,7 +194,8 @@ for fixes that change only the metal layers. The groups lie on a lattice of
 18 columns and 4 lines over the core, 155.1 um by 170.1 um apart, wherever a
 group falls clear of the SRAMs' halos and pin channels. Each group sits
 within a quarter step of its lattice point, so no spot of the logic is more
-than 192 um from a group (83 um at the median, counted along x and y). A
+than 192 um from a group (83 um at the median, counted along x and y, in
+release 1.0's layout). A
 group is 16.8 um wide and two rows high. ``make route`` writes the lower left
 corner of every group into ``build/iru/9_spare_cells.rpt``, and the cells of
 group ``N`` are these:
@@ -242,10 +247,11 @@ and it stays off the scan chains unless the change also restitches them.
 Release 1.1 is such a change (``eco/release_1_1.eco``). It needs no spare
 logic cell: the acknowledge input of the nor2b that forms the ring's copy term
 moves to ``spare_44_tie1_out``, which now drives seven pins, one of them
-functional. Every spare logic cell of all 51 groups is still free for later
-changes. A later change that takes ``spare_44_mux`` or ``spare_44_flop`` must
-keep ``spare_44_tie1_out`` low, or move the nor2b's input to another tie net
-first.
+functional. A later change to release 1.1 that takes ``spare_44_mux`` or
+``spare_44_flop`` must keep ``spare_44_tie1_out`` low, or move the nor2b's
+input to another tie net first. Release 1.2's spares are placed anew by the
+same stage, on the same lattice (51 groups, 408 cells), and every one of
+them, tie nets included, is free.
 
 Power
 -----
@@ -264,8 +270,12 @@ The block's IR analysis assumes horizontal SoC straps on TopMetal2 every
 and each VSS strap 50 um above a VDD strap. Their crossings with the TopMetal1
 straps, 259 for each net, are the feed points
 (``scripts/power_sources.py`` writes them into ``signoff/iru.power.toml``).
-At the workload's 27.8 mW (typical corner) the drop is 0.083% on VDD and
-0.071% on VSS. A sparser SoC grid raises the drop only a little:
+The block draws 22.3 mW under the sustained workload at the typical corner
+(release 1.1: 27.8 mW) and 3.0 mW idle with the clock running (9.6 mW),
+of which the six SRAMs take 7.5 mW and the clock network 3.3 mW under the
+workload (``runs/power_release_1_2.rst``). At 22.3 mW the drop is 0.050% on
+VDD and 0.060% on VSS. Release 1.1's figures at 27.8 mW, 0.083% on VDD and
+0.071% on VSS, bound it. A sparser SoC grid raises the drop only a little (release 1.1's layout):
 
 .. list-table::
    :header-rows: 1

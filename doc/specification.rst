@@ -598,6 +598,7 @@ released.
 Release 1.2 recovers power in a new layout on the same floorplan plan. Its RTL
 changes the SRAM wrappers alone: clock gates on their address, write data and
 read data registers, and no mask registers in the work banks. Function, cycle
-counts and every port stay as in release 1.1. The RTL is frozen again at the
-commit of that change, named in ``runs/power_release_1_2.rst``.
+counts and every port stay as in release 1.1. The RTL is frozen again at
+commit 7cf8552, and ``runs/power_release_1_2.rst`` records the change with its
+reason from the power breakdown of release 1.1.
 

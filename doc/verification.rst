@@ -266,6 +266,17 @@ Checks beyond the testbench
      - ``python3 -m pytest model``
      - the transform against a floating-point DFT on single tones, rounding,
        saturation, twiddles, gaps, and the detector cases of the design review
+   * - power by unit and kind
+     - ``make power-breakdown``
+     - sign-off's instance power table sums to its ``power_mw``, every
+       instance of the final netlist has a row, and each falls into a unit and
+       a kind; it must first fail on the table without work bank 0's macro
+   * - idle power
+     - ``make idle-power``
+     - sign-off's power check with the window on the last 2,000 ``clk``
+       cycles of the workload run, after the last output and the ring's
+       read-back (``signoff/iru_idle.toml``, and ``signoff/iru_1_1_idle.toml``
+       for release 1.1)
 
 The sign-off command runs the testbench on the RTL, on the synthesized
 netlist and on the final netlist, measures line and branch coverage, and
@@ -286,6 +297,18 @@ survivors and 15.9 s of RTL simulation for the twelve runs
 (``signoff run signoff/iru.toml -j 4 --only design,bench,coverage,mutants``
 on the working tree on top of commit 4c7775b, with the interface corrected as
 below).
+
+Release 1.2's RTL, with clock gates in the SRAM wrappers, passes the twelve
+runs with the same ``chirp_cycles`` (24,294) and ``iteration_cycles`` (4,754),
+reaches 100% of lines and branches with the same two exclusions, and catches
+28 of 30 and 19 of 20 mutants, with three of the survivors below (the lane-0
+valid bit, the ``scan_mode`` bypass and the read enable during a write), in
+its recorded sign-off on a clean checkout of commit 7cf8552
+(``runs/power_release_1_2.rst``). A first form of the read data gate, one
+edge early, failed all twelve runs (*Viborg-IRU design review*, P1), so a
+wrong enable there shows at the ports that the bench checks. A gate forced
+open only repeats release 1.1's behaviour, whose extra loads only the macro's
+pins see.
 
 The four survivors cannot be seen at the ports in functional operation. A
 lane-0 valid bit of sorting element 0 stuck at 1 acts only in cycles without

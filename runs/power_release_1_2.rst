@@ -35,8 +35,8 @@ The tables are in ``runs/power/release_1_1_workload.rst`` and, for the idle tail
      - 2.746 mW
      - 2.812 mW
    * - clock tree (936 buffers and inverters)
-     - 4.664 mW
-     - 3.027 mW
+     - 4.828 mW
+     - 3.191 mW
    * - work banks, SRAMs
      - 7.521 mW
      - 0.000 mW
@@ -65,3 +65,221 @@ Release 1.1's clock tree (``make clock-report`` on its final database): 936 buff
 8 ``sg13g2_buf_1``, 2 ``sg13g2_inv_8``) and 14 gates. At the registers of ``clk`` the insertion delay
 is 1.506 ns on average at the slow corner, from 1.420 to 1.559 ns (skew 0.139 ns), and 0.586 ns at the
 fast corner (skew 0.050 ns).
+
+The changes
+-----------
+
+Both answer the first two lines of the table. Each SRAM wrapper now clocks its registers only when
+the macro needs them (commit 7cf8552, *Viborg-IRU specification*, Memories):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock gate enable
+     - Duty in the workload (chirp buffer, work bank)
+   * - address
+     - the request
+     - 0.027, 0.701
+   * - write data and, in the chirp buffers, the bit mask
+     - the request and the write
+     - 0.004, 0.350
+   * - read data
+     - a read one cycle before (``read_q``)
+     - 0.023, 0.350
+   * - request, write and ``read_q`` flags
+     - none, every cycle
+     - 1.0
+
+The work banks write whole words, so their 128 mask registers are gone and ``A_BM`` is tied to
+ones. The 18 new gates take ``scan_en`` as test enable like the others, and 5,415 of the 5,614
+flip-flop clock pins now lie behind a gate (96.5%, from 82.4%). The RTL freeze moves to commit 7cf8552.
+
+A first form of the read data gate took the access flag of the same cycle and loaded one edge early,
+so every sample came out one word late. The locked bench failed all twelve runs on it (*Viborg-IRU
+design review*, P1). The form kept passes all twelve with the same cycle figures.
+
+Saving by line of the breakdown, from release 1.1's recorded sign-off (``runs/power/release_1_1_*``)
+to release 1.2's (``runs/power/release_1_2_*``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Workload, 1.1 to 1.2 (mW)
+     - Idle, 1.1 to 1.2 (mW)
+   * - chirp writer and buffers
+     - 2.928 to 0.687
+     - 2.824 to 0.396
+   * - work banks (SRAMs 7.521 to 7.518)
+     - 10.769 to 9.146
+     - 2.601 to 0.101
+   * - clock tree
+     - 4.828 to 3.237
+     - 3.191 to 1.553
+   * - FFT engine
+     - 7.144 to 7.054
+     - 0.468 to 0.470
+   * - sorter and chain
+     - 1.381 to 1.431
+     - 0.006 to 0.006
+   * - output, sequencer, ring, burst detector
+     - 0.643 to 0.653
+     - 0.500 to 0.498
+   * - hold delay cells
+     - 0.071 to 0.049
+     - 0.000 to 0.000
+   * - total
+     - 27.764 to 22.256 (-19.8%)
+     - 9.591 to 3.024 (-68.5%)
+
+The two units that hold the wrappers give 3.86 mW of the workload's saving and the clock tree, whose
+leaves behind the wrappers now toggle only with their gates, 1.59 mW. The clock tree's idle power halves because the leaves of the wrappers' 828 registers no
+longer toggle. The rest of idle power is the clock tree's root to the 32 gates and 199 ungated
+flip-flops, and the engine's and output's ungated control registers.
+
+Tried and dropped
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idea
+     - Figures
+     - Why dropped
+   * - Output register gate open only when a sample is due (its enable is 1.000 in the workload)
+     - about 0.15 mW of the workload and 0.29 mW idle, from the output's 35 flip-flops
+     - ``out_data`` would hold while ``out_valid`` is low, so the present enable, drawn as a mutant,
+       would change a port in cycles that the locked bench does not judge (design review P3)
+   * - Clock tree built from ``sg13g2_buf_2`` and ``sg13g2_buf_4`` alone (``-buf_list``), for the
+       tree's 280 ``sg13g2_buf_8`` and 40 ``sg13g2_buf_16``
+     - on a trial layout of this RTL: 21.79 mW against 22.26 mW (-0.47 mW), but 1,200 clock cells
+       against 924, insertion delay 2.164 ns against 1.630 ns at the slow corner, skew 0.191 ns
+       against 0.158 ns; setup +0.580 ns, hold +0.063 ns
+     - the SoC balances its tree against the block's insertion delay, which would grow by 0.53 ns
+       over release 1.1's for 2% of the power, and the goal is met without it
+
+Release 1.1's 604 hold repair cells, 488 of them delay cells at the SRAM inputs, draw 0.071 mW, so
+no setting of the SRAM clock branch was changed for power. With the new RTL the flow needs 305 of them (the branch leads the
+registers' mean arrival by 0.543 ns against 0.507 ns in release 1.1). The repair buffers of
+timing-driven placement (about 4,700 ``rebuffer`` cells, 0.59 mW in release 1.1) were not touched
+either, since timing-driven placement always buffers and sizes, and the figure is small.
+
+No layout setting changed for power. The floorplan keeps release 1.1's die and pins
+(``flow/settings.tcl``, ``kept_die`` and ``kept_pins``), which is the drop-in requirement, not a
+power measure.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 7cf8552 with an empty
+``HOME`` gave ``SIGNOFF PASS iru-1.2: 30 passed; not applicable: rebuilt, levels, faults, record``
+in 46 minutes, with ``frozen`` (pins, pin order, ports and outline against release 1.1's final
+layout) and the goals (``power_mw`` at most 24.0 among them) passing, and every project check of the
+same run passing (``make`` ended 0). On clean checkouts of the same commit, ``make signoff
+RELEASE=1.1`` gave ``SIGNOFF PASS iru-1.1: 31 passed`` with ``frozen`` and ``record`` (17 of 17)
+passing, and ``make signoff RELEASE=1.0`` gave ``SIGNOFF PASS iru-1.0: 30 passed`` with ``record``
+17 of 17, both with their project checks passing. Their records were first written under the new
+names by ``--record`` runs on clean checkouts of commit b9fd310, where releases 1.0 and 1.1 moved to
+their own copies under ``releases/``; the figures equal release 1.1's earlier record under the
+shared name ``iru``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``iru-1.1``)
+     - Release 1.2 (``iru-1.2``)
+   * - ``power_mw``
+     - 27.764
+     - 22.256
+   * - internal, switching, leakage (mW)
+     - 21.871, 5.884, 0.009
+     - 17.156, 5.092, 0.009
+   * - clock, sequential, combinational, macro (mW)
+     - 4.866, 11.667, 3.671, 7.560
+     - 3.335, 7.695, 3.688, 7.539
+   * - idle power (mW)
+     - 9.591
+     - 3.024
+   * - setup slack, ``func`` slow, typical, fast (ns)
+     - +0.609, +2.419, +3.016
+     - +0.453, +2.473, +3.033
+   * - setup slack, ``shift`` slow, typical, fast (ns)
+     - +1.487, +3.509, +4.601
+     - +2.715, +4.341, +5.258
+   * - hold slack, ``func`` slow, typical, fast (ns)
+     - +0.240, +0.145, +0.079
+     - +0.293, +0.152, +0.060
+   * - hold slack, ``shift`` slow, typical, fast (ns)
+     - +0.240, +0.145, +0.079
+     - +0.293, +0.152, +0.060
+   * - cells synthesized, of them registers
+     - 31,562 (31,431 in release 1.0's layout), 5,736
+     - 31,230, 5,614
+   * - cells placed (fill aside), cell area
+     - 37,628, 662,154 um2
+     - 36,969, 646,777 um2
+   * - start utilization, routed utilization
+     - 51.72%, 55.1%
+     - 51.24%, 54.3%
+   * - hold delay cells (``sg13g2_dlygate*``), all hold repair cells
+     - 488, 590
+     - 305, 451
+   * - clock tree cells, gates
+     - 936, 14
+     - 924, 32
+   * - ``clk`` insertion delay at the registers, slow (mean, range)
+     - 1.506 ns, 1.420 to 1.559 ns
+     - 1.630 ns, 1.530 to 1.688 ns
+   * - ``clk`` insertion delay at the registers, fast (mean, range)
+     - 0.586 ns, 0.556 to 0.606 ns
+     - 0.633 ns, 0.597 to 0.648 ns
+   * - ``clk`` skew at the registers, slow and fast
+     - 0.139 ns, 0.050 ns
+     - 0.158 ns, 0.051 ns
+   * - sign-off clock skew, port skew, clock slew
+     - 0.123 ns, 0.034 ns, 63 ps
+     - 0.124 ns, 0.052 ns, 64 ps
+   * - static IR drop, VDD and VSS
+     - 0.083%, 0.071%
+     - 0.050%, 0.060%
+   * - ``chirp_cycles``, ``iteration_cycles``
+     - 24,294, 4,754
+     - 24,294, 4,754
+   * - die
+     - 2,812.32 x 703.08 um
+     - 2,812.32 x 703.08 um
+
+The end of the recorded run (``signoff run``'s summary, the two kept bad inputs of the power
+breakdown, and the idle run)::
+
+    PASS  frozen       4 of 4 items passed, 159 s
+    PASS  slack        39 of 39 items passed, 320 s
+    PASS  lvs          11 of 11 items passed, 434 s
+    PASS  power        4 of 4 items passed, 561 s
+    PASS  gatesim      24 of 24 items passed, 1424 s
+    PASS  mutants      2 of 2 items passed, 1568 s
+    PASS  drc          3 of 3 items passed, 1984 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS iru-1.2: 30 passed; not applicable: rebuilt, levels, faults, record
+    FAIL power breakdown: 1 instances of the netlist have no power row, first u_work_bank0.u_macro
+    PASS  power        4 of 4 items passed, 107 s
+    figures: power_mw=3.0237
+
+Insertion delay and skew at the registers come from ``make clock-report`` (the project's own
+``flow/clock_tree_report.tcl`` on the final database with its extracted parasitics, late arrivals
+at the slow corner and early ones at the fast corner, 5% derates on), sign-off's skew figures from
+its clocks check. Release 1.1's idle figure comes from ``make RELEASE=1.1 idle-power`` on its layout
+as built from commit b9fd310, release 1.2's from the same step within the recorded run.
+
+Not checked
+-----------
+
+* Power comes from zero-delay activity, so glitches are left out in both releases alike.
+* Idle power is a window of 2,000 cycles at the end of the workload run. A longer idle stretch, as
+  between a radar frame's bursts of chirps, was not simulated; its power per cycle should be the
+  same.
+* The power figures of the trial layouts above come from ``signoff run ... --only power`` on builds
+  of the working tree, not from a recorded run.

@@ -24,3 +24,12 @@ eco_1_1,5f410d0,16_eco,,,,,0,662154,patch of eco/release_1_1.eco on release 1.0'
 eco_1_1,5f410d0,signoff --record,0.609,0.000,0.079,0,0,662154,make signoff SIGNOFF_FLAGS=--record on a clean checkout: SIGNOFF PASS with 30 checks; frozen passed with 0 cells added; removed; resized or moved and 2 nets rerouted; project checks passed
 release_1_0_rebuild,5f410d0,signoff,0.609,0.000,0.079,0,0,662154,make signoff RELEASE=1.0 on a clean checkout: SIGNOFF PASS with 30 checks; record within 2% of release 1.0 on all 17 figures
 release_1_1,a9a7750,signoff --release,0.609,0.000,0.079,0,0,662154,make signoff SIGNOFF_FLAGS=--release on a clean checkout of release 1.1: SIGNOFF PASS with 31 checks and nothing open; frozen passed; record within 2% on all 17 figures; DRC main rules only at a release; project checks passed
+records_1_0,b9fd310,signoff --record,0.609,0.000,0.079,0,0,662154,make signoff RELEASE=1.0 SIGNOFF_FLAGS=--record on a clean checkout: SIGNOFF PASS iru-1.0 with 29 checks; first rows of the name iru-1.0; project checks passed
+records_1_1,b9fd310,signoff --record,0.609,0.000,0.079,0,0,662154,make signoff RELEASE=1.1 SIGNOFF_FLAGS=--record on a clean checkout: SIGNOFF PASS iru-1.1 with 30 checks; first rows of the name iru-1.1; power 27.76 mW; project checks passed
+idle_1_1,b9fd310,signoff --only power,,,,,,,make RELEASE=1.1 idle-power: 9.59 mW over the workload run's last 2000 clk cycles
+power_trial_die,uncommitted,signoff --only power,0.526,0.000,0.068,,,,RTL of 7cf8552 on release 1.1's die with free pin placement: 22.19 mW; idle 2.97 mW; frozen failed pins and pin_order (51 pins moved)
+power_trial_pins,uncommitted,signoff --only power,0.453,0.000,0.060,,,646777,RTL of 7cf8552 with release 1.1's die and pins: 22.26 mW; frozen passed
+power_trial_cts,uncommitted,signoff --only power,0.580,0.000,0.063,,,,as power_trial_pins with the clock tree built from sg13g2_buf_2 and sg13g2_buf_4 only: 21.79 mW; 1200 clock cells; insertion delay 2.164 ns slow; dropped
+power_1_2,7cf8552,signoff --record,0.453,0.000,0.060,0,0,646777,make signoff SIGNOFF_FLAGS=--record on a clean checkout: SIGNOFF PASS iru-1.2 with 30 checks; power 22.26 mW (goal 24.0); idle 3.02 mW; frozen passed; project checks passed
+release_1_0_check,7cf8552,signoff,0.609,0.000,0.079,0,0,662154,make signoff RELEASE=1.0 on a clean checkout: SIGNOFF PASS iru-1.0 with 30 checks; record 17 of 17
+release_1_1_check,7cf8552,signoff,0.609,0.000,0.079,0,0,662154,make signoff RELEASE=1.1 on a clean checkout: SIGNOFF PASS iru-1.1 with 31 checks; frozen and record 17 of 17 passed

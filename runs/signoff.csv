@@ -29,3 +29,18 @@ iru-1.1,setup_slack_ns,0.609281
 iru-1.1,synth_cells,31562
 iru-1.1,timed_endpoints,24403
 iru-1.1,wire_length_um,2.04826e+06
+iru-1.2,bench_chirp_cycles,24294
+iru-1.2,bench_iteration_cycles,4754
+iru-1.2,cell_area_um2,646777
+iru-1.2,core_area_um2,1.89979e+06
+iru-1.2,die_area_um2,1.97729e+06
+iru-1.2,excepted_endpoints,984
+iru-1.2,exceptions,12
+iru-1.2,hold_slack_ns,0.05998
+iru-1.2,max_delays_ns,7
+iru-1.2,period_ns,7.042
+iru-1.2,power_mw,22.2563
+iru-1.2,setup_slack_ns,0.452594
+iru-1.2,synth_cells,31230
+iru-1.2,timed_endpoints,23933
+iru-1.2,wire_length_um,2.0333e+06

@@ -78,7 +78,7 @@ def read_liberty(paths):
                 function = functions.get(outputs[0], "")
                 if function in (inputs[0], f"({inputs[0]})"):
                     kind = "buffer"
-                elif function in (f"!{inputs[0]}", f"(!{inputs[0]})", f"{inputs[0]}'"):
+                elif function in (f"!{inputs[0]}", f"(!{inputs[0]})", f"!({inputs[0]})", f"{inputs[0]}'"):
                     kind = "inverter"
             cells.setdefault(name, {"pins": pins, "kind": kind})
     return cells
