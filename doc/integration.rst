@@ -275,7 +275,8 @@ The block draws 22.3 mW under the sustained workload at the typical corner
 of which the six SRAMs take 7.5 mW and the clock network 3.3 mW under the
 workload (``runs/power_release_1_2.rst``). At 22.3 mW the drop is 0.050% on
 VDD and 0.060% on VSS. Release 1.1's figures at 27.8 mW, 0.083% on VDD and
-0.071% on VSS, bound it. A sparser SoC grid raises the drop only a little (release 1.1's layout):
+0.071% on VSS, bound it. A sparser SoC grid raises the drop only a little
+(release 1.1's layout):
 
 .. list-table::
    :header-rows: 1
@@ -314,9 +315,10 @@ the outline too, with the kit's spacing to the block's own shapes.
 
 The block alone lies below the kit's minimum densities on most layers, so it
 needs fill inside. The densities of the delivered GDS
-(``scripts/layer_density.py`` on the GDS of the released layout, over the
+(``scripts/layer_density.py`` on the GDS of release 1.0's layout, over the
 block and in 800 um windows clipped to it) against the kit's density rules are
-these:
+these. Release 1.2's GDS from its recorded run gives the same figures within
+0.2 points on every layer.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +380,7 @@ the die-wide minimum, and Metal2 to Metal5 also to reach the window minimum of
 its straps and fill over the block count there.
 
 Fill changes the block's parasitics. The block was signed off without fill,
-with a setup margin of 0.609 ns at the slow corner and a hold margin of
-0.079 ns at the fast one, and the SoC's timing after fill must be run
+with a setup margin of 0.453 ns at the slow corner and a hold margin of
+0.060 ns at the fast one (release 1.1: 0.609 ns and 0.079 ns), and the SoC's timing after fill must be run
 with the block's SPEF extracted again from the filled layout, or with the
 fill's coupling counted in some other way.

@@ -251,6 +251,18 @@ shared name ``iru``.
      - 2,812.32 x 703.08 um
      - 2,812.32 x 703.08 um
 
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of the release commit
+4f930d3 with an empty ``HOME`` and eight threads, gave ``SIGNOFF PASS iru-1.2: 31 passed; not
+applicable: rebuilt, levels, faults`` in 22 minutes, with nothing open, ``lock``, ``frozen``, the
+goals (``power_mw`` 22.256, at most 24) and ``record`` (17 of 17 against the recorded run) among the
+passing checks, and every project check passing. At a release of this size sign-off runs the kit's
+main DRC rules only. The extra rules ran clean in the recorded run on the same layout.
+
+The recorded run also rebuilt the hand-off views (``make handoff``) and read them back as the SoC does
+(``make handoff-readback``): 599 checks, 0 failed at a tolerance of 5 ps, with all 98 pins on their
+edges and nothing on TopMetal2, after the kept bad inputs failed first. The models' clock latency and
+the new power and IR figures are in *Viborg-IRU integration notes*.
+
 The end of the recorded run (``signoff run``'s summary, the two kept bad inputs of the power
 breakdown, and the idle run)::
 
