@@ -11,7 +11,7 @@ Sign-off's power check gives release 1.1 27.76 mW under the sustained workload a
 (21.87 mW internal, 5.88 mW switching, 0.009 mW leakage, 4.87 mW of it in the clock network and
 7.56 mW in the SRAMs). ``scripts/power_breakdown.py`` sums the check's ``power/instances.tsv`` by unit
 and by kind (``make power-breakdown``). Registers, clock gates and macros keep their unit's name after
-synthesis and are placed by it. Every other cell takes the unit of the nearest registers, gates or
+synthesis and are counted to it by name. Every other cell takes the unit of the nearest registers, gates or
 macros that it feeds, found by a walk back from their inputs, and cells that feed none take the unit
 of the registers that feed them. Buffers and inverters reached from the clock ports through clock
 pins form the clock tree, delay cells and the buffers of hold repair (``hold*``) form the hold delay
@@ -51,8 +51,8 @@ The tables are in ``runs/power/release_1_1_workload.rst`` and, for the idle tail
      - 0.000 mW
 
 An ungated scan flip-flop that holds its value draws about 6.2 uW at 142 MHz from its clock pin alone
-(the 64 mask registers of one chirp buffer draw 0.396 mW and switch no data). The six SRAM wrappers clock all of
-their 828 registers on every edge, although a chirp buffer is accessed in about 3% of the cycles and
+(the 64 mask registers of one chirp buffer draw 0.396 mW and switch no data). The six SRAM wrappers
+clock all of their 828 registers on every edge, although a chirp buffer is accessed in about 3% of the cycles and
 a work bank in 70%, and the work banks' 128 mask registers hold a constant. 4,727 of release 1.1's
 5,736 flip-flop clock pins lie behind a clock gate.
 
