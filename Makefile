@@ -7,16 +7,18 @@ DESIGN := iru
 THREADS := 4
 .DEFAULT_GOAL := all
 
-# Releases. Releases 1.0 and 1.1 are built from their own copies under releases/, which later work leaves as
-# they are: 1.0 through the whole flow from its RTL, and 1.1 as the routed layout of 1.0 with the metal-only
-# change of eco/, whose own synthesis is only the reference for equivalence. Release 1.2 is a new layout from
-# rtl/ and flow/.
-RELEASE ?= 1.2
+# Releases. Releases 1.0, 1.1 and 1.2 are built from their own copies under releases/, which later work leaves
+# as they are: 1.0 through the whole flow from its RTL, 1.1 as the routed layout of 1.0 with the metal-only
+# change of eco/, whose own synthesis is only the reference for equivalence, and 1.2 as a new layout from its
+# RTL on 1.1's floorplan plan. Releases 1.0 and 1.1 share the flow and constraints under releases/1.1. Release
+# 1.3, the 156.25 MHz grade, is a new layout from rtl/, flow/ and constraints/.
+RELEASE ?= 1.3
 BASE_BUILD := build/$(DESIGN)-1.0
 ifeq ($(RELEASE),1.0)
 BUILD := $(BASE_BUILD)
 DESIGN_JSON := releases/1.0/design.json
 FLOW_DIR := releases/1.1/flow
+SDC_DIR := releases/1.1/constraints
 SIGNOFF_CONFIG := signoff/iru_1_0.toml
 POWER_CONFIG := signoff/iru.power.toml
 FINAL := 15_final
@@ -24,22 +26,34 @@ else ifeq ($(RELEASE),1.1)
 BUILD := build/$(DESIGN)-1.1
 DESIGN_JSON := releases/1.1/design.json
 FLOW_DIR := releases/1.1/flow
+SDC_DIR := releases/1.1/constraints
 SIGNOFF_CONFIG := signoff/iru_1_1.toml
 POWER_CONFIG := signoff/iru.power.toml
 FINAL := 17_eco_final
 else ifeq ($(RELEASE),1.2)
+BUILD := build/$(DESIGN)-1.2
+DESIGN_JSON := releases/1.2/design.json
+FLOW_DIR := releases/1.2/flow
+SDC_DIR := releases/1.2/constraints
+SIGNOFF_CONFIG := signoff/iru_1_2.toml
+POWER_CONFIG := signoff/iru_1_2.power.toml
+FINAL := 15_final
+else ifeq ($(RELEASE),1.3)
 BUILD := build/$(DESIGN)
 DESIGN_JSON := design.json
 FLOW_DIR := flow
+SDC_DIR := constraints
 SIGNOFF_CONFIG := signoff/iru.toml
-POWER_CONFIG := signoff/iru_1_2.power.toml
+POWER_CONFIG := signoff/iru_1_3.power.toml
 FINAL := 15_final
 else
-$(error RELEASE must be 1.0, 1.1 or 1.2)
+$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3)
 endif
+# Releases with a new layout of their own, each held to the final layout of the release before it
+NEW_LAYOUT := $(filter 1.2 1.3,$(RELEASE))
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
-SUFFIX := $(if $(filter 1.2,$(RELEASE)),,-$(RELEASE))
+SUFFIX := $(if $(filter 1.3,$(RELEASE)),,-$(RELEASE))
 VERIF := build/verif$(SUFFIX)
 
 # Release 1.1 keeps release 1.0's floorplan and scan chains
@@ -69,9 +83,9 @@ CELL_TYP_LIB := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MACRO_TYP_LIBS := $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # Constraints
-SDC_FUNC := constraints/iru_func.sdc
-SDC_SHIFT := constraints/iru_shift.sdc
-SDC_FILES := $(wildcard constraints/*.sdc)
+SDC_FUNC := $(SDC_DIR)/iru_func.sdc
+SDC_SHIFT := $(SDC_DIR)/iru_shift.sdc
+SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc)
 
 # Scan flops come in after the floorplan, and delay cells only for hold repair
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* \
@@ -210,9 +224,9 @@ $(BUILD)/17_eco_final.odb: $(STAMPS)/17_eco_final.sum
 $(STAMPS)/17_eco_final.sum: $(BUILD)/16_eco.odb $(SDC_FILES) FORCE
 	$(call stamp,$(FLOW_DIR)/15_final.tcl $(FLOW_DIR)/settings.tcl $(BUILD)/16_eco.odb $(SDC_FILES))
 
-# Release 1.1's pins for release 1.2, which keeps them
+# Release 1.1's pins for release 1.2, which keeps them, and release 1.3 after it
 .PHONY: kept-pins
-kept-pins: frozen-start
+kept-pins: frozen-start-1.1
 	python3 scripts/kept_pins.py build/$(DESIGN)-1.1/17_eco_final.def --out flow/pins_release_1_1.tcl
 
 # Timing after global placement, a report only
@@ -313,7 +327,7 @@ endef
 .PHONY: handoff
 handoff: $(BUILD)/$(DESIGN).gds
 	rm -rf $(HANDOFF) $(MODEL_SDC)
-	mkdir -p $(HANDOFF) $(MODEL_SDC)/constraints
+	mkdir -p $(HANDOFF) $(MODEL_SDC)/$(SDC_DIR)
 	cp $(BUILD)/$(DESIGN).gds $(HANDOFF)/
 	cp $(BUILD)/$(FINAL).v $(HANDOFF)/$(DESIGN).v
 	FINAL=$(FINAL) HANDOFF=$(HANDOFF) $(PNR_RUN) $(FLOW_DIR)/handoff_abstract.tcl 2>&1 | tee $(LOGS)/handoff_abstract.log
@@ -325,7 +339,7 @@ handoff: $(BUILD)/$(DESIGN).gds
 	FINAL=$(FINAL) HANDOFF=$(HANDOFF) $(PNR_RUN) $(FLOW_DIR)/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc.log
 	! grep -l '^source' $(HANDOFF)/*.sdc
 	for file in $(SDC_FILES); do \
-	    grep -v '^set_driving_cell' $$file | sed 's#^source constraints/#source $(MODEL_SDC)/constraints/#' \
+	    grep -v '^set_driving_cell' $$file | sed 's#^source $(SDC_DIR)/#source $(MODEL_SDC)/$(SDC_DIR)/#' \
 	        > $(MODEL_SDC)/$$file; \
 	done
 	$(foreach corner,$(CORNERS),$(call handoff_model,$(corner)))
@@ -342,7 +356,7 @@ READBACK_JUDGE = python3 $(FLOW_DIR)/checks/handoff_readback.py --block $(READBA
 
 define readback_top
 CORNER=$(1) HANDOFF=$(HANDOFF) READBACK=$(2) READBACK_LEF=$(3) \
-    BOUNDARY_SDC=$(MODEL_SDC)/constraints/iru_boundary.sdc $(PNR_RUN) $(FLOW_DIR)/handoff_readback_top.tcl \
+    BOUNDARY_SDC=$(MODEL_SDC)/$(SDC_DIR)/iru_boundary.sdc MARGINS_SDC=$(SDC_DIR)/iru_margins.sdc $(PNR_RUN) $(FLOW_DIR)/handoff_readback_top.tcl \
     > $(2)/top_$(1).log 2>&1 || { tail -5 $(2)/top_$(1).log; false; }
 
 endef
@@ -381,7 +395,7 @@ handoff-readback:
 
 # Feed points of the IR check, where the SoC's TopMetal2 straps cross the block's TopMetal1 straps. The grid is
 # release 1.0's in both releases.
-ifeq ($(RELEASE),1.2)
+ifneq ($(NEW_LAYOUT),)
 $(POWER_CONFIG): $(BUILD)/$(FINAL).odb scripts/power_sources.py
 	python3 scripts/power_sources.py $(BUILD)/$(FINAL).def --pitch 100 --offset 25 --out $@
 else
@@ -397,9 +411,11 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-floorplan signoff-run
 RELEASE_CHECKS_1.1 := ring-bench eco-case spare-cone eco-bench
 RELEASE_CHECKS_1.2 := ring-bench
+RELEASE_CHECKS_1.3 := ring-bench
 RELEASE_CHECKS := $(RELEASE_CHECKS_$(RELEASE))
 AFTER_SIGNOFF_1.1 := power-breakdown idle-power
 AFTER_SIGNOFF_1.2 := power-breakdown idle-power
+AFTER_SIGNOFF_1.3 := power-breakdown idle-power
 AFTER_SIGNOFF := $(AFTER_SIGNOFF_$(RELEASE))
 
 signoff:
@@ -411,11 +427,15 @@ signoff-floorplan: $(BUILD)/$(FINAL).odb
 	    --settings $(FLOW_DIR)/settings.tcl --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
 # The LVS extractor crashes at start-up without a HOME, so a run without one gets a folder under build/
-# Release 1.2 is held to release 1.1's final layout, which is built first
-FROZEN_START_1.2 := frozen-start
-.PHONY: frozen-start
-frozen-start:
+# Release 1.2 is held to release 1.1's final layout and release 1.3 to release 1.2's, which is built first
+FROZEN_START_1.2 := frozen-start-1.1
+FROZEN_START_1.3 := frozen-start-1.2
+.PHONY: frozen-start-1.1 frozen-start-1.2
+frozen-start-1.1:
 	$(MAKE) RELEASE=1.1 build/$(DESIGN)-1.1/17_eco_final.odb
+
+frozen-start-1.2:
+	$(MAKE) RELEASE=1.2 build/$(DESIGN)-1.2/15_final.odb
 
 signoff-run: route $(POWER_CONFIG) $(FROZEN_START_$(RELEASE))
 	mkdir -p build/home
@@ -441,16 +461,19 @@ power-breakdown:
 	    --source "$(POWER_RUN)" --out $(POWER_TABLE) > /dev/null
 	sed -n '/^By unit$$/,/^By unit and kind/p' $(POWER_TABLE)
 
-# Clock tree figures of the final database: its cells, and insertion delay and skew at the registers
+# Clock tree figures of the final database: its cells, and insertion delay and skew at the registers. Releases
+# 1.0 and 1.1, whose flow copy predates the report, take the present one.
+CLOCK_REPORT_TCL := $(firstword $(wildcard $(FLOW_DIR)/clock_tree_report.tcl) flow/clock_tree_report.tcl)
 .PHONY: clock-report
 clock-report: $(BUILD)/$(FINAL).odb
-	BUILD=$(BUILD) FINAL=$(FINAL) REPORT=$(BUILD)/$(FINAL)_clock_tree.rpt $(PNR_RUN) flow/clock_tree_report.tcl \
+	BUILD=$(BUILD) FINAL=$(FINAL) REPORT=$(BUILD)/$(FINAL)_clock_tree.rpt $(PNR_RUN) $(CLOCK_REPORT_TCL) \
 	    > $(LOGS)/clock_tree_report.log 2>&1 || { tail -5 $(LOGS)/clock_tree_report.log; false; }
 	cat $(BUILD)/$(FINAL)_clock_tree.rpt
 
 # Idle power: the same layout and workload run, with the power window on the run's idle tail
 IDLE_CONFIG_1.1 := signoff/iru_1_1_idle.toml
-IDLE_CONFIG_1.2 := signoff/iru_idle.toml
+IDLE_CONFIG_1.2 := signoff/iru_1_2_idle.toml
+IDLE_CONFIG_1.3 := signoff/iru_idle.toml
 IDLE_OUT := build/backend/idle$(SUFFIX)
 
 .PHONY: idle-power
@@ -503,6 +526,8 @@ xcheck:
 # The reset check's kept bad input, an output stage without the reset of out_valid, must fail it first.
 FOUR_STATE_DIR := $(VERIF)/four_state
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+# The core clock's period of the release, which the bench takes after a run's own arguments, as sign-off does
+CLK_PERIOD = $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk"))')
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
 .PHONY: bench-four-state
@@ -512,12 +537,12 @@ bench-four-state:
 	cp $(RTL_DIR)/iru_output.sv $(FOUR_STATE_DIR)/case/
 	patch -s -p1 -d $(FOUR_STATE_DIR)/case < $(XCHECK_CASE)
 	$(BENCH_SIM_RUN) $(XCHECK_MODELS) $(patsubst $(RTL_DIR)/iru_output.sv,$(FOUR_STATE_DIR)/case/iru_output.sv,$(RTL_FILES)) \
-	    $(BENCH_FILES) +test=arithmetic +period_ns=7.042 > $(FOUR_STATE_DIR)/case.log 2>&1; \
+	    $(BENCH_FILES) +test=arithmetic +period_ns=$(CLK_PERIOD) > $(FOUR_STATE_DIR)/case.log 2>&1; \
 	    grep -m1 'out_valid x' $(FOUR_STATE_DIR)/case.log && tail -1 $(FOUR_STATE_DIR)/case.log | grep -x 'BENCH FAIL'
 	failed=0; \
 	for run in $(BENCH_RUNS); do \
 	    log=$(FOUR_STATE_DIR)/$$(echo $$run | tr -d + | tr =, -_).log; \
-	    $(BENCH_SIM_RUN) $(XCHECK_MODELS) $(RTL_FILES) $(BENCH_FILES) $${run//,/ } +period_ns=7.042 > $$log 2>&1; \
+	    $(BENCH_SIM_RUN) $(XCHECK_MODELS) $(RTL_FILES) $(BENCH_FILES) $${run//,/ } +period_ns=$(CLK_PERIOD) > $$log 2>&1; \
 	    status=$$?; result=$$(tail -1 $$log); echo "$$run: $$result"; \
 	    if [ $$status -ne 0 ] || [ "$$result" != "BENCH PASS" ]; then failed=1; fi; \
 	done; \

@@ -1,4 +1,4 @@
-# Settings of release 1.2: macros, modes, crossings, scan and port budgets
+# Settings of release 1.3: macros, modes, crossings, scan and port budgets
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

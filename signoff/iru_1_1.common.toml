@@ -14,11 +14,11 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 
 [[mode]]
 name = "func"
-sdc = ["constraints/iru_func.sdc"]
+sdc = ["releases/1.1/constraints/iru_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/iru_shift.sdc"]
+sdc = ["releases/1.1/constraints/iru_shift.sdc"]
 
 [[crossing]]
 scheme = "reset"

@@ -1,8 +1,8 @@
-include = ["signoff/iru.limits.toml", "signoff/iru_1_2.power.toml", "signoff/iru.common.toml"]
-name = "iru-1.2-idle"
+include = ["signoff/iru_156mhz.limits.toml", "signoff/iru_1_3.power.toml", "signoff/iru.common.toml"]
+name = "iru-1.3-idle"
 design = "design.json"
 
-# Idle power of release 1.2: its layout and workload run, with the power window on the run's last 2,000 clk
+# Idle power of release 1.3: its layout and workload run, with the power window on the run's last 2,000 clk
 # cycles (1,838,652 to 1,852,736 ns), after the last output and the ring's read-back. Only the power check
 # serves here: signoff run signoff/iru_idle.toml --only power
 [vars]

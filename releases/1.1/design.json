@@ -80,7 +80,7 @@
   "flow": {
     "config": "releases/1.1/flow/settings.tcl",
     "sdc": [
-      "constraints/iru_func.sdc"
+      "releases/1.1/constraints/iru_func.sdc"
     ]
   },
   "goal": {

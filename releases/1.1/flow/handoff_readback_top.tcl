@@ -65,7 +65,7 @@ close $channel
 create_clock -name clk -period 7.042 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set ::clock_tree_built 1
-source constraints/iru_margins.sdc
+source $::env(MARGINS_SDC)
 source $::env(BOUNDARY_SDC)
 
 set inputs [all_inputs -no_clocks]

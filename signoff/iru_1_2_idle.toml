@@ -1,0 +1,18 @@
+include = ["signoff/iru.limits.toml", "signoff/iru_1_2.power.toml", "signoff/iru_1_2.common.toml"]
+name = "iru-1.2-idle"
+design = "releases/1.2/design.json"
+
+# Idle power of release 1.2: its layout and workload run, with the power window on the run's last 2,000 clk
+# cycles (1,838,652 to 1,852,736 ns), after the last output and the ring's read-back. Only the power check
+# serves here: signoff run signoff/iru_1_2_idle.toml --only power
+[vars]
+build = "build/iru-1.2"
+
+[files]
+synth = "$build/1_synth.v"
+def = "$build/15_final.def"
+gds = "$build/iru.gds"
+
+[power]
+from_ns = 1839000
+to_ns = 1852700
