@@ -355,7 +355,7 @@ READBACK_CASE_GDS := tests/cases/readback_topmetal2.gdstxt
 READBACK_JUDGE = python3 $(FLOW_DIR)/checks/handoff_readback.py --block $(READBACK)
 
 define readback_top
-CORNER=$(1) HANDOFF=$(HANDOFF) READBACK=$(2) READBACK_LEF=$(3) \
+CORNER=$(1) HANDOFF=$(HANDOFF) READBACK=$(2) READBACK_LEF=$(3) CLK_PERIOD=$(CLK_PERIOD) \
     BOUNDARY_SDC=$(MODEL_SDC)/$(SDC_DIR)/iru_boundary.sdc MARGINS_SDC=$(SDC_DIR)/iru_margins.sdc $(PNR_RUN) $(FLOW_DIR)/handoff_readback_top.tcl \
     > $(2)/top_$(1).log 2>&1 || { tail -5 $(2)/top_$(1).log; false; }
 

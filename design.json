@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.042,
-      "target_ns": 7.042
+      "period_ns": 6.4,
+      "target_ns": 6.4
     },
     {
       "port": "ring_clk",
@@ -60,13 +60,13 @@
       "+test=backpressure +seed=2",
       "+test=fast_input",
       "+test=framing",
-      "+test=ring",
+      "+test=ring +period_ns=6.39",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=detector",
       "+test=arithmetic",
       "+test=settings",
-      "+test=reset_race"
+      "+test=reset_race +period_ns=6.39"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,5 +1,5 @@
-# Functional mode
-create_clock -name clk -period 7.042 [get_ports clk]
+# Functional mode, 156.25 MHz grade
+create_clock -name clk -period 6.400 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 
 # Scan is off in this mode, so the clock gates follow their enables.

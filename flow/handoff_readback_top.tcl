@@ -62,7 +62,7 @@ close $channel
 
 # The SoC's clocks at the block's periods, the block's margins, and the port load that the models were
 # written with. Every port is timed at the block's pin against both clocks, so that each arc meets its own.
-create_clock -name clk -period 7.042 [get_ports clk]
+create_clock -name clk -period $::env(CLK_PERIOD) [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set ::clock_tree_built 1
 source $::env(MARGINS_SDC)
