@@ -485,10 +485,10 @@ idle-power: route $(POWER_CONFIG)
 	grep -q '^PASS  power' $(LOGS)/idle_power.log
 	$(MAKE) power-breakdown POWER_RUN=$(IDLE_OUT)
 
-# Failing and near setup endpoints of func at the slow corner by path class: after detailed placement with
+# Setup endpoints of func at the slow corner by path class, failing and near ones counted: after detailed placement with
 # ideal clocks and estimated wires, and on the routed layout with the slow parasitics of a sign-off run. The
 # kept bad input, a table with a line cut short, must fail first.
-NEAR_NS ?= 0.3
+NEAR_NS ?= 0.5
 PATH_RUN ?= $(SIGNOFF_OUT)
 PATH_CLASSES = python3 scripts/path_classes.py --near $(NEAR_NS)
 
@@ -496,9 +496,9 @@ PATH_CLASSES = python3 scripts/path_classes.py --near $(NEAR_NS)
 path-classes: $(BUILD)/9_detail_place.odb $(BUILD)/$(FINAL).odb
 	$(PATH_CLASSES) --title case tests/cases/endpoints_cut_short.tsv > $(LOGS)/path_classes_case.txt; \
 	    test $$? -eq 1 && grep "FAIL path classes: .*:3: cannot read" $(LOGS)/path_classes_case.txt
-	STAGE=9_detail_place SDC=$(SDC_FUNC) SLACK_BOUND=$(NEAR_NS) REPORT=$(BUILD)/endpoints_placed.tsv \
+	STAGE=9_detail_place SDC=$(SDC_FUNC) SLACK_BOUND=1000 REPORT=$(BUILD)/endpoints_placed.tsv \
 	    $(PNR_RUN) $(FLOW_DIR)/endpoint_report.tcl > $(LOGS)/endpoints_placed.log 2>&1
-	STAGE=$(FINAL) SPEF=$(PATH_RUN)/parasitics/slow_1p08V_125C.spef SDC=$(SDC_FUNC) SLACK_BOUND=$(NEAR_NS) \
+	STAGE=$(FINAL) SPEF=$(PATH_RUN)/parasitics/slow_1p08V_125C.spef SDC=$(SDC_FUNC) SLACK_BOUND=1000 \
 	    REPORT=$(BUILD)/endpoints_routed.tsv $(PNR_RUN) $(FLOW_DIR)/endpoint_report.tcl > $(LOGS)/endpoints_routed.log 2>&1
 	$(PATH_CLASSES) --title "Placed, ideal clocks" $(BUILD)/endpoints_placed.tsv | tee $(BUILD)/path_classes_placed.rst
 	$(PATH_CLASSES) --title "Routed, sign-off parasitics" $(BUILD)/endpoints_routed.tsv | tee $(BUILD)/path_classes_routed.rst

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Failing and near setup endpoints by path class, from flow/endpoint_report.tcl's table."""
+"""Setup endpoints by path class, failing and near ones counted, from flow/endpoint_report.tcl's table."""
 
 import argparse
 import re
@@ -8,6 +8,7 @@ from pathlib import Path
 
 # Path classes, first match wins. Each is (name, start pattern, end pattern).
 CLASSES = [
+    ("resets", r"_reset_sync\.stages", r""),
     ("SRAM read data", r"\.u_macro/A_DOUT", r""),
     ("SRAM inputs", r"", r"\.u_macro/A_"),
     ("clock gate enables", r"", r"(u_gate|_gate\.u_gate|clock_gate).*/GATE$"),
@@ -15,6 +16,7 @@ CLASSES = [
     ("sorter entry", r"", r"u_sorter\.entry_"),
     ("sorter read-out", r"u_sorter\.", r"u_sorter\.(kept_|read_|rank_)"),
     ("butterfly stages", r"", r"u_butterfly\."),
+    ("twiddle ROM", r"", r"u_twiddle_rom\."),
     ("engine addresses and work bank write data", r"", r"(u_engine\.|u_work_bank\d\.)"),
     ("burst detector", r"", r"u_detector\."),
     ("chirp writer and buffers", r"", r"(u_writer\.|u_chirp_buffer\d\.)"),
@@ -68,10 +70,6 @@ def main():
     if not rows:
         print(f"FAIL path classes: {args.table} lists no endpoint")
         return 1
-    if max(slack for slack, _, _ in rows) > args.near:
-        print(f"FAIL path classes: {args.table} holds endpoints above the near bound of {args.near} ns")
-        return 1
-
     classes = {}
     for slack, start, end in rows:
         classes.setdefault(classify(start, end), []).append((slack, start, end))
@@ -80,13 +78,14 @@ def main():
     print(args.title)
     print("=" * len(args.title))
     print()
-    print(f"Endpoints below {args.near:+.3f} ns from {args.table.name}: {len(rows)}, worst "
-          f"{min(rows)[0]:+.3f} ns.")
+    print(f"{len(rows)} endpoints in {args.table.name}, worst {min(rows)[0]:+.3f} ns, "
+          f"{sum(1 for slack, _, _ in rows if slack < args.near)} below {args.near:.2f} ns.")
     print()
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
     print("   * - class")
+    print("     - endpoints")
     print("     - failing")
     print(f"     - near (0 to {args.near:.2f} ns)")
     print("     - worst slack (ns)")
@@ -94,9 +93,11 @@ def main():
     for name in order:
         found = classes.get(name, [])
         failing = sum(1 for slack, _, _ in found if slack < 0)
+        near = sum(1 for slack, _, _ in found if 0 <= slack < args.near)
         print(f"   * - {name}")
+        print(f"     - {len(found)}")
         print(f"     - {failing}")
-        print(f"     - {len(found) - failing}")
+        print(f"     - {near}")
         if found:
             slack, start, end = min(found)
             print(f"     - {slack:+.3f}")
