@@ -92,3 +92,6 @@ NETLIST_SIM_RUN = $(POPPY) sim -nospecify --threads $(THREADS) --timescale 1ns/1
 # The register ring's unit testbench, one sweep a run (+mode=NAME), with the kit's cell models untimed.
 # It exits 1 on $error.
 RING_BENCH_RUN = $(POPPY) sim -nospecify --threads 2 --timescale 1ns/1ps --top iru_ring_tb
+
+# The test-mode testbench with the kit's cell and SRAM models untimed. It exits 1 on $error.
+TEST_MODE_SIM_RUN = $(POPPY) sim -nospecify --threads $(THREADS) --timescale 1ns/1ps --top iru_test_mode_tb
