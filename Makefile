@@ -411,7 +411,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-floorplan signoff-run
 RELEASE_CHECKS_1.1 := ring-bench eco-case spare-cone eco-bench
 RELEASE_CHECKS_1.2 := ring-bench
-RELEASE_CHECKS_1.3 := ring-bench
+RELEASE_CHECKS_1.3 := ring-bench bench-test-mode
 RELEASE_CHECKS := $(RELEASE_CHECKS_$(RELEASE))
 AFTER_SIGNOFF_1.1 := power-breakdown idle-power
 AFTER_SIGNOFF_1.2 := power-breakdown idle-power
@@ -599,6 +599,26 @@ ring-bench:
 	done; \
 	test $$failed -eq 0
 
+# The reset synchronizers' bypass in test mode, seen at the ports. The kept bad input, a ring synchronizer whose
+# bypass is stuck at 0, must fail it first.
+TEST_MODE_DIR := $(VERIF)/test_mode
+TEST_MODE_CASE := tests/cases/reset_bypass_ring_stuck.patch
+TEST_MODE_PATCHED := $(RTL_DIR)/iru.sv $(RTL_DIR)/iru_reset_sync.sv
+
+.PHONY: bench-test-mode
+bench-test-mode:
+	rm -rf $(TEST_MODE_DIR)
+	mkdir -p $(TEST_MODE_DIR)/case/rtl
+	cp $(TEST_MODE_PATCHED) $(TEST_MODE_DIR)/case/rtl/
+	patch -s -p1 -d $(TEST_MODE_DIR)/case < $(TEST_MODE_CASE)
+	$(TEST_MODE_SIM_RUN) $(XCHECK_MODELS) \
+	    $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(TEST_MODE_PATCHED)),$(TEST_MODE_DIR)/case/rtl/$(notdir $(file)),$(file))) \
+	    tb/iru_test_mode_tb.sv +period_ns=$(CLK_PERIOD) > $(TEST_MODE_DIR)/case.log 2>&1; \
+	    test $$? -eq 1 && grep -m1 '^FAIL.*ring read-back' $(TEST_MODE_DIR)/case.log && grep -qx 'BENCH FAIL' $(TEST_MODE_DIR)/case.log
+	$(TEST_MODE_SIM_RUN) $(XCHECK_MODELS) $(RTL_FILES) tb/iru_test_mode_tb.sv +period_ns=$(CLK_PERIOD) 2>&1 \
+	    | tee $(TEST_MODE_DIR)/test_mode.log
+	test "$$(tail -1 $(TEST_MODE_DIR)/test_mode.log)" = "BENCH PASS"
+
 # Equivalence of the netlist after global placement with the RTL
 $(BUILD)/7_global_place.v: $(BUILD)/7_global_place.odb
 	$(PNR_NETLIST)
@@ -609,7 +629,7 @@ equivalence-placed: $(BUILD)/7_global_place.v $(BUILD)/1_synth.v
 
 # Landing check. Every step runs in this order even after a failure, and any failure fails the whole.
 ci:
-	$(MAKE) -k ci-model ci-source ring-bench ci-flow equivalence-placed ci-early
+	$(MAKE) -k ci-model ci-source ring-bench $(if $(filter 1.3,$(RELEASE)),bench-test-mode) ci-flow equivalence-placed ci-early
 
 ci-model:
 	python3 -m pytest -q model

@@ -59,10 +59,12 @@ modes = ["shift"]
 input_ns = [0.0, 2.8]
 output_ns = [0.0, 2.8]
 
-[[coverage.exclude]]
-module = "iru_reset_sync"
-text = ["assign reset_n_out = scan_mode ? reset_n_in : stages[1];"]
-reason = "scan_mode is 0 in functional operation, so only the tester takes the reset bypass"
+# The reset synchronizers' bypass in test mode, which the locked bench never enters. It also covers the bypass's
+# line, so that line needs no exclusion here.
+[[extra_bench]]
+top = "iru_test_mode_tb"
+files = ["tb/iru_test_mode_tb.sv"]
+plusargs = ["+test=test_mode"]
 
 # Scan ports: the sample ports' budget in func, and the tester's in shift
 [[timing.port]]
