@@ -43,7 +43,7 @@ BUILD := build/$(DESIGN)
 DESIGN_JSON := design.json
 FLOW_DIR := flow
 SDC_DIR := constraints
-SIGNOFF_CONFIG := signoff/iru.toml
+SIGNOFF_CONFIG := signoff/iru_156mhz.toml
 POWER_CONFIG := signoff/iru_1_3.power.toml
 FINAL := 15_final
 else
