@@ -1,0 +1,309 @@
+Release 1.3: the 156.25 MHz grade
+=================================
+
+Release 1.3 is the block with ``clk`` at 6.400 ns, on release 1.2's footprint and pins. This record
+starts from release 1.2's RTL laid out at the new clock, then gives each change with its reason and
+its figures.
+
+Release 1.2's RTL at 6.400 ns
+-----------------------------
+
+The measurement build is commit 88f64f4: release 1.2's RTL, flow and floorplan plan with release
+1.3's constraints (``clk`` at 6.400 ns, crossings and reset paths bounded by 6.4 ns). Synthesis at
+the new clock gives 32,254 cells and 517,809 um2 (release 1.2: 31,230 and 507,497 um2), 599,478 um2
+with scan, so the start utilization is 51.78% on the kept die. Sign-off's slack and power checks
+(``signoff run signoff/iru_156mhz.toml --only slack,power``) on its routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 at 7.042 ns (4f930d3)
+     - Release 1.2's RTL at 6.400 ns
+   * - setup slack, func slow (ns)
+     - +0.453
+     - +0.223
+   * - setup slack, shift slow (ns)
+     - +2.715
+     - +2.407
+   * - hold slack, worst corner (ns)
+     - +0.060
+     - +0.054
+   * - ``power_mw``
+     - 22.256
+     - 25.182
+   * - internal / switching (mW)
+     - 17.156 / 5.092
+     - 19.341 / 5.832
+   * - clock / sequential / combinational / macro (mW)
+     - 3.335 / 7.695 / 3.688 / 7.539
+     - 4.020 / 8.489 / 4.388 / 8.285
+   * - workload run (ns) and energy (nJ)
+     - 1,852,736 and 41,235
+     - 1,684,531 and 42,419
+
+Timing closes with release 1.2's structure: no endpoint fails at any corner or mode. Power misses
+the goal of 25.0 mW by 0.18 mW. Release 1.2's power scaled by the clock alone (7.042/6.4) would be
+24.49 mW; the rest comes from two lines of the breakdown below.
+
+Endpoints by path class
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make path-classes`` lists every setup endpoint of ``func`` at the slow corner with OCV and the
+uncertainties, with its worst path, and sums them by path class (``scripts/path_classes.py``). Near
+means a slack from 0 to 0.5 ns. After detailed placement the clocks are ideal and the wires
+estimated, so the SRAM read data, which the routed layout times against the SRAM branch's early
+clock, lies near there and not after routing.
+
+.. list-table:: Routed, sign-off's slow-corner parasitics (11,982 endpoints)
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Failing
+     - Near
+     - Worst (ns)
+     - Worst path
+   * - resets
+     - 357
+     - 0
+     - 0
+     - +3.641
+     - ``u_core_reset_sync.stages[1]`` to ``g_element[12].u_element.out_valid[0]/RESET_B``
+   * - SRAM read data
+     - 256
+     - 0
+     - 0
+     - +0.814
+     - ``u_chirp_buffer0.u_macro/A_DOUT[22]`` to ``u_chirp_buffer0.read_data[22]``
+   * - SRAM inputs
+     - 450
+     - 0
+     - 0
+     - +3.648
+     - ``u_chirp_buffer0.write_q`` to ``u_chirp_buffer0.u_macro/A_WEN``
+   * - clock gate enables
+     - 25
+     - 0
+     - 0
+     - +0.967
+     - ``u_writer.index[1]`` to ``u_writer.u_pair_gate.u_gate/GATE``
+   * - sorter decision loop
+     - 5,775
+     - 0
+     - 0
+     - +0.693
+     - ``g_element[16].u_element.held_bin[32]`` to ``g_element[16].u_element.held_bin[3]``
+   * - sorter entry
+     - 236
+     - 0
+     - 2
+     - +0.420
+     - ``u_butterfly.y[16]`` to ``u_sorter.entry_bin[114]``
+   * - sorter read-out
+     - 89
+     - 0
+     - 0
+     - +0.738
+     - ``u_sorter.read_rank[4]`` to ``u_sorter.kept_index[4]``
+   * - butterfly stages
+     - 668
+     - 0
+     - 29
+     - +0.222
+     - ``u_butterfly.cosine_q[2]`` to ``u_butterfly.product_re_q[33]``
+   * - twiddle ROM
+     - 67
+     - 0
+     - 0
+     - +0.873
+     - ``u_engine.twiddle_index[2]`` to ``u_twiddle_rom.twiddle_cos[6]``
+   * - engine addresses and work bank write data
+     - 1,152
+     - 0
+     - 0
+     - +0.907
+     - ``u_engine.butterfly_index[48]`` to ``u_work_bank1.write_data_q[7]``
+   * - burst detector
+     - 138
+     - 0
+     - 0
+     - +0.542
+     - ``u_detector.average[4]`` to ``u_detector.average[20]``
+   * - chirp writer and buffers
+     - 1,595
+     - 0
+     - 0
+     - +0.735
+     - ``u_writer.index[1]`` to ``u_writer.write_address[4]``
+   * - output
+     - 628
+     - 0
+     - 0
+     - +1.448
+     - ``u_output.write_pointer[0]`` to ``u_output.store_data[110]``
+   * - ring and its synchronizers
+     - 327
+     - 0
+     - 0
+     - +4.947
+     - ``u_ring.staging_valid`` to ``u_ring.staging_valid``
+   * - sequencer and sorter control
+     - 56
+     - 0
+     - 0
+     - +1.549
+     - ``u_engine.butterfly_valid[1]`` to ``u_sequencer.command_keep[1]``
+   * - ports
+     - 163
+     - 0
+     - 0
+     - +0.606
+     - ``in_valid`` to ``u_writer.g_buffer[0].u_buffer_gate.u_gate/GATE``
+
+.. list-table:: After detailed placement, ideal clocks (11,974 endpoints)
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Failing
+     - Near
+     - Worst (ns)
+     - Worst path
+   * - SRAM read data
+     - 256
+     - 0
+     - 256
+     - +0.300
+     - ``u_chirp_buffer0.u_macro/A_DOUT[33]`` to ``u_chirp_buffer0.read_data[33]``
+   * - butterfly stages
+     - 668
+     - 0
+     - 12
+     - +0.401
+     - ``u_butterfly.factor_re_q[4]`` to ``u_butterfly.product_re_q[32]``
+   * - burst detector
+     - 141
+     - 0
+     - 0
+     - +0.526
+     - ``u_detector.average[4]`` to ``u_detector.average[20]``
+   * - sorter decision loop
+     - 5,831
+     - 0
+     - 0
+     - +0.660
+     - ``g_element[16].u_element.held_bin[32]`` to ``g_element[16].u_element.held_bin[14]``
+   * - sorter entry
+     - 239
+     - 0
+     - 0
+     - +0.712
+     - ``u_butterfly.y[0]`` to ``u_sorter.entry_bin[114]``
+   * - chirp writer and buffers
+     - 1,607
+     - 0
+     - 0
+     - +0.798
+     - ``u_writer.index[0]`` to ``u_writer.write_address[6]``
+   * - ports
+     - 147
+     - 0
+     - 0
+     - +0.844
+     - ``out_ready`` to ``u_output.reserved[2]``
+   * - sorter read-out
+     - 93
+     - 0
+     - 0
+     - +0.882
+     - ``u_sorter.read_rank[3]`` to ``u_sorter.kept_index[6]``
+   * - engine addresses and work bank write data
+     - 1,295
+     - 0
+     - 0
+     - +1.138
+     - ``u_sequencer.current`` to ``u_engine.read_gap[0]``
+   * - clock gate enables
+     - 25
+     - 0
+     - 0
+     - +1.507
+     - ``u_writer.index[0]`` to ``u_writer.u_pair_gate.u_gate/GATE``
+
+The placed table was taken before the resets and the twiddle ROM had classes of their own, so those
+endpoints count there under the ring and the engine. The classes not listed at placement (SRAM
+inputs, output, ring, sequencer) have more than 1.3 ns of slack.
+
+The sorting element's loop, the mission's known bound, has 0.69 ns to spare at 6.400 ns after
+routing. The worst class is the butterfly's product stage (two 17-bit products and their sum in one
+cycle) at +0.222 ns, with 29 endpoints within 0.5 ns; release 1.2's worst path at 7.042 ns,
+``butterfly_index`` to ``write_data_q``, has +0.907 ns here. No class calls for a register, so no
+stage is added and the engine's turnaround L stays 7.
+
+Power at 6.400 ns
+~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` on the same run gives ``runs/power/release_1_3_measure_workload.rst``.
+Against release 1.2 at 7.042 ns scaled by the clock ratio (1.100):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line of the breakdown
+     - Release 1.2, scaled to 6.4 ns (mW)
+     - Release 1.2's RTL at 6.4 ns (mW)
+     - Difference (mW)
+   * - FFT engine, logic
+     - 3.057
+     - 3.429
+     - +0.372
+   * - FFT engine, flip-flops
+     - 4.699
+     - 4.763
+     - +0.064
+   * - clock tree
+     - 3.562
+     - 3.911
+     - +0.349
+   * - work banks (SRAMs 8.262 mW)
+     - 10.064
+     - 10.024
+     - -0.040
+   * - every other unit
+     - 3.107
+     - 3.055
+     - -0.052
+
+The engine's logic grew because synthesis at 6.4 ns sizes the butterfly's product stage harder
+(1,024 cells more). The clock tree at 6.4 ns has 50 ``sg13g2_buf_16``, 338 ``sg13g2_buf_8`` and 507
+``sg13g2_buf_4`` (release 1.2: 40, 280 and 555), and its insertion delay at the slow corner is 1.442 ns
+(release 1.2: 1.630 ns). The tree builder aims at the same slew at the registers (83.6 ps) in both, so
+no setting of the tree was changed for this.
+
+Two lines of the register table in the same breakdown show power that buys nothing. Each register's
+internal and switching power, summed by register name from ``power/instances.tsv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flip-flops
+     - Power (mW)
+     - Per flip-flop, internal / switching (uW)
+     - Loaded
+   * - ``u_engine.held_word``, ``u_engine.held_high``
+     - 96
+     - 0.388
+     - 4.03 / 0.02
+     - only while the first stage reads the chirp, but clocked by the engine clock through a hold mux
+       whenever the engine runs (duty 0.74)
+   * - ``u_engine`` pass settings and stage geometry (``readout``, ``inverse``, ``stage``, ``merge``,
+       ``keep``, ``keep_any``, ``final_rank``, ``first_stage``, ``sort_stage``, ``last_stage``,
+       ``span``, ``below``, ``twiddle_shift``, ``source_pair``)
+     - 45
+     - 0.270
+     - 6.00 / 0.00
+     - only as a pass or a stage starts, but on the ungated clock
+
+Their switching power is near zero, so almost all of it is clock power into registers that hold.
