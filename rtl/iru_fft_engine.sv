@@ -358,18 +358,36 @@ module iru_fft_engine (
   // First-stage word hold
   //
   // Butterfly (2w, 2w+256) takes the held word w and the arriving word
-  // w + 128, and (2w+1, 2w+257) follows from the held halves.
+  // w + 128, and (2w+1, 2w+257) follows from the held halves. Both
+  // registers load only while the first stage reads, so each has a clock
+  // gate of its own rather than a hold mux on the engine clock.
   logic [63:0] held_word;
   logic [31:0] held_high;
+  logic        first_word_arrives;
+  logic        held_word_clock;
+  logic        held_high_clock;
 
-  always_ff @(posedge engine_clock) begin
-    if (read_valid[READ_LATENCY] && !read_readout[READ_LATENCY]) begin
-      if (read_second[READ_LATENCY])
-        held_high <= merged_high;
-      else
-        held_word <= {merged_high, merged_low};
-    end
-  end
+  assign first_word_arrives = read_valid[READ_LATENCY] && !read_readout[READ_LATENCY];
+
+  iru_clock_gate u_held_word_gate (
+    .clk        (clk),
+    .enable     (first_word_arrives && !read_second[READ_LATENCY]),
+    .test_enable(test_enable),
+    .gated_clock(held_word_clock)
+  );
+
+  iru_clock_gate u_held_high_gate (
+    .clk        (clk),
+    .enable     (first_word_arrives && read_second[READ_LATENCY]),
+    .test_enable(test_enable),
+    .gated_clock(held_high_clock)
+  );
+
+  always_ff @(posedge held_word_clock)
+    held_word <= {merged_high, merged_low};
+
+  always_ff @(posedge held_high_clock)
+    held_high <= merged_high;
 
   // Butterfly operands
   //
