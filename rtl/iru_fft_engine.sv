@@ -164,36 +164,20 @@ module iru_fft_engine (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       busy <= 1'b0;
-      readout <= 1'b0;
-      inverse <= 1'b0;
-      stage <= '0;
       issuing <= 1'b0;
       count <= '0;
       index <= '0;
-      merge <= 1'b0;
-      keep <= '0;
-      keep_any <= 1'b0;
-      final_rank <= '0;
     end else if (start) begin
       busy <= 1'b1;
-      readout <= command_readout;
-      inverse <= 1'b0;
-      stage <= '0;
       issuing <= 1'b1;
       count <= '0;
       index <= '0;
-      merge <= command_merge;
-      keep <= command_keep;
-      keep_any <= command_keep != 6'd0;
-      final_rank <= command_keep == 6'd0 ? 5'd0 : 5'(command_keep - 6'd1);
     end else if (pass_end) begin
       busy <= 1'b0;
     end else if (stage_end) begin
       issuing <= 1'b1;
       count <= '0;
       index <= '0;
-      inverse <= inverse | sort_stage;
-      stage <= sort_stage ? 4'd0 : stage + 4'd1;
     end else if (advance) begin
       issuing <= !issue_end;
       count <= count + 9'd1;
@@ -201,7 +185,41 @@ module iru_fft_engine (
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // The pass settings and the stage geometry change only as a pass or a
+  // stage starts, so they take a clock gated by those two events.
+  logic stage_clock;
+
+  iru_clock_gate u_stage_gate (
+    .clk        (clk),
+    .enable     (start || stage_end),
+    .test_enable(test_enable),
+    .gated_clock(stage_clock)
+  );
+
+  always_ff @(posedge stage_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      readout <= 1'b0;
+      inverse <= 1'b0;
+      stage <= '0;
+      merge <= 1'b0;
+      keep <= '0;
+      keep_any <= 1'b0;
+      final_rank <= '0;
+    end else if (start) begin
+      readout <= command_readout;
+      inverse <= 1'b0;
+      stage <= '0;
+      merge <= command_merge;
+      keep <= command_keep;
+      keep_any <= command_keep != 6'd0;
+      final_rank <= command_keep == 6'd0 ? 5'd0 : 5'(command_keep - 6'd1);
+    end else if (stage_end && !pass_end) begin
+      inverse <= inverse | sort_stage;
+      stage <= sort_stage ? 4'd0 : stage + 4'd1;
+    end
+  end
+
+  always_ff @(posedge stage_clock or negedge reset_n) begin
     if (!reset_n) begin
       first_stage <= 1'b0;
       sort_stage <= 1'b0;
