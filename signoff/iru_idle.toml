@@ -3,8 +3,8 @@ name = "iru-1.3-idle"
 design = "design.json"
 
 # Idle power of release 1.3: its layout and workload run, with the power window on the run's last 2,000 clk
-# cycles (1,838,652 to 1,852,736 ns), after the last output and the ring's read-back. Only the power check
-# serves here: signoff run signoff/iru_idle.toml --only power
+# cycles at 6.400 ns (1,671,731 to 1,684,531 ns), after the last output and the ring's read-back. Only the
+# power check serves here: signoff run signoff/iru_idle.toml --only power
 [vars]
 build = "build/iru"
 
@@ -14,5 +14,5 @@ def = "$build/15_final.def"
 gds = "$build/iru.gds"
 
 [power]
-from_ns = 1839000
-to_ns = 1852700
+from_ns = 1671800
+to_ns = 1684500
