@@ -36,7 +36,7 @@ Ports
      - 1
      -
      - north
-     - core clock, 142 MHz
+     - core clock, 156.25 MHz (142 MHz in release 1.2)
    * - ``rst_n``
      - in
      - 1
@@ -187,8 +187,8 @@ and it does so:
   taken.
 
 After a core reset, ``in_ready`` rises at most 9 ``clk`` cycles plus 6
-``ring_clk`` cycles (303 ns at 142 MHz and 25 MHz) after ``rst_n`` is released,
-or after ``ring_rst_n`` is released if that comes later. The core's reset
+``ring_clk`` cycles (298 ns at 156.25 MHz and 25 MHz, 303 ns at 142 MHz) after
+``rst_n`` is released, or after ``ring_rst_n`` is released if that comes later. The core's reset
 synchronizer and its fetch request take 3 ``clk`` cycles, the request passes
 two ``ring_clk`` flops and is raised at the next edge, and the copied settings
 reach ``in_ready`` 4 ``clk`` cycles after that. An update whose request the
@@ -202,9 +202,11 @@ the same bound.
 Within a chirp, two transfers are at least 4 cycles apart, 5 when the first of
 them is an odd sample (whose pair write follows), and each word rewritten for
 backward blanking adds one cycle. A hit rewrites at most eight words (guard 15),
-so in mid-chirp a sample is taken at most 12 cycles after the one before.
+so in mid-chirp a sample is taken at most 12 cycles after the one before (76.8 ns
+at 156.25 MHz, 84.5 ns at 142 MHz).
 
-At the planned rate of 2.5 MS/s (one sample every 56.8 cycles on average)
+At the planned rate of 2.5 MS/s (one sample every 62.5 cycles on average at
+156.25 MHz, 56.8 at 142 MHz, and a chirp in 32,000 and 29,082 cycles)
 ``in_ready`` is high whenever a sample comes. Samples may also come back to
 back.
 
@@ -348,7 +350,8 @@ register keeps its value for a later update.
    * - 10 or more
      - always taken
 
-These figures hold with ``clk`` at 142 MHz. A ``ring_update`` in the first 10
+These figures hold with ``clk`` at 156.25 MHz and at 142 MHz, since a faster
+``clk`` only shortens the core's share of the handshake. A ``ring_update`` in the first 10
 ``ring_clk`` cycles after ``rst_n`` is released may also be ignored, because
 the core's own fetch uses the handshake then. From the 11th edge after the
 release on, an update that also comes 10 or more cycles after the last taken

@@ -15,8 +15,9 @@ The keep-K step follows the systolic sorting chain of *An FPGA Implementation
 of Iterative Hard Thresholding* (dissertation, section 4.2.5.1, The Sorter),
 with two candidates per element per cycle in place of eight.
 
-The block is one flat hard macro named ``iru`` in IHP SG13G2, at 142 MHz, with
-about 31,000 cells and six SRAM macros. What is seen at the ports and the
+The block is one flat hard macro named ``iru`` in IHP SG13G2, with about
+31,000 cells and six SRAM macros. Release 1.3 runs ``clk`` at 156.25 MHz on
+the footprint of release 1.2, which stays the 142 MHz grade. What is seen at the ports and the
 register ring is specified in the interface document (*Viborg-IRU interface*).
 This document holds the arithmetic, the internal organization, the budgets and
 the physical plan.
@@ -33,7 +34,8 @@ Clocks, resets and modes
      - Use
    * - ``clk``
      - ``clk``
-     - 7.042 ns (142 MHz), 40 ns in ``shift``
+     - 6.400 ns (156.25 MHz), 40 ns in ``shift``; 7.042 ns (142 MHz) in
+       release 1.2
      - everything but the register ring
    * - ``ring_clk``
      - ``ring_clk``
@@ -133,7 +135,9 @@ Units
      - reset synchronizers
 
 Clock gates (``iru_clock_gate``) sit on the sorting chain, the engine's data
-path, the output store and output register, the detector's magnitude and
+path, the engine's held word and held high half of the first stage, the
+engine's pass settings and stage geometry, the output store and output
+register, the detector's magnitude and
 average registers, the writer's settings, sample, pairing and per-buffer
 registers, the ring's shift, holding and staging registers, and, in every SRAM
 wrapper, the address, write data and read data registers. The output
@@ -462,7 +466,8 @@ sums before the final add and rounding, because the multiply, the add and the
 saturation do not fit one cycle at the slow corner.
 
 Five iterations take at most 23,935 cycles and the read-out 512 more. A chirp
-takes 29,082 cycles to arrive (512 samples at 2.5 MS/s), so the other buffer is
+takes 32,000 cycles to arrive at 156.25 MHz (512 samples at 2.5 MS/s, 29,082
+cycles at 142 MHz), so the other buffer is
 free in time whenever the processing time of a chirp, from its last input
 sample to its last output sample, stays below the chirp period of 29,500
 cycles. The testbench measures this as ``chirp_cycles`` and one iteration at
@@ -600,5 +605,16 @@ changes the SRAM wrappers alone: clock gates on their address, write data and
 read data registers, and no mask registers in the work banks. Function, cycle
 counts and every port stay as in release 1.1. The RTL is frozen again at
 commit 7cf8552, and ``runs/power_release_1_2.rst`` records the change with its
-reason from the power breakdown of release 1.1.
+reason from the power breakdown of release 1.1. Release 1.2 keeps its RTL,
+design description, flow and constraints under ``releases/1.2``.
+
+Release 1.3 is the 156.25 MHz grade, a new layout on release 1.2's floorplan
+plan. Release 1.2's RTL laid out at 6.400 ns met every timing bar but drew
+25.18 mW against the goal of 25.0 mW, so its two RTL changes are power changes
+in the FFT engine, each with its line of the power breakdown at 6.4 ns: clock
+gates for the first stage's held word and held high half (commit 2125404), and
+one for the pass settings and stage geometry, which change only as a pass or a
+stage starts (commit 3968691). Function, cycle counts, pipeline depth
+(``L = 7``) and every port stay as in release 1.2. The RTL is frozen again at
+commit 3968691, and ``runs/speed_grade_release_1_3.rst`` records both changes.
 

@@ -257,6 +257,16 @@ Checks beyond the testbench
        ``clk`` edges, and an update at edge 11 after a release is taken. It
        must first fail on release 1.0's ring (sweep ``release``) and on the
        first form of release 1.1's copy term (sweep ``assert``)
+   * - test-mode testbench
+     - ``make bench-test-mode``
+     - with ``scan_mode`` at 1 and ``scan_en`` at 0, the reset synchronizers
+       pass both resets through: a settings word shifted in across a ring
+       release reads back whole, ``in_ready`` rises at the ``clk`` edge that a
+       bypassed core reset gives, resets asserted between edges act at once,
+       and a chirp passes in test mode; the same checks with ``scan_mode`` at
+       0 show the synchronized behaviour. It must first fail on a copy whose
+       ring synchronizer has its bypass stuck at 0
+       (``tests/cases/reset_bypass_ring_stuck.patch``)
    * - failing case on the routed netlists
      - ``make eco-bench``
      - ``reset_core`` in gate simulation from a random start: release 1.0's
@@ -317,6 +327,52 @@ has been read. The ``scan_mode`` bypass is taken only in test mode. The
 engine's clock gate forced open only refreshes registers whose use is
 qualified by valid bits. A read enable during a write to chirp buffer 1
 returns write-through data that nothing reads.
+
+Release 1.3 at 6.400 ns
+-----------------------
+
+Release 1.3's design description gives ``clk`` 6.400 ns, so sign-off runs the
+locked testbench, its gate simulations and the power run at that clock, and the
+Makefile's own bench targets take the period from the same file. Ten runs take
+6.400 ns. ``ring`` and ``reset_race`` take 6.390 ns: their entries carry
+``+period_ns=6.39`` ahead of the ``+period_ns=6.4`` that sign-off appends, the
+testbench reads the first, and each run's first line states the period that it
+took (``iru_tb ring: seed 1, clk 6.390 ns``). At exactly 6.400 ns, 40 ns is 6.25
+``clk`` periods, so the ``clk`` edge after a ``ring_clk`` edge falls at only
+four phases (0, 1.6, 3.2 and 4.8 ns). ``ring`` then cannot place every update
+edge that it aims at against a chirp's first transfer, and ``reset_race`` cannot
+reach its phase targets of 0.5, 1.5, 3.5 and 5.5 ns within 0.15 ns, so both end
+at the watchdog. The two clocks are asynchronous, and 6.390 ns sweeps every
+phase against 40 ns while being no slower than the target.
+
+The register ring's unit testbench (``make ring-bench``) is locked at 7.042 ns
+and does not run at 6.400 ns. At 6.400 ns the ring is covered by the block
+testbench: ``ring`` and ``reset_race`` at 6.390 ns, and ``reset_core``,
+``reset_ring``, ``settings`` and ``workload`` at 6.400 ns. A faster ``clk``
+only shortens the core's part of the handshake.
+
+The locked testbench never enters test mode, so the ``scan_mode`` bypass of
+the reset synchronizers was a survivor in every release up to 1.2. The
+test-mode testbench (``tb/iru_test_mode_tb.sv``) checks the bypass at the ports
+(table above) and is an extra bench of release 1.3's sign-off configuration.
+It counts for coverage and mutants in a recorded run but not at a release,
+where the locked bench alone binds. It covers the bypass line, so release
+1.3's configuration has no coverage exclusion for it; release 1.2's keeps its
+exclusion.
+
+Release 1.3's two RTL changes put registers of the engine behind clock gates.
+A gate forced open on the held word or the held high half reloads that
+register in cycles where the first stage needs its earlier value, which
+changes the butterflies' operands and shows in every chirp's output. The
+stage gate forced open only clocks registers whose own logic holds them
+outside a pass start or a stage end, so it changes no output.
+
+Of the other survivors of release 1.2, the lane-0 valid bit of sorting
+element 0 stuck at 1 acts only in cycles without candidates, and the bin that
+it displaces reaches each element after that element has been read. A read
+enable during a write to chirp buffer 1 returns write-through data that
+nothing reads. Neither depends on the clock period, and release 1.3 leaves
+both modules as they were.
 
 Interface corrected by a run
 ----------------------------
