@@ -411,7 +411,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-floorplan signoff-run
 RELEASE_CHECKS_1.1 := ring-bench eco-case spare-cone eco-bench
 RELEASE_CHECKS_1.2 := ring-bench
-RELEASE_CHECKS_1.3 := ring-bench bench-test-mode
+RELEASE_CHECKS_1.3 := ring-bench bench-test-mode wire-junctions
 RELEASE_CHECKS := $(RELEASE_CHECKS_$(RELEASE))
 AFTER_SIGNOFF_1.1 := power-breakdown idle-power
 AFTER_SIGNOFF_1.2 := power-breakdown idle-power
@@ -502,6 +502,14 @@ path-classes: $(BUILD)/9_detail_place.odb $(BUILD)/$(FINAL).odb
 	    REPORT=$(BUILD)/endpoints_routed.tsv $(PNR_RUN) $(FLOW_DIR)/endpoint_report.tcl > $(LOGS)/endpoints_routed.log 2>&1
 	$(PATH_CLASSES) --title "Placed, ideal clocks" $(BUILD)/endpoints_placed.tsv | tee $(BUILD)/path_classes_placed.rst
 	$(PATH_CLASSES) --title "Routed, sign-off parasitics" $(BUILD)/endpoints_routed.tsv | tee $(BUILD)/path_classes_routed.rst
+
+# No routed net of the final layout has a point where four wire segments and a via meet on one layer, which
+# sign-off's extraction has split. The kept bad input is such a net.
+.PHONY: wire-junctions
+wire-junctions: $(BUILD)/$(FINAL).odb
+	python3 $(FLOW_DIR)/checks/wire_junctions.py --fail tests/cases/wire_junction.def > $(LOGS)/wire_junctions_case.txt; \
+	    test $$? -eq 1 && cat $(LOGS)/wire_junctions_case.txt
+	python3 $(FLOW_DIR)/checks/wire_junctions.py --fail $(BUILD)/$(FINAL).def
 
 # Each check must reject its kept bad input, with a finding rather than a crash
 check-cases:
