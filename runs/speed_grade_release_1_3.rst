@@ -307,3 +307,83 @@ internal and switching power, summed by register name from ``power/instances.tsv
      - only as a pass or a stage starts, but on the ungated clock
 
 Their switching power is near zero, so almost all of it is clock power into registers that hold.
+
+The changes
+-----------
+
+Both changes answer the register lines above, and each was laid out on its own first, with the flow
+unchanged, and judged by sign-off's slack and power checks (``--only slack,power``) on the routed
+trial. Function, cycle counts and the engine's turnaround L stay as they were, so the bench's figures
+do not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change (commit)
+     - Line of the breakdown
+     - Setup, func slow (ns)
+     - Hold (ns)
+     - ``power_mw``
+     - Against the goal of 25.0 mW
+   * - none: release 1.2's RTL (88f64f4)
+     -
+     - +0.223
+     - +0.054
+     - 25.182
+     - 0.182 over
+   * - clock gates on the first stage's held word and held high half (2125404)
+     - ``held_word``, ``held_high``: 96 flip-flops, 0.388 mW
+     - +0.185
+     - +0.079
+     - 24.003
+     - 0.997 under
+   * - and a clock gate on the pass settings and stage geometry (3968691)
+     - 45 flip-flops on the ungated clock, 0.270 mW
+     - +0.302
+     - +0.069
+     - 23.972
+     - 1.028 under
+
+The held word and its high half now load through two gates whose enables are the first stage's
+arriving read (``read_valid`` and not ``read_readout`` at the read latency) split by
+``read_second``, in place of a hold mux on the engine clock. The pass settings and stage geometry,
+which change only when a pass starts or a stage ends, take a gate enabled by ``start`` or
+``stage_end``, and keep their priorities, so ``inverse`` and ``stage`` still hold when a pass end and
+a stage end come together. Each gate's test enable is ``scan_en``, as for every other gate.
+
+The first change took the engine's flip-flops from 4.76 to 4.48 mW and their logic from 3.43 to
+3.29 mW, the second took the flip-flops of the block from 8.22 to 7.88 mW. The clock tree moved by
+more than either, from 3.91 mW to 3.23 mW and then to 3.39 mW, because each layout builds its tree
+anew (909 and then 1,003 buffers). The two changes add three clock gates (35 in all) and no
+register. Synthesis gave 31,753 cells after the first change and 32,003 after both (release 1.2's
+RTL at 6.4 ns: 32,254).
+
+Setup moved with each trial layout, not with the changes, since neither change touches a path of the
+near classes. Release 1.2's RTL has +0.222 ns on the butterfly's product stage, and both trials keep
+the same path near the top: the sorting element's loop stays above +0.6 ns in each.
+
+A routing fault that sign-off found
+-----------------------------------
+
+The first whole sign-off run of the second trial's layout (``make signoff`` on commit 3968691) failed
+its parasitics check at every corner::
+
+    FAIL  parasitics   0 of 3 items passed
+            fail slow_1p08V_125C: 1 of 37749 loaded nets have no or partial parasitics (unrouted or open?): net6211
+
+LVS passed on the same layout, and the flow's own extraction joins all nine pins of ``net6211``. In
+sign-off's SPEF the resistor network of the net reaches eight pins, and the ninth (``_30669_/A``)
+hangs on a node of its own. OpenROAD reads every path of a routed net from the DEF as a wire of its
+own, so extraction joins the paths at their end points. On Metal2 at (964.80, 191.10) um, four
+segments of ``net6211`` and a ``Via1`` meet, and extraction left the segment that runs up to
+``_30669_`` off. The same layout has two more points where five wire items meet (three segments and
+two vias) on ``_01542_`` and ``_20274_``, which extraction joined, and no earlier layout of the block
+(releases 1.0 to 1.2, the measurement and the first trial) has a point of four segments and a via.
+
+Detailed routing (``flow/14_detail_route.tcl``) now lists the nets with such a point
+(``flow/checks/wire_junctions.py`` on a DEF written for it), removes their wires and routes them
+again, up to three rounds. On this layout one round rerouted ``net6211`` alone, and the router gave
+it another shape. Sign-off's parasitics, slack, power, antenna, routing and electrical checks on that
+layout (``--only``) then passed with the same slack and power to the last digit (+0.302 ns, 23.972 mW).
+``make wire-junctions`` holds the final layout to the rule and fails first on its kept bad input,
+``net6211``'s old wiring (``tests/cases/wire_junction.def``).
