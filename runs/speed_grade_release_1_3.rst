@@ -351,8 +351,9 @@ which change only when a pass starts or a stage ends, take a gate enabled by ``s
 ``stage_end``, and keep their priorities, so ``inverse`` and ``stage`` still hold when a pass end and
 a stage end come together. Each gate's test enable is ``scan_en``, as for every other gate.
 
-The first change took the engine's flip-flops from 4.76 to 4.48 mW and their logic from 3.43 to
-3.29 mW, the second took the flip-flops of the block from 8.22 to 7.88 mW. The clock tree moved by
+The first change took the engine's flip-flops from 4.76 to 4.45 mW and its logic from 3.43 to
+3.30 mW, and the second took the engine's flip-flops to 4.13 mW and those of the block from 8.22 to
+7.88 mW. The clock tree moved by
 more than either, from 3.91 mW to 3.23 mW and then to 3.39 mW, because each layout builds its tree
 anew (909 and then 1,003 buffers). The two changes add three clock gates (35 in all) and no
 register. Synthesis gave 31,753 cells after the first change and 32,003 after both (release 1.2's
