@@ -35,3 +35,4 @@ release_1_0_check,7cf8552,signoff,0.609,0.000,0.079,0,0,662154,make signoff RELE
 release_1_1_check,7cf8552,signoff,0.609,0.000,0.079,0,0,662154,make signoff RELEASE=1.1 on a clean checkout: SIGNOFF PASS iru-1.1 with 31 checks; frozen and record 17 of 17 passed
 release_1_2,4f930d3,signoff --release,0.453,0.000,0.060,0,0,646777,make signoff SIGNOFF_FLAGS=--release on a clean checkout of release 1.2: SIGNOFF PASS iru-1.2 with 31 checks and nothing open; lock; frozen; power goal (22.26 mW) and record 17 of 17 passed; DRC main rules only at a release; project checks passed
 measure_1_3,88f64f4,signoff --only slack power,0.223,0.000,0.054,0,,,"Release 1.2's RTL with release 1.3's constraints (clk 6.400 ns): 32254 cells synthesized; no class of endpoints fails; power 25.18 mW against the goal of 25.0"
+release_1_3_record,6a61899,signoff --record,0.302,0.000,0.069,0,0,653518,"make signoff SIGNOFF_FLAGS=--record on a clean checkout: SIGNOFF PASS iru-1.3 with 30 checks; lock, frozen and the power goal (23.97 mW against 25.0) passed; project checks passed"

@@ -44,3 +44,18 @@ iru-1.2,setup_slack_ns,0.452594
 iru-1.2,synth_cells,31230
 iru-1.2,timed_endpoints,23933
 iru-1.2,wire_length_um,2.0333e+06
+iru-1.3,bench_chirp_cycles,24294
+iru-1.3,bench_iteration_cycles,4754
+iru-1.3,cell_area_um2,653518
+iru-1.3,core_area_um2,1.89979e+06
+iru-1.3,die_area_um2,1.97729e+06
+iru-1.3,excepted_endpoints,984
+iru-1.3,exceptions,12
+iru-1.3,hold_slack_ns,0.06904
+iru-1.3,max_delays_ns,6.4
+iru-1.3,period_ns,6.4
+iru-1.3,power_mw,23.9718
+iru-1.3,setup_slack_ns,0.302454
+iru-1.3,synth_cells,32003
+iru-1.3,timed_endpoints,23936
+iru-1.3,wire_length_um,2.06805e+06

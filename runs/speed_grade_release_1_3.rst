@@ -388,3 +388,255 @@ it another shape. Sign-off's parasitics, slack, power, antenna, routing and elec
 layout (``--only``) then passed with the same slack and power to the last digit (+0.302 ns, 23.972 mW).
 ``make wire-junctions`` holds the final layout to the rule and fails first on its kept bad input,
 ``net6211``'s old wiring (``tests/cases/wire_junction.def``).
+
+Release 1.3 as recorded
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 6a61899, with an empty
+``HOME``, gave ``SIGNOFF PASS iru-1.3: 30 passed`` with nothing pending and ``lock``, ``frozen`` and the
+goals (``power_mw`` at most 25.0, die area, ``chirp_cycles`` and ``iteration_cycles``) among the
+passing checks, and the project's own checks passed in the same run (hand-off read-back 599 checks,
+scan shift, four-state runs, ring testbench, test-mode testbench, wire junctions, floorplan). The
+run took 35 minutes on eight threads.
+
+.. list-table:: Setup and hold slack at every corner and mode (ns)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, release 1.2 at 7.042 ns
+     - Setup, release 1.2's RTL at 6.4 ns
+     - Setup, release 1.3
+     - Hold, release 1.3
+   * - func, slow_1p08V_125C
+     - +0.453
+     - +0.223
+     - +0.302
+     - +0.240
+   * - func, typ_1p20V_25C
+     -
+     - +1.691
+     - +1.858
+     - +0.134
+   * - func, fast_1p32V_m40C
+     -
+     - +2.298
+     - +2.406
+     - +0.069
+   * - shift, slow_1p08V_125C
+     - +2.715
+     - +2.407
+     - +2.131
+     - +0.240
+   * - shift, typ_1p20V_25C
+     -
+     - +3.918
+     - +3.741
+     - +0.134
+   * - shift, fast_1p32V_m40C
+     -
+     - +4.773
+     - +4.653
+     - +0.069
+
+Sign-off's worst setup slack at 6.400 ns is +0.302 ns, on the butterfly's product stage
+(``u_butterfly.factor_re_q[8]`` to ``u_butterfly.product_im_q[26]``). The flow's timer, with the same
+constraints at a shorter period and sign-off's slow-corner SPEF of this layout, gives +0.002 ns at
+6.10 ns and -0.048 ns at 6.05 ns, so the layout meets about 6.10 ns (164 MHz) at the slow corner.
+That figure comes from the project's timer, not from a sign-off run at that period.
+
+.. list-table:: Routed endpoints by path class, release 1.3 (``make path-classes``, 11,985 endpoints)
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Near (0 to 0.5 ns)
+     - Worst (ns)
+     - Before (ns)
+     - Worst path
+   * - butterfly stages
+     - 668
+     - 25
+     - +0.302
+     - +0.222
+     - ``u_butterfly.factor_re_q[8]`` to ``u_butterfly.product_im_q[26]``
+   * - sorter entry
+     - 236
+     - 0
+     - +0.560
+     - +0.420
+     - ``u_butterfly.y[2]`` to ``u_sorter.entry_bin[114]``
+   * - burst detector
+     - 138
+     - 0
+     - +0.585
+     - +0.542
+     - ``u_detector.magnitude_q[0]`` to ``u_detector.average[20]``
+   * - engine addresses and work bank write data
+     - 1,152
+     - 0
+     - +0.591
+     - +0.907
+     - ``u_engine.butterfly_index[48]`` to ``u_work_bank3.write_data_q[10]``
+   * - sorter decision loop
+     - 5,773
+     - 0
+     - +0.638
+     - +0.693
+     - ``g_element[1].u_element.out_bin[33]`` to ``g_element[2].u_element.held_bin[32]``
+   * - clock gate enables
+     - 28
+     - 0
+     - +0.755
+     - +0.967
+     - ``u_writer.index[2]`` to ``u_writer.u_pair_gate.u_gate/GATE``
+   * - chirp writer and buffers
+     - 1,590
+     - 0
+     - +0.766
+     - +0.735
+     - ``u_writer.guard[0]`` to ``u_writer.write_address[5]``
+   * - SRAM read data
+     - 256
+     - 0
+     - +0.862
+     - +0.814
+     - ``u_chirp_buffer0.u_macro/A_DOUT[19]`` to ``u_chirp_buffer0.read_data[19]``
+   * - ports
+     - 169
+     - 0
+     - +0.895
+     - +0.606
+     - ``out_ready`` to ``u_output.stored[2]``
+   * - sorter read-out
+     - 93
+     - 0
+     - +0.958
+     - +0.738
+     - ``u_sorter.read_rank[3]`` to ``u_sorter.kept_index[8]``
+   * - twiddle ROM
+     - 67
+     - 0
+     - +1.116
+     - +0.873
+     - ``u_engine.twiddle_index[2]`` to ``u_twiddle_rom.twiddle_sin[3]``
+   * - output, sequencer, SRAM inputs, resets, ring
+     - 1,838
+     - 0
+     - +1.732
+     - +1.448
+     - ``u_output.read_pointer[0]`` to ``u_output.out_data[8]``
+
+No endpoint fails. After detailed placement with ideal clocks the same build has its worst slack,
++0.244 ns, on the butterfly too (``u_butterfly.inverse_q2`` to ``u_butterfly.x[29]``), 39 near
+butterfly endpoints and the 256 SRAM read data endpoints near as before, and the sorting element's
+loop at +0.812 ns.
+
+Power, energy and idle power at the typical corner (``runs/power/release_1_3_workload.rst`` and
+``runs/power/release_1_3_idle.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 at 7.042 ns
+     - Release 1.2's RTL at 6.4 ns
+     - Release 1.3
+   * - ``power_mw`` (goal of 1.3: at most 25.0)
+     - 22.256
+     - 25.182
+     - 23.972
+   * - internal / switching / leakage (mW)
+     - 17.156 / 5.092 / 0.009
+     - 19.341 / 5.832 / 0.009
+     - 18.325 / 5.638 / 0.009
+   * - clock / sequential / combinational / macro (mW)
+     - 3.335 / 7.695 / 3.688 / 7.539
+     - 4.020 / 8.489 / 4.388 / 8.285
+     - 3.502 / 7.884 / 4.300 / 8.286
+   * - workload run (ns) and its energy (nJ)
+     - 1,852,736 and 41,235
+     - 1,684,531 and 42,419
+     - 1,684,531 and 40,381
+   * - idle, last 2,000 cycles of the run (mW)
+     - 3.02
+     -
+     - 3.04
+
+The workload needs 2.1% less energy in release 1.3 than in release 1.2, although it runs 10% faster.
+By unit, against release 1.2's RTL at 6.4 ns: FFT engine 8.199 to 7.576 mW, work banks 10.024 to
+10.056, sorter and chain 1.559 to 1.524, chirp writer and buffers 0.703 to 0.757, output 0.491 to
+0.390, clock tree 3.911 to 3.388 mW. Idle power stays at release 1.2's 3.0 mW at a 10% faster clock:
+the engine's idle power falls from 0.470 mW (release 1.2) to 0.220 mW, since its pass settings no
+longer take the ungated clock, and the clock tree's rises from 1.553 to 1.717 mW with the clock.
+
+.. list-table:: Size, placement and clock tree
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 at 7.042 ns
+     - Release 1.2's RTL at 6.4 ns
+     - Release 1.3
+   * - cells synthesized (without buffers)
+     - 31,230 (30,500)
+     - 32,254 (31,432)
+     - 32,003 (30,851)
+   * - cell area synthesized, with scan (um2)
+     - 507,497, 589,100
+     - 517,809, 599,478
+     - 516,862, 598,525
+   * - start / routed utilization
+     - 51.24% / 54.3%
+     - 51.78% / 55%
+     - 51.73% / 54.63%
+   * - cells placed, fillers aside; cell area (um2)
+     - 36,969; 646,777
+     -
+     - 37,747; 653,518
+   * - hold delay cells at the SRAM inputs
+     - 305
+     - 312
+     - 287
+   * - clock gates
+     - 32
+     - 32
+     - 35
+   * - clock tree buffers and inverters
+     - 924
+     - 910
+     - 1,003 (47 ``buf_16``, 258 ``buf_8``, 521 ``buf_4``, 138 ``buf_2``, 37 ``buf_1``, 2 ``inv_8``)
+   * - ``clk`` insertion delay at the registers, slow (ns)
+     - 1.630 (1.530 to 1.688)
+     - 1.442 (1.359 to 1.515)
+     - 1.447 (1.397 to 1.542)
+   * - skew at the registers, slow / fast (ns)
+     - 0.158 / 0.051
+     - 0.156 / 0.052
+     - 0.145 / 0.059
+   * - ``clk`` insertion delay at the registers, fast (ns)
+     - 0.633
+     - 0.564
+     - 0.568
+
+The clock tree figures come from ``make clock-report`` on each final database. Sign-off's own mean
+arrival at the registers is 1.444 ns slow, 0.919 ns typical and 0.620 ns fast (release 1.2: 1.620,
+1.021 and 0.679 ns), so release 1.3's clock reaches its registers 0.18 ns earlier at the slow corner,
+and the SoC balances its tree against the new figures (*Viborg-IRU integration notes*). The static IR
+drop is 0.069% at 24.0 mW, DRC has no marker (main and extra rules), LVS is clean, the bench gives
+``chirp_cycles`` 24,294 and ``iteration_cycles`` 4,754 as before, coverage is 100% of lines and
+99.8% of branches, and 29 of 30 and 19 of 20 mutants are caught with the test-mode testbench (28 of
+30 and 19 of 20 by the locked bench alone).
+
+What was run and what was not
+-----------------------------
+
+* ``ring`` and ``reset_race`` at exactly 6.400 ns, in four-state simulation of the RTL, both ended at
+  the watchdog (``watchdog: no progress at cycle 157833`` and ``at cycle 100001``), which is why their
+  entries take 6.39 ns. Every other run is at 6.400 ns.
+* No RTL change was made for timing, so none of the restructurings of the sorting element, the
+  butterfly or the engine's addresses was tried. No layout setting was changed for the faster clock:
+  the tree builder aims at the same slew, and repair margins, the SRAM branch's lead and the
+  placement settings are those of release 1.2.
+* The shortest period rests on the project's timer at the slow corner in ``func``, not on sign-off.
+* The wire junction rule is drawn from one failing net. Why sign-off's extraction splits that shape
+  and not the two five-item points beside it was not found, so a later layout could meet another
+  shape that it splits; the parasitics check would then fail again.
