@@ -7,14 +7,16 @@ decimation chain on its north side and the range FFT on its south side. This
 note lists what chip integration needs beyond the port table of *Viborg-IRU
 interface*.
 
-It holds for release 1.2. Release 1.2 is a new layout of the block, with clock
-gates added in its SRAM wrappers for power, on release 1.1's die, pins, pin
-order, grid and floorplan plan, so it drops into the SoC in place of release
-1.1. What changes for the SoC is the clock insertion delay (0.12 ns longer at
+It holds for release 1.3, the 156.25 MHz grade. Release 1.3 is a new layout
+of the block, with three more clock gates in the FFT engine for power, on
+release 1.2's die, pins, pin order, grid and floorplan plan, so it takes
+release 1.2's slots in the SoC. What changes for the SoC is the clock
+(6.400 ns), the clock insertion delay (0.18 ns shorter than release 1.2's at
 the slow corner), the power and the spare cells' places. The figures below
-are release 1.2's, from its recorded sign-off on a clean checkout of commit
-7cf8552 and the read-back of its views, where no other run is named. Release
-1.1 is release 1.0's layout with two nets rewired on Metal1 to Metal3.
+are release 1.3's, from its recorded sign-off on a clean checkout of commit
+6a61899 and the read-back of its views, where no other run is named. Release
+1.2 is the 142 MHz grade on the same footprint, release 1.1 is release 1.0's
+layout with two nets rewired on Metal1 to Metal3.
 
 Views
 -----
@@ -95,8 +97,8 @@ Pins and neighbours
      - the east end of the strip
 
 No pin sits above a macro. The sample ports are timed with 2.8 ns of the
-7.042 ns period outside the block on each side, counted from the mean clock
-arrival at the block's registers, and the ring ports with 18 ns of the 40 ns
+6.400 ns period (7.042 ns in release 1.2) outside the block on each side,
+counted from the mean clock arrival at the block's registers, and the ring ports with 18 ns of the 40 ns
 ring period. Every port is characterized with a ``sg13g2_buf_2`` driver and a
 20 fF load.
 
@@ -122,7 +124,8 @@ own tracks.
 Clocks and resets
 -----------------
 
-``clk`` (142 MHz) and ``ring_clk`` (25 MHz) are asynchronous to each other. The
+``clk`` (156.25 MHz, 142 MHz in release 1.2) and ``ring_clk`` (25 MHz) are
+asynchronous to each other. The
 block's own clock tree starts at each clock pin, so the SoC delivers each clock
 to the pin only. Both resets are asynchronous, active low, and synchronized
 inside. They must be held for at least four cycles of their own clock with
@@ -142,17 +145,17 @@ clock pin inside (rising edge):
      - ``clk``, earliest to latest pin in the models (ns)
      - ``ring_clk``, mean at the registers (ns)
    * - slow_1p08V_125C
-     - 1.620 (1.500 in release 1.1)
-     - 0.904 to 1.587
-     - 1.252
+     - 1.444 (1.620 in release 1.2, 1.500 in release 1.1)
+     - 0.722 to 1.394
+     - 1.214
    * - typ_1p20V_25C
-     - 1.021 (0.944)
-     - 0.562 to 0.979
+     - 0.919 (1.021, 0.944)
+     - 0.448 to 0.870
      - 0.790
    * - fast_1p32V_m40C
-     - 0.679 (0.626)
-     - 0.378 to 0.634
-     - 0.526
+     - 0.620 (0.679, 0.626)
+     - 0.299 to 0.578
+     - 0.544
 
 The earliest pins are the SRAMs' clock pins, which the block clocks about
 0.5 ns ahead of its registers on a branch of their own. The mean arrival
@@ -160,14 +163,18 @@ comes from sign-off's own extraction and the models from the layout's, so the
 columns do not rest on the same parasitics. A port budget of 2.8 ns
 counts from the mean arrival at the registers: an input may arrive at the pin
 up to 2.8 ns after the clock edge as the registers see it, and an output is
-valid at the pin at most 4.242 ns after that edge, which leaves the SoC
+valid at the pin at most 3.600 ns after that edge (4.242 ns in release 1.2),
+which leaves the SoC
 2.8 ns of the period. The SoC therefore balances its own tree so
 that the registers that talk to a copy are clocked at the copy's mean
 arrival, that is, the SoC's clock reaches the block's ``clk`` pin one
 insertion delay before those registers. A timer that reads the models sees
 the same latency in the clock pin's arcs and balances this on its own. The
-sign-off figures are those of *Whole sign-off of the released block*, and
-the model figures those of the read-back of its views.
+sign-off figures are those of *Release 1.3: the 156.25 MHz grade*, and the
+model figures those of the read-back of its views in the same run. Release
+1.3's registers are clocked 0.18 ns earlier than release 1.2's at the slow
+corner, so an SoC that moves from release 1.2 to release 1.3 must balance
+its tree again.
 
 Register ring
 -------------
@@ -251,7 +258,8 @@ functional. A later change to release 1.1 that takes ``spare_44_mux`` or
 ``spare_44_flop`` must keep ``spare_44_tie1_out`` low, or move the nor2b's
 input to another tie net first. Release 1.2's spares are placed anew by the
 same stage, on the same lattice (51 groups, 408 cells), and every one of
-them, tie nets included, is free.
+them, tie nets included, is free. So are release 1.3's, placed anew the same
+way.
 
 Power
 -----
@@ -270,12 +278,14 @@ The block's IR analysis assumes horizontal SoC straps on TopMetal2 every
 and each VSS strap 50 um above a VDD strap. Their crossings with the TopMetal1
 straps, 259 for each net, are the feed points
 (``scripts/power_sources.py`` writes them into ``signoff/iru.power.toml``).
-The block draws 22.3 mW under the sustained workload at the typical corner
-(release 1.1: 27.8 mW) and 3.0 mW idle with the clock running (9.6 mW),
-of which the six SRAMs take 7.5 mW and the clock network 3.3 mW under the
-workload (``runs/power_release_1_2.rst``). At 22.3 mW the drop is 0.050% on
-VDD and 0.060% on VSS. Release 1.1's figures at 27.8 mW, 0.083% on VDD and
-0.071% on VSS, bound it. A sparser SoC grid raises the drop only a little
+The block draws 24.0 mW under the sustained workload at the typical corner
+with ``clk`` at 6.400 ns (release 1.2 at 7.042 ns: 22.3 mW, release 1.1:
+27.8 mW) and 3.0 mW idle with the clock running (3.0 and 9.6 mW), of which the
+six SRAMs take 8.3 mW and the clock network 3.5 mW under the workload
+(``runs/speed_grade_release_1_3.rst``). The SoC's budget for its four
+instances at this grade is 100 mW. At 24.0 mW the drop is 0.069% on the worse
+rail (release 1.2: 0.050% on VDD and 0.060% on VSS at 22.3 mW). Release 1.1's
+figures at 27.8 mW, 0.083% on VDD and 0.071% on VSS, bound it. A sparser SoC grid raises the drop only a little
 (release 1.1's layout):
 
 .. list-table::
@@ -318,7 +328,7 @@ needs fill inside. The densities of the delivered GDS
 (``scripts/layer_density.py`` on the GDS of release 1.0's layout, over the
 block and in 800 um windows clipped to it) against the kit's density rules are
 these. Release 1.2's GDS from its recorded run gives the same figures within
-0.2 points on every layer.
+0.2 points on every layer, and release 1.3's within 0.5 points.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +390,8 @@ the die-wide minimum, and Metal2 to Metal5 also to reach the window minimum of
 its straps and fill over the block count there.
 
 Fill changes the block's parasitics. The block was signed off without fill,
-with a setup margin of 0.453 ns at the slow corner and a hold margin of
-0.060 ns at the fast one (release 1.1: 0.609 ns and 0.079 ns), and the SoC's timing after fill must be run
+with a setup margin of 0.302 ns at the slow corner and a hold margin of
+0.069 ns at the fast one (release 1.2: 0.453 ns and 0.060 ns, release 1.1:
+0.609 ns and 0.079 ns), and the SoC's timing after fill must be run
 with the block's SPEF extracted again from the filled layout, or with the
 fill's coupling counted in some other way.

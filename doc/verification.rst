@@ -343,7 +343,9 @@ four phases (0, 1.6, 3.2 and 4.8 ns). ``ring`` then cannot place every update
 edge that it aims at against a chirp's first transfer, and ``reset_race`` cannot
 reach its phase targets of 0.5, 1.5, 3.5 and 5.5 ns within 0.15 ns, so both end
 at the watchdog. The two clocks are asynchronous, and 6.390 ns sweeps every
-phase against 40 ns while being no slower than the target.
+phase against 40 ns while being no slower than the target. Both runs at exactly
+6.400 ns were tried on the RTL in four-state simulation, and both stopped at
+the watchdog (``ring`` at cycle 157,833, ``reset_race`` at cycle 100,001).
 
 The register ring's unit testbench (``make ring-bench``) is locked at 7.042 ns
 and does not run at 6.400 ns. At 6.400 ns the ring is covered by the block
@@ -366,6 +368,14 @@ register in cycles where the first stage needs its earlier value, which
 changes the butterflies' operands and shows in every chirp's output. The
 stage gate forced open only clocks registers whose own logic holds them
 outside a pass start or a stage end, so it changes no output.
+
+In release 1.3's recorded sign-off on a clean checkout of commit 6a61899,
+the twelve runs pass at the clocks above with the same ``chirp_cycles``
+(24,294) and ``iteration_cycles`` (4,754), and the test-mode testbench
+passes. Coverage is 100% of lines and 99.8% of branches, and 29 of 30 mutants
+over all modules and 19 of 20 in control logic are caught, the ``scan_mode``
+bypass among them. The locked testbench alone, which binds at a release,
+catches 28 of 30 and 19 of 20.
 
 Of the other survivors of release 1.2, the lane-0 valid bit of sorting
 element 0 stuck at 1 acts only in cycles without candidates, and the bin that

@@ -36,3 +36,6 @@ release_1_1_check,7cf8552,signoff,0.609,0.000,0.079,0,0,662154,make signoff RELE
 release_1_2,4f930d3,signoff --release,0.453,0.000,0.060,0,0,646777,make signoff SIGNOFF_FLAGS=--release on a clean checkout of release 1.2: SIGNOFF PASS iru-1.2 with 31 checks and nothing open; lock; frozen; power goal (22.26 mW) and record 17 of 17 passed; DRC main rules only at a release; project checks passed
 measure_1_3,88f64f4,signoff --only slack power,0.223,0.000,0.054,0,,,"Release 1.2's RTL with release 1.3's constraints (clk 6.400 ns): 32254 cells synthesized; no class of endpoints fails; power 25.18 mW against the goal of 25.0"
 release_1_3_record,6a61899,signoff --record,0.302,0.000,0.069,0,0,653518,"make signoff SIGNOFF_FLAGS=--record on a clean checkout: SIGNOFF PASS iru-1.3 with 30 checks; lock, frozen and the power goal (23.97 mW against 25.0) passed; project checks passed"
+trial_1_3_held_word_gates,2125404,signoff --only slack power,0.185,0.000,0.079,0,,,"Held word and held high half behind their own clock gates: 31753 cells synthesized; power 24.00 mW"
+trial_1_3_stage_gate,3968691,signoff --only slack power,0.302,0.000,0.069,0,,,"And the pass settings and stage geometry behind a gate: 32003 cells synthesized; power 23.97 mW; its whole sign-off then failed parasitics on net6211 (LVS clean)"
+release_1_3_junction_fix,6a61899,signoff --only parasitics slack power antenna routing electrical,0.302,0.000,0.069,0,,,"net6211 routed again by the junction rule of detailed routing: parasitics passed at every corner; slack and power unchanged"
