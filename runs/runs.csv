@@ -39,3 +39,6 @@ release_1_3_record,6a61899,signoff --record,0.302,0.000,0.069,0,0,653518,"make s
 trial_1_3_held_word_gates,2125404,signoff --only slack power,0.185,0.000,0.079,0,,,"Held word and held high half behind their own clock gates: 31753 cells synthesized; power 24.00 mW"
 trial_1_3_stage_gate,3968691,signoff --only slack power,0.302,0.000,0.069,0,,,"And the pass settings and stage geometry behind a gate: 32003 cells synthesized; power 23.97 mW; its whole sign-off then failed parasitics on net6211 (LVS clean)"
 release_1_3_junction_fix,6a61899,signoff --only parasitics slack power antenna routing electrical,0.302,0.000,0.069,0,,,"net6211 routed again by the junction rule of detailed routing: parasitics passed at every corner; slack and power unchanged"
+release_1_0_check_1_3,a832fed,signoff,0.609,0.000,0.079,0,0,662154,make signoff RELEASE=1.0 on a clean checkout: SIGNOFF PASS iru-1.0 with 30 checks; record 17 of 17
+release_1_1_check_1_3,a832fed,signoff,0.609,0.000,0.079,0,0,662154,make signoff RELEASE=1.1 on a clean checkout: SIGNOFF PASS iru-1.1 with 31 checks; frozen and record 17 of 17 passed
+release_1_2_check_1_3,a832fed,signoff,0.453,0.000,0.060,0,0,646777,make signoff RELEASE=1.2 on a clean checkout from releases/1.2: SIGNOFF PASS iru-1.2 with 31 checks; frozen and record 17 of 17 passed; final DEF equal to the release run's

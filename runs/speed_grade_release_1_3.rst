@@ -640,3 +640,41 @@ What was run and what was not
 * The wire junction rule is drawn from one failing net. Why sign-off's extraction splits that shape
   and not the two five-item points beside it was not found, so a later layout could meet another
   shape that it splits; the parasitics check would then fail again.
+
+Earlier releases
+----------------
+
+Before the first change for release 1.3, release 1.2 moved to its own copy under ``releases/1.2``
+(RTL, design description, flow and constraints), and releases 1.0 and 1.1 to constraints under
+``releases/1.1`` (commit 29020c6), so that release 1.3's changes to ``rtl/``, ``flow/`` and
+``constraints/`` touch none of them. A rebuild of release 1.2 from its copy gave the final DEF of its
+recorded and release runs byte for byte.
+
+On one clean checkout of commit a832fed, with an empty ``HOME``, run one after the other on five
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Verdict
+     - Record
+     - Time
+   * - ``make signoff RELEASE=1.0``
+     - ``SIGNOFF PASS iru-1.0: 30 passed``
+     - 17 of 17
+     - 31 min
+   * - ``make signoff RELEASE=1.1``
+     - ``SIGNOFF PASS iru-1.1: 31 passed``, ``frozen`` against release 1.0
+     - 17 of 17
+     - 46 min
+   * - ``make signoff RELEASE=1.2``
+     - ``SIGNOFF PASS iru-1.2: 31 passed``, ``frozen`` against release 1.1
+     - 17 of 17
+     - 34 min
+
+Each run's project checks passed too. The final DEFs of releases 1.1 and 1.2 from that checkout equal
+those of their release runs byte for byte. Later commits change none of the files under
+``releases/``, their configurations or the locked testbench. In the Makefile and ``tools/tools.mk``
+they only add targets and a command that release 1.3 alone runs (the test-mode testbench, the wire
+junction check, the path-class report's bounds) and name release 1.3's configuration.
