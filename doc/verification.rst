@@ -363,11 +363,18 @@ where the locked bench alone binds. It covers the bypass line, so release
 exclusion.
 
 Release 1.3's two RTL changes put registers of the engine behind clock gates.
-A gate forced open on the held word or the held high half reloads that
-register in cycles where the first stage needs its earlier value, which
-changes the butterflies' operands and shows in every chirp's output. The
-stage gate forced open only clocks registers whose own logic holds them
-outside a pass start or a stage end, so it changes no output.
+The recorded run drew no mutant on their enables, so each gate was forced
+open in a scratch copy of the RTL and run in four-state simulation at
+6.400 ns. With the held word's gate open, ``arithmetic`` fails with 121
+mismatching samples and ``framing`` fails too, since the held word is then
+overwritten by the next read before the first stage has used both halves. With the held high
+half's gate open, all twelve runs pass, so no run sees the half's extra
+loads, and its gate acts as a power-only enable, as the SRAM wrappers' gates
+of release 1.2 do. With the stage gate open,
+``arithmetic`` and ``framing`` pass, since its registers' own logic holds
+them outside a pass start or a stage end. An enable stuck at 0 would leave
+the engine without its first-stage operands or its stage geometry; that was
+not run.
 
 In release 1.3's recorded sign-off on a clean checkout of commit 6a61899,
 the twelve runs pass at the clocks above with the same ``chirp_cycles``

@@ -42,3 +42,5 @@ release_1_3_junction_fix,6a61899,signoff --only parasitics slack power antenna r
 release_1_0_check_1_3,a832fed,signoff,0.609,0.000,0.079,0,0,662154,make signoff RELEASE=1.0 on a clean checkout: SIGNOFF PASS iru-1.0 with 30 checks; record 17 of 17
 release_1_1_check_1_3,a832fed,signoff,0.609,0.000,0.079,0,0,662154,make signoff RELEASE=1.1 on a clean checkout: SIGNOFF PASS iru-1.1 with 31 checks; frozen and record 17 of 17 passed
 release_1_2_check_1_3,a832fed,signoff,0.453,0.000,0.060,0,0,646777,make signoff RELEASE=1.2 on a clean checkout from releases/1.2: SIGNOFF PASS iru-1.2 with 31 checks; frozen and record 17 of 17 passed; final DEF equal to the release run's
+forced_open_gates_1_3,9254b76,RTL simulation,,,,,,,"Scratch copies with each new engine gate forced open, four-state runs at 6.400 ns: held word gate fails arithmetic (121 mismatches) and framing; held high gate passes all twelve runs; stage gate passes arithmetic and framing"
+release_1_3,9254b76,signoff --release,0.302,0.000,0.069,0,0,653518,"make signoff SIGNOFF_FLAGS=--release on a clean checkout of release 1.3: SIGNOFF PASS iru-1.3 with 31 checks and nothing open; lock; frozen; power goal (23.97 mW) and record 17 of 17 passed; DRC main rules only at a release; project checks passed"

@@ -636,6 +636,11 @@ What was run and what was not
   butterfly or the engine's addresses was tried. No layout setting was changed for the faster clock:
   the tree builder aims at the same slew, and repair margins, the SRAM branch's lead and the
   placement settings are those of release 1.2.
+* The recorded run drew no mutant on the three new gates' enables. Each gate was forced open in a
+  scratch copy of the RTL instead (four-state runs at 6.400 ns): the held word's gate then fails
+  ``arithmetic`` (121 mismatching samples) and ``framing``, the held high half's passes all twelve
+  runs, so that gate acts as a power-only enable, and the stage gate passes ``arithmetic`` and
+  ``framing``. An enable stuck at 0 was not run.
 * The shortest period rests on the project's timer at the slow corner in ``func``, not on sign-off.
 * The wire junction rule is drawn from one failing net. Why sign-off's extraction splits that shape
   and not the two five-item points beside it was not found, so a later layout could meet another
@@ -678,3 +683,15 @@ those of their release runs byte for byte. Later commits change none of the file
 ``releases/``, their configurations or the locked testbench. In the Makefile and ``tools/tools.mk``
 they only add targets and a command that release 1.3 alone runs (the test-mode testbench, the wire
 junction check, the path-class report's bounds) and name release 1.3's configuration.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of the release commit 9254b76, with an
+empty ``HOME``, took 18 minutes on eight threads and gave ``SIGNOFF PASS iru-1.3: 31 passed`` with
+nothing open, ``lock``, ``frozen``, the goals (``power_mw`` 23.972 against 25.0) and ``record`` (17 of
+17 against the recorded run) among the passing checks. At a release the test-mode testbench does not
+count, so coverage is 100% of lines and 99.6% of branches, and 28 of 30 and 19 of 20 mutants are
+caught, by the locked testbench alone. DRC ran the main rules only, as it does at a release of over
+10,000 cells; the extra rules ran clean in the recorded run on the same layout. The project's checks
+passed in the same run.
