@@ -12,6 +12,12 @@ MAX_ITERATIONS = 5
 HIT_RUN_RELOAD = 64
 DEFAULT_K_MAX = 24
 
+# Chirps whose gap samples carry out_repaired, by release. Up to 1.3 only a
+# repaired chirp flags them. From 1.4 on every chirp that is not flagged does,
+# bypassed ones included, so a blanked zero can be told from an input zero.
+FLAG_RULES = {"1.0": "repaired", "1.1": "repaired", "1.2": "repaired", "1.3": "repaired", "1.4": "gap"}
+DEFAULT_RELEASE = "1.3"
+
 TWIDDLE_COS = np.array(COS, dtype=np.int64)
 TWIDDLE_SIN = np.array(SIN, dtype=np.int64)
 BITREV = np.array([int(f"{p:09b}"[::-1], 2) for p in range(POINTS)], dtype=np.int64)
@@ -227,8 +233,11 @@ class Detector:
 # Chirps
 
 class Chirp:
-    def __init__(self, number, ring_value, k_max):
+    def __init__(self, number, ring_value, k_max, flag_rule=FLAG_RULES[DEFAULT_RELEASE]):
+        if flag_rule not in ("repaired", "gap"):
+            raise ValueError(f"no flag rule {flag_rule}")
         self.number = number
+        self.flag_rule = flag_rule
         self.ring_value = ring_value
         fields = ring_unpack(ring_value)
         self.threshold_multiple = fields["threshold_multiple"]
@@ -267,6 +276,10 @@ class Chirp:
         for first, final in self.gaps[:MAX_GAPS]:
             gap[first:final + 1] = True
         replace = gap if not self.flagged and self.iterations > 0 else np.zeros(POINTS, dtype=bool)
+        if self.flag_rule == "gap":
+            marked = gap if not self.flagged else np.zeros(POINTS, dtype=bool)
+        else:
+            marked = replace
         out_re, out_im = real.copy(), imag.copy()
         if replace.any():
             result_re, result_im = repair(real, imag, gap, self.counts)
@@ -274,7 +287,7 @@ class Chirp:
             out_im[replace] = result_im[replace]
 
         self.output = [
-            (join_sample(out_re[n], out_im[n]), int(n == POINTS - 1), int(replace[n]), int(self.flagged))
+            (join_sample(out_re[n], out_im[n]), int(n == POINTS - 1), int(marked[n]), int(self.flagged))
             for n in range(POINTS)
         ]
         return self
@@ -287,8 +300,12 @@ class Chirp:
 class IruModel:
     """The block as seen at its ports, one accepted sample at a time."""
 
-    def __init__(self, k_max=DEFAULT_K_MAX):
+    def __init__(self, k_max=DEFAULT_K_MAX, release=DEFAULT_RELEASE):
+        if release not in FLAG_RULES:
+            raise ValueError(f"no release {release}")
         self.k_max = k_max
+        self.release = release
+        self.flag_rule = FLAG_RULES[release]
         self.holding = RING_RESET
         self.staging = RING_RESET
         self.detector = Detector()
@@ -326,7 +343,7 @@ class IruModel:
 
         started = None
         if self.chirp is None:
-            self.chirp = Chirp(self.next_number, self.staging, self.k_max)
+            self.chirp = Chirp(self.next_number, self.staging, self.k_max, self.flag_rule)
             started = self.next_number
             self.next_number += 1
 

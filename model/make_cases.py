@@ -13,6 +13,9 @@ import numpy as np
 from iru_model import (
     BITREV,
     DEFAULT_K_MAX,
+    DEFAULT_RELEASE,
+    FLAG_RULES,
+    MAX_GAPS,
     POINTS,
     RING_FIELDS,
     RING_RESET,
@@ -121,8 +124,9 @@ def shifted_value(value, bit):
 # Record stream of one run
 
 class Run:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, release):
         self.name = name
+        self.release = release
         self.rng = np.random.default_rng(seed)
         self.events = []
         self.checks = []
@@ -173,7 +177,7 @@ def play(run, k_max):
     It runs beside the first until the next chirp closes, and that chirp's
     output goes into an A block after its E block.
     """
-    model = IruModel(k_max)
+    model = IruModel(k_max, run.release)
     records = []
     closed = []
     run.alternatives = []
@@ -252,8 +256,8 @@ def output_records(chirp):
 
 # Runs
 
-def workload(k_max):
-    run = Run("workload", 101)
+def workload(k_max, release):
+    run = Run("workload", 101, release)
     for chirp in range(8):
         dense = chirp % 2 == 1
         count = 63 if chirp % 4 < 2 else k_max
@@ -272,8 +276,8 @@ def workload(k_max):
     return run
 
 
-def backpressure(k_max):
-    run = Run("backpressure", 202)
+def backpressure(k_max, release):
+    run = Run("backpressure", 202, release)
     run.settings(iterations=2, guard=5, k0=20, k1=24)
     for chirp in range(5):
         bursts = [(int(start), 8) for start in run.rng.choice(np.arange(10, 500, 60), size=chirp + 1, replace=False)]
@@ -282,8 +286,8 @@ def backpressure(k_max):
     return run
 
 
-def fast_input(k_max):
-    run = Run("fast_input", 303)
+def fast_input(k_max, release):
+    run = Run("fast_input", 303, release)
     run.settings(guard=15, iterations=1, k0=20)
     run.send(run.signal(bursts=[(250, 10)]))
     run.send(run.signal(bursts=[(0, 2), (510, 2)]))
@@ -299,8 +303,8 @@ def fast_input(k_max):
     return run
 
 
-def framing(k_max):
-    run = Run("framing", 404)
+def framing(k_max, release):
+    run = Run("framing", 404, release)
     run.settings(iterations=1, guard=3)
     run.send(run.signal(bursts=[(100, 6)]))
     run.send(run.signal(bursts=[(30 + 52 * g, 4) for g in range(9)]))
@@ -369,8 +373,8 @@ def meeting_checks(run, cases):
     run.check("one alternative a case", lambda chirps: len(run.alternatives) == cases)
 
 
-def ring(k_max):
-    run = Run("ring", 505)
+def ring(k_max, release):
+    run = Run("ring", 505, release)
     run.settings(iterations=1, guard=2, k0=10)
     run.send(run.signal(bursts=[(120, 8)]))
 
@@ -410,8 +414,8 @@ def ring(k_max):
     return run
 
 
-def reset_core(k_max):
-    run = Run("reset_core", 606)
+def reset_core(k_max, release):
+    run = Run("reset_core", 606, release)
     run.settings(iterations=2, guard=6, k0=18, k1=18)
     run.send(run.signal(bursts=[(80, 8)]))
 
@@ -450,8 +454,8 @@ def reset_core(k_max):
     return run
 
 
-def reset_ring(k_max):
-    run = Run("reset_ring", 707)
+def reset_ring(k_max, release):
+    run = Run("reset_ring", 707, release)
     run.settings(iterations=2, guard=6, k0=12, k1=12)
     run.send(run.signal(bursts=[(100, 8)]))
 
@@ -499,8 +503,8 @@ def reset_ring(k_max):
     return run
 
 
-def detector(k_max):
-    run = Run("detector", 808)
+def detector(k_max, release):
+    run = Run("detector", 808, release)
     weak = [(37.0, 600.0, 0.2), (91.4, 300.0, 1.1)]
     run.settings(threshold_floor=0, guard=4, iterations=1, k0=8)
     run.send([0] * POINTS)
@@ -605,8 +609,8 @@ def tie_signal(k_max):
     raise RuntimeError("no amplitude gives a tie")
 
 
-def arithmetic(k_max):
-    run = Run("arithmetic", 909)
+def arithmetic(k_max, release):
+    run = Run("arithmetic", 909, release)
     run.settings(**TIE_SETTINGS)
     run.send(tie_signal(k_max))
 
@@ -649,8 +653,8 @@ def forward_peak(chirp):
     return max(peaks)
 
 
-def settings(k_max):
-    run = Run("settings", 1010)
+def settings(k_max, release):
+    run = Run("settings", 1010, release)
     tones = random_tones(run.rng)
     bursts = [(120, 10), (380, 6)]
     run.settings(iterations=0, guard=4)
@@ -671,12 +675,46 @@ def settings(k_max):
     run.send(run.signal(tones, bursts=bursts))
     run.settings(iterations=4, **{f"k{t}": 63 for t in range(5)})
     run.send(run.signal(tones, bursts=bursts))
-    run.check("iterations clamp", lambda chirps: [c.iterations for c in chirps] == [0, 5, 5, 5, 2, 1, 5, 4])
+    run.check("iterations clamp", lambda chirps: [c.iterations for c in chirps[:8]] == [0, 5, 5, 5, 2, 1, 5, 4])
     run.check("five against four at K_MAX", lambda chirps: chirps[6].counts == [k_max] * 5
               and chirps[7].counts == [k_max] * 4 and not chirps[6].flagged and not chirps[7].flagged)
-    run.check("iterations 0 passes through", lambda chirps: chirps[0].repaired_samples == 0 and chirps[0].gaps)
     run.check("K 0 gives zero", lambda chirps: all(chirps[5].output[n][0] == 0 for n in range(116, 134)))
+    if FLAG_RULES[release] == "repaired":
+        run.check("iterations 0 passes through", lambda chirps: chirps[0].repaired_samples == 0 and chirps[0].gaps)
+        return run
+
+    run.check("iterations 0 passes through", lambda chirps: chirps[0].gaps and bypassed(chirps[0]))
+
+    # A bypassed chirp beside a repaired and a flagged one. They come after
+    # the five-against-four pair to leave its measurement alone.
+    run.settings(iterations=0, guard=3)
+    run.send(run.signal(bursts=[(60, 6), (250, 4), (440, 8)]))
+    run.settings(iterations=3, guard=4, k0=10, k1=16, k2=k_max)
+    run.send(run.signal(bursts=[(90, 8), (300, 6)]))
+    run.settings(iterations=2, guard=2, k0=12, k1=12)
+    run.send(run.signal(bursts=[(30 + 50 * g, 4) for g in range(10)]))
+    run.check("bypassed chirp flags its gaps", lambda chirps: len(chirps[8].gaps) == 3 and bypassed(chirps[8]))
+    run.check("repaired chirp flags its gaps",
+              lambda chirps: chirps[9].iterations == 3 and len(chirps[9].gaps) == 2 and not chirps[9].flagged
+              and flags_on_gaps(chirps[9]))
+    run.check("flagged chirp flags nothing",
+              lambda chirps: chirps[10].iterations == 2 and len(chirps[10].gaps) > MAX_GAPS and chirps[10].flagged
+              and chirps[10].repaired_samples == 0 and all(sample[3] == 1 for sample in chirps[10].output))
     return run
+
+
+def gap_samples(chirp):
+    return [any(first <= n <= final for first, final in chirp.gaps[:MAX_GAPS]) for n in range(POINTS)]
+
+
+def flags_on_gaps(chirp):
+    return [bool(sample[2]) for sample in chirp.output] == gap_samples(chirp)
+
+
+def bypassed(chirp):
+    """Not flagged, out_repaired exactly on the gap samples, and those samples zero."""
+    zero = all(chirp.output[n][0] == 0 for n, inside in enumerate(gap_samples(chirp)) if inside)
+    return chirp.iterations == 0 and not chirp.flagged and flags_on_gaps(chirp) and zero
 
 
 # Race settings. Every bit of the new value is the complement of the old one,
@@ -704,9 +742,9 @@ def race_chirp(run):
     return to_words(signal)
 
 
-def reset_race(k_max):
+def reset_race(k_max, release):
     """A ring reset, then a core reset, at each point of a transfer that the testbench picks."""
-    run = Run("reset_race", 1111)
+    run = Run("reset_race", 1111, release)
     for reset in ("ring", "core"):
         for case in range(RACE_CASES):
             if reset == "ring":
@@ -716,7 +754,7 @@ def reset_race(k_max):
             run.send(race_chirp(run))
 
     def third_outcome(pairs):
-        model = IruModel(k_max)
+        model = IruModel(k_max, release)
         for new, old in pairs:
             model.core_reset()
             for n, word in enumerate(new.samples):
@@ -743,6 +781,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to write (all by default)")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--release", choices=sorted(FLAG_RULES), default=DEFAULT_RELEASE,
+                        help=f"release whose out_repaired rule the cases follow ({DEFAULT_RELEASE} by default)")
     arguments = parser.parse_args()
 
     k_max = read_k_max(ROOT / "rtl" / "iru.sv")
@@ -755,13 +795,15 @@ def main():
     failures = 0
     for build in selected:
         begin = time.perf_counter()
-        run = build(k_max)
+        run = build(k_max, arguments.release)
         records, chirps = play(run, k_max)
         for description, test in run.checks:
             if not test(chirps):
                 print(f"error: {run.name}: {description} does not hold")
                 failures += 1
         header = ["# Generated by model/make_cases.py. Do not edit.", f"# run {run.name}, K_MAX {k_max}"]
+        if FLAG_RULES[arguments.release] != FLAG_RULES[DEFAULT_RELEASE]:
+            header.append(f"# release {arguments.release}, out_repaired on the gap samples of every chirp not flagged")
         (arguments.out / f"{run.name}.txt").write_text("\n".join(header + records) + "\n")
         print(f"{run.name:13s} chirps {len(chirps):2d}  gaps {sum(len(c.gaps) for c in chirps):3d}  "
               f"flagged {sum(c.flagged for c in chirps):2d}  "

@@ -355,9 +355,28 @@ def test_sample_split():
 
 # Cases
 
+@pytest.mark.parametrize("release", ["1.3", "1.4"])
 @pytest.mark.parametrize("build", make_cases.RUNS, ids=lambda build: build.__name__)
-def test_case_runs_cover_their_rows(build):
-    run = build(24)
+def test_case_runs_cover_their_rows(build, release):
+    run = build(24, release)
     _, chirps = make_cases.play(run, 24)
     failed = [description for description, test in run.checks if not test(chirps)]
     assert failed == []
+
+
+@pytest.mark.parametrize("release, flagged", [("1.3", 0), ("1.4", 6)])
+def test_flag_rule_in_bypassed_chirp(release, flagged):
+    """Release 1.4 flags a bypassed chirp's gap samples, which leave as zero; release 1.3 flags none."""
+    run = make_cases.Run("rule", 7, release)
+    run.settings(iterations=0, guard=0)
+    run.send(run.signal(bursts=[(200, 6)]))
+    _, chirps = make_cases.play(run, 24)
+    (chirp,) = chirps
+    assert chirp.gaps and chirp.iterations == 0 and not chirp.flagged
+    assert sum(sample[2] for sample in chirp.output) == flagged
+    assert all(sample[0] == 0 for sample in chirp.output if sample[2])
+
+
+def test_flag_rule_unknown_release():
+    with pytest.raises(ValueError):
+        IruModel(24, "0.9")
