@@ -11,7 +11,8 @@ THREADS := 4
 # as they are: 1.0 through the whole flow from its RTL, 1.1 as the routed layout of 1.0 with the metal-only
 # change of eco/, whose own synthesis is only the reference for equivalence, and 1.2 as a new layout from its
 # RTL on 1.1's floorplan plan. Releases 1.0 and 1.1 share the flow and constraints under releases/1.1. Release
-# 1.3, the 156.25 MHz grade, is a new layout from rtl/, flow/ and constraints/.
+# 1.3, the 156.25 MHz grade, is a new layout from rtl/, flow/ and constraints/. Release 1.4 is release 1.3's
+# routed layout with the metal-only change of eco/, and its RTL and testbench are a patched copy under its build.
 RELEASE ?= 1.3
 BASE_BUILD := build/$(DESIGN)-1.0
 ifeq ($(RELEASE),1.0)
@@ -46,8 +47,16 @@ SDC_DIR := constraints
 SIGNOFF_CONFIG := signoff/iru_156mhz.toml
 POWER_CONFIG := signoff/iru_1_3.power.toml
 FINAL := 15_final
+else ifeq ($(RELEASE),1.4)
+BUILD := build/$(DESIGN)-1.4
+DESIGN_JSON := eco/release_1_4.json
+FLOW_DIR := flow
+SDC_DIR := constraints
+SIGNOFF_CONFIG := signoff/iru_1_4.toml
+POWER_CONFIG := signoff/iru_1_3.power.toml
+FINAL := 17_eco_final
 else
-$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
 endif
 # Releases with a new layout of their own, each held to the final layout of the release before it
 NEW_LAYOUT := $(filter 1.2 1.3,$(RELEASE))
@@ -56,10 +65,33 @@ LOGS := $(BUILD)/logs
 SUFFIX := $(if $(filter 1.3,$(RELEASE)),,-$(RELEASE))
 VERIF := build/verif$(SUFFIX)
 
-# Release 1.1 keeps release 1.0's floorplan and scan chains
-LAYOUT_BASE := $(if $(filter 1.1,$(RELEASE)),$(BASE_BUILD),$(BUILD))
+# Each metal-only change keeps the floorplan and scan chains of the release that it patches
+ECO_BASE_RELEASE := $(if $(filter 1.4,$(RELEASE)),1.3,1.0)
+ECO_BASE_BUILD := $(if $(filter 1.4,$(RELEASE)),build/$(DESIGN),$(BASE_BUILD))
+LAYOUT_BASE := $(if $(filter 1.1 1.4,$(RELEASE)),$(ECO_BASE_BUILD),$(BUILD))
 
 include tools/tools.mk
+
+# Release 1.4's sources: a copy of rtl/ and the testbench with the patch of eco/, and its bench cases from the
+# reference model under release 1.4's rule
+ECO_SOURCE := build/$(DESIGN)-1.4/src
+ECO_SOURCE_PATCH := eco/release_1_4.patch
+SOURCE_MADE := $(if $(filter 1.4,$(RELEASE)),$(ECO_SOURCE)/made)
+
+$(ECO_SOURCE)/made: $(STAMPS)/source.sum
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests
+	cp -r rtl $(ECO_SOURCE)/
+	cp tb/iru_tb.sv $(ECO_SOURCE)/tb/
+	patch -s -p1 -d $(ECO_SOURCE) < $(ECO_SOURCE_PATCH)
+	python3 model/make_cases.py --release 1.4 --out $(ECO_SOURCE)/tests/cases
+	touch $@
+
+$(STAMPS)/source.sum: FORCE
+	$(call stamp,$(ECO_SOURCE_PATCH) $(wildcard rtl/*.sv) tb/iru_tb.sv $(wildcard model/*.py))
+
+.PHONY: source
+source: $(SOURCE_MADE)
 
 # Sources of the release
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
@@ -112,7 +144,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/1_synth.sum
 	SYNTH_DIR=$(BUILD) SYNTH_SDC=$(SDC_FUNC) $(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log
 	@cat $(BUILD)/1_synth_counts.txt
 
-$(STAMPS)/1_synth.sum: FORCE
+$(STAMPS)/1_synth.sum: $(SOURCE_MADE) FORCE
 	$(call stamp,tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS),$(SYNTH_DONT_USE))
 
 synth: $(BUILD)/1_synth.v
@@ -142,20 +174,35 @@ $(eval $(call stage,13_global_route,$(BUILD)/12_repair_timing.odb $(SDC_FILES)))
 $(eval $(call stage,14_detail_route,$(BUILD)/13_global_route.odb $(SDC_FILES)))
 $(eval $(call stage,15_final,$(BUILD)/14_detail_route.odb $(SDC_FILES)))
 
-# Release 1.1: the patch on release 1.0's routed database, then the same final stage. The scan chains are 1.0's,
-# and the synthesis of 1.1 is the reference that sign-off compares the patched netlist with.
-ECO_PATCH := eco/release_1_1.eco
+# Releases 1.1 and 1.4: the patch on the routed database of the release before, then the same final stage. The
+# scan chains are those of the release patched, and the synthesis of the new RTL is the reference that sign-off
+# compares the patched netlist with.
+ECO_PATCH := $(if $(filter 1.4,$(RELEASE)),eco/release_1_4.eco,eco/release_1_1.eco)
 
 .PHONY: base-layout
 base-layout:
-	$(MAKE) RELEASE=1.0 $(BASE_BUILD)/15_final.odb
+	$(MAKE) RELEASE=$(ECO_BASE_RELEASE) $(ECO_BASE_BUILD)/15_final.odb
 
+ifeq ($(RELEASE),1.4)
+# From release 1.4 on the ECO stage has three steps: the patch on the base database, the touched nets routed
+# in a scratch session with all other wires held, and their wiring spliced into the patched DEF
+ECO_SCRIPTS := $(FLOW_DIR)/16_eco.tcl $(FLOW_DIR)/16_eco_route.tcl $(FLOW_DIR)/eco_splice.py $(FLOW_DIR)/16_eco_load.tcl
 $(BUILD)/16_eco.odb: $(STAMPS)/16_eco.sum
 	@mkdir -p $(LOGS)
-	ECO_BASE=$(BASE_BUILD)/15_final.odb ECO_PATCH=$(ECO_PATCH) $(PNR_RUN) $(FLOW_DIR)/16_eco.tcl 2>&1 | tee $(LOGS)/16_eco.log
+	ECO_BASE=$(ECO_BASE_BUILD)/15_final.odb ECO_PATCH=$(ECO_PATCH) $(PNR_RUN) $(FLOW_DIR)/16_eco.tcl 2>&1 | tee $(LOGS)/16_eco.log
+	$(PNR_RUN) $(FLOW_DIR)/16_eco_route.tcl 2>&1 | tee $(LOGS)/16_eco_route.log
+	python3 $(FLOW_DIR)/eco_splice.py --patched $(BUILD)/16_eco_patched.def --scratch $(BUILD)/16_eco_scratch.def \
+	    --nets $(BUILD)/16_eco_nets.txt --out $(BUILD)/16_eco_spliced.def 2>&1 | tee $(LOGS)/16_eco_splice.log
+	$(PNR_RUN) $(FLOW_DIR)/16_eco_load.tcl 2>&1 | tee $(LOGS)/16_eco_load.log
+else
+ECO_SCRIPTS := $(FLOW_DIR)/16_eco.tcl
+$(BUILD)/16_eco.odb: $(STAMPS)/16_eco.sum
+	@mkdir -p $(LOGS)
+	ECO_BASE=$(ECO_BASE_BUILD)/15_final.odb ECO_PATCH=$(ECO_PATCH) $(PNR_RUN) $(FLOW_DIR)/16_eco.tcl 2>&1 | tee $(LOGS)/16_eco.log
+endif
 
 $(STAMPS)/16_eco.sum: base-layout $(BUILD)/1_synth.v FORCE
-	$(call stamp,$(FLOW_DIR)/16_eco.tcl $(FLOW_DIR)/settings.tcl $(ECO_PATCH) $(BASE_BUILD)/15_final.odb)
+	$(call stamp,$(ECO_SCRIPTS) $(FLOW_DIR)/settings.tcl $(ECO_PATCH) $(ECO_BASE_BUILD)/15_final.odb)
 
 # The patch's kept bad input names a pin on the wrong net, and the stage must stop at it
 ECO_CASE := tests/cases/eco_wrong_pin.eco
@@ -400,7 +447,7 @@ $(POWER_CONFIG): $(BUILD)/$(FINAL).odb scripts/power_sources.py
 	python3 scripts/power_sources.py $(BUILD)/$(FINAL).def --pitch 100 --offset 25 --out $@
 else
 $(POWER_CONFIG): base-layout scripts/power_sources.py
-	python3 scripts/power_sources.py $(BASE_BUILD)/15_final.def --pitch 100 --offset 25 --out $@
+	python3 scripts/power_sources.py $(ECO_BASE_BUILD)/15_final.def --pitch 100 --offset 25 --out $@
 endif
 
 # Whole sign-off of the routed block: the layout rebuilt as needed, the project's own checks of it, then the
@@ -412,10 +459,13 @@ SIGNOFF_FLAGS ?=
 RELEASE_CHECKS_1.1 := ring-bench eco-case spare-cone eco-bench
 RELEASE_CHECKS_1.2 := ring-bench
 RELEASE_CHECKS_1.3 := ring-bench bench-test-mode wire-junctions
+RELEASE_CHECKS_1.4 := ring-bench bench-test-mode wire-junctions cases-1.4 eco-case-1.4 spare-cone-1.4 eco-bench-1.4 \
+                      eco-timing-1.4
 RELEASE_CHECKS := $(RELEASE_CHECKS_$(RELEASE))
 AFTER_SIGNOFF_1.1 := power-breakdown idle-power
 AFTER_SIGNOFF_1.2 := power-breakdown idle-power
 AFTER_SIGNOFF_1.3 := power-breakdown idle-power
+AFTER_SIGNOFF_1.4 := power-breakdown idle-power
 AFTER_SIGNOFF := $(AFTER_SIGNOFF_$(RELEASE))
 
 signoff:
@@ -430,6 +480,7 @@ signoff-floorplan: $(BUILD)/$(FINAL).odb
 # Release 1.2 is held to release 1.1's final layout and release 1.3 to release 1.2's, which is built first
 FROZEN_START_1.2 := frozen-start-1.1
 FROZEN_START_1.3 := frozen-start-1.2
+FROZEN_START_1.4 := base-layout
 .PHONY: frozen-start-1.1 frozen-start-1.2
 frozen-start-1.1:
 	$(MAKE) RELEASE=1.1 build/$(DESIGN)-1.1/17_eco_final.odb
@@ -437,7 +488,7 @@ frozen-start-1.1:
 frozen-start-1.2:
 	$(MAKE) RELEASE=1.2 build/$(DESIGN)-1.2/15_final.odb
 
-signoff-run: route $(POWER_CONFIG) $(FROZEN_START_$(RELEASE))
+signoff-run: route $(POWER_CONFIG) $(FROZEN_START_$(RELEASE)) $(SOURCE_MADE)
 	mkdir -p build/home
 	HOME="$${HOME:-$(CURDIR)/build/home}" signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(LOGS)/signoff.log
@@ -474,10 +525,11 @@ clock-report: $(BUILD)/$(FINAL).odb
 IDLE_CONFIG_1.1 := signoff/iru_1_1_idle.toml
 IDLE_CONFIG_1.2 := signoff/iru_1_2_idle.toml
 IDLE_CONFIG_1.3 := signoff/iru_idle.toml
+IDLE_CONFIG_1.4 := signoff/iru_1_4_idle.toml
 IDLE_OUT := build/backend/idle$(SUFFIX)
 
 .PHONY: idle-power
-idle-power: route $(POWER_CONFIG)
+idle-power: route $(POWER_CONFIG) $(SOURCE_MADE)
 	test -n "$(IDLE_CONFIG_$(RELEASE))"
 	mkdir -p build/home
 	HOME="$${HOME:-$(CURDIR)/build/home}" signoff run $(IDLE_CONFIG_$(RELEASE)) -j $(THREADS) -D build=$(BUILD) \
@@ -537,7 +589,7 @@ XCHECK_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_u
                  $(foreach macro,$(MACROS),$(SRAM_VIEWS)/verilog/$(macro).v)
 
 .PHONY: xcheck
-xcheck:
+xcheck: $(SOURCE_MADE)
 	rm -rf $(XCHECK_DIR)
 	mkdir -p $(XCHECK_DIR)/case
 	cp $(RTL_DIR)/iru_output.sv $(XCHECK_DIR)/case/
@@ -557,7 +609,7 @@ CLK_PERIOD = $(shell python3 -c 'import json; print(next(c["period_ns"] for c in
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
 .PHONY: bench-four-state
-bench-four-state:
+bench-four-state: $(SOURCE_MADE)
 	rm -rf $(FOUR_STATE_DIR)
 	mkdir -p $(FOUR_STATE_DIR)/case
 	cp $(RTL_DIR)/iru_output.sv $(FOUR_STATE_DIR)/case/
@@ -585,7 +637,7 @@ RING_BENCH_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g
                     $(RTL_DIR)/iru_sync.sv $(RTL_DIR)/iru_reset_sync.sv $(RTL_DIR)/iru_clock_gate.sv
 
 .PHONY: ring-bench
-ring-bench:
+ring-bench: $(SOURCE_MADE)
 	rm -rf $(RING_BENCH_DIR)
 	mkdir -p $(RING_BENCH_DIR)/case/rtl
 	$(RING_BENCH_RUN) $(RING_BENCH_FILES) releases/1.0/rtl/iru_ring.sv tb/iru_ring_tb.sv +mode=release \
@@ -614,7 +666,7 @@ TEST_MODE_CASE := tests/cases/reset_bypass_ring_stuck.patch
 TEST_MODE_PATCHED := $(RTL_DIR)/iru.sv $(RTL_DIR)/iru_reset_sync.sv
 
 .PHONY: bench-test-mode
-bench-test-mode:
+bench-test-mode: $(SOURCE_MADE)
 	rm -rf $(TEST_MODE_DIR)
 	mkdir -p $(TEST_MODE_DIR)/case/rtl
 	cp $(TEST_MODE_PATCHED) $(TEST_MODE_DIR)/case/rtl/
@@ -632,17 +684,17 @@ $(BUILD)/7_global_place.v: $(BUILD)/7_global_place.odb
 	$(PNR_NETLIST)
 
 .PHONY: equivalence-placed ci ci-model ci-source ci-early
-equivalence-placed: $(BUILD)/7_global_place.v $(BUILD)/1_synth.v
+equivalence-placed: $(BUILD)/7_global_place.v $(BUILD)/1_synth.v $(SOURCE_MADE)
 	$(EQUIVALENCE_PLACED_RUN)
 
 # Landing check. Every step runs in this order even after a failure, and any failure fails the whole.
 ci:
-	$(MAKE) -k ci-model ci-source ring-bench $(if $(filter 1.3,$(RELEASE)),bench-test-mode) ci-flow equivalence-placed ci-early
+	$(MAKE) -k ci-model ci-source ring-bench $(if $(filter 1.3 1.4,$(RELEASE)),bench-test-mode) ci-flow equivalence-placed ci-early
 
 ci-model:
 	python3 -m pytest -q model
 
-ci-source:
+ci-source: $(SOURCE_MADE)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/source
 
 # SIGNOFF PARTIAL is the best verdict before routing
