@@ -1,5 +1,6 @@
-# gatesyn script: the register ring alone, mapped onto the spare cells' types, for a metal-only change.
-# Arguments: the output netlist, then the RTL files.
+# gatesyn script: one module of the design, mapped onto the spare cells' types, for a metal-only change.
+# Arguments: the output netlist, then the RTL files. SPARE_TOP names the module (iru_ring, release 1.1's
+# change, where it is not set).
 set out [lindex $argv 0]
 set_thread_count $::env(THREADS)
 read_liberty $::env(CELL_SLOW_LIB)
@@ -16,7 +17,8 @@ foreach cell [get_lib_cells *] {
 set_dont_use $barred
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
-read_rtl -top iru_ring {*}[lrange $argv 1 end]
+set top [expr {[info exists ::env(SPARE_TOP)] ? $::env(SPARE_TOP) : "iru_ring"}]
+read_rtl -top $top {*}[lrange $argv 1 end]
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers

@@ -81,7 +81,8 @@ endef
 # A failing run prints BENCH FAIL and still exits 0.
 BENCH_SIM_RUN = $(POPPY) sim -nospecify --threads $(THREADS) --timescale 1ns/1ps --top iru_tb
 
-# The register ring alone, synthesized onto the spare cells' types: the netlist first, then the RTL files
+# One module alone (SPARE_TOP, the register ring by default), synthesized onto the spare cells' types: the
+# netlist first, then the RTL files
 SPARE_CONE_SYNTH = $(GATESYN) tools/spare_cone.tcl
 
 # The bench on a netlist from a random two-state start, as the sign-off's gate simulation starts, since the
