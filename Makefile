@@ -13,7 +13,7 @@ THREADS := 4
 # RTL on 1.1's floorplan plan. Releases 1.0 and 1.1 share the flow and constraints under releases/1.1. Release
 # 1.3, the 156.25 MHz grade, is a new layout from rtl/, flow/ and constraints/. Release 1.4 is release 1.3's
 # routed layout with the metal-only change of eco/, and its RTL and testbench are a patched copy under its build.
-RELEASE ?= 1.3
+RELEASE ?= 1.4
 BASE_BUILD := build/$(DESIGN)-1.0
 ifeq ($(RELEASE),1.0)
 BUILD := $(BASE_BUILD)
@@ -130,11 +130,12 @@ export CELL_FAST_LIB MACRO_FAST_LIBS CELL_TYP_LIB MACRO_TYP_LIBS SDC_FUNC SDC_SH
 .PHONY: all synth floorplan place ci-flow checks check-cases clean-flow FORCE
 all: place
 
-# Content stamps: a stage runs again only when the sum over its inputs changes
+# Content stamps: a stage runs again only when the sum over its inputs changes. Each check writes its own
+# temporary file, so that two builds side by side that check the same stage do not take each other's.
 define stamp
 @mkdir -p $(@D)
-@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; { echo '$(2)'; sha256sum $(1); } | sha256sum > $$new; \
+    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Synthesis
@@ -264,6 +265,111 @@ eco-timing: $(BUILD)/$(FINAL).odb
 	BUILD=$(BUILD) FINAL=$(FINAL) ECO_PINS=$(ECO_PINS) REPORT=build/eco_timing/release_1_1.rpt \
 	    $(PNR_RUN) $(FLOW_DIR)/eco_timing.tcl > build/eco_timing/release_1_1.log 2>&1
 	paste build/eco_timing/release_1_0.rpt build/eco_timing/release_1_1.rpt | grep -E 'setup|hold|_26268_|^[a-z_]'
+
+# Release 1.4's own checks of its change. Its cases: release 1.3's cases from the model byte for byte as the
+# locked ones, and 1.4's differing from them only in out_repaired on the gap samples of chirps that carry no
+# flag, plus the chirps added to the settings run. The kept bad input, a copy of 1.4's cases with one flag
+# taken off a repaired chirp, must fail first.
+CASES_DIR := $(VERIF)/cases
+CASES_COMPARE = python3 scripts/compare_cases.py --before tests/cases --extended settings
+
+.PHONY: cases-1.4
+cases-1.4: $(SOURCE_MADE)
+	rm -rf $(CASES_DIR)
+	mkdir -p $(CASES_DIR)/case
+	python3 model/make_cases.py --release 1.3 --out $(CASES_DIR)/release_1_3 > $(CASES_DIR)/release_1_3.log
+	for file in tests/cases/*.txt; do cmp $$file $(CASES_DIR)/release_1_3/$$(basename $$file) || exit 1; done
+	diff <(cd tests/cases && ls *.txt) <(cd $(CASES_DIR)/release_1_3 && ls *.txt)
+	cp -r $(ECO_SOURCE)/tests/cases $(CASES_DIR)/case/cases
+	sed -i '0,/^O \([0-9a-f]*\) 0 1 0$$/s//O \1 0 0 0/' $(CASES_DIR)/case/cases/workload.txt
+	! cmp -s $(CASES_DIR)/case/cases/workload.txt $(ECO_SOURCE)/tests/cases/workload.txt
+	$(CASES_COMPARE) --after $(CASES_DIR)/case/cases > $(CASES_DIR)/case.txt; \
+	    test $$? -eq 1 && grep '^CASES FAIL: 1 differences beyond the out_repaired rule' $(CASES_DIR)/case.txt
+	$(CASES_COMPARE) --after $(ECO_SOURCE)/tests/cases | tee $(CASES_DIR)/compare.txt
+	tail -n 1 $(CASES_DIR)/compare.txt | grep '^CASES PASS'
+
+# The ECO stage's kept bad inputs: a change file that takes a functional cell for a spare, where the patch must
+# stop and write no database, and a splice from a scratch DEF that holds no wiring of the touched nets
+ECO_CASE_1.4 := tests/cases/eco_use_not_spare.eco
+ECO_CASE_DIR := build/eco_case-1.4
+
+.PHONY: eco-case-1.4
+eco-case-1.4: base-layout $(BUILD)/16_eco.odb
+	rm -rf $(ECO_CASE_DIR)
+	mkdir -p $(ECO_CASE_DIR)
+	BUILD=$(ECO_CASE_DIR) ECO_BASE=$(ECO_BASE_BUILD)/15_final.odb ECO_PATCH=$(ECO_CASE_1.4) $(PNR_RUN) \
+	    $(FLOW_DIR)/16_eco.tcl > $(ECO_CASE_DIR)/16_eco.log 2>&1; test $$? -ne 0
+	grep 'patch line 3: _52946_ is not a held spare cell' $(ECO_CASE_DIR)/16_eco.log
+	test ! -e $(ECO_CASE_DIR)/16_eco.odb && test ! -e $(ECO_CASE_DIR)/16_eco_patched.def
+	python3 $(FLOW_DIR)/eco_splice.py --patched $(BUILD)/16_eco_patched.def --scratch $(BUILD)/16_eco_patched.def \
+	    --nets $(BUILD)/16_eco_nets.txt --out $(ECO_CASE_DIR)/spliced.def > $(ECO_CASE_DIR)/splice.log 2>&1; \
+	    test $$? -ne 0 && grep 'error: net .* has no wiring in the scratch DEF' $(ECO_CASE_DIR)/splice.log
+	test ! -e $(ECO_CASE_DIR)/spliced.def
+
+# Release 1.4's cone at synthesis: the output stage of both releases mapped onto the spare cells' types, the
+# cells that the flag register's cone adds against the spares within reach of the flag register's input gate,
+# and each spare cell of the change file with its distance to the cells that it joins on release 1.3's routed
+# layout. The kept bad input is a reach of 20 um, where no spare lies.
+SPARE_DIR_1.4 := build/spare_cone-1.4
+OUTPUT_SOURCES := rtl/iru_pkg.sv rtl/iru_clock_gate.sv
+SPARE_CONE_1.4 = python3 scripts/spare_cone.py --before $(SPARE_DIR_1.4)/output_1_3.v \
+    --after $(SPARE_DIR_1.4)/output_1_4.v --pin 'out_repaired$$_DFF_PN0_/D' --spares $(SPARE_TYPES) --added \
+    --def $(ECO_BASE_BUILD)/15_final.def --near _52946_ --eco $(ECO_PATCH)
+
+.PHONY: spare-cone-1.4
+spare-cone-1.4: base-layout $(SOURCE_MADE)
+	rm -rf $(SPARE_DIR_1.4)
+	mkdir -p $(SPARE_DIR_1.4)
+	SPARE_TOP=iru_output SPARE_TYPES="$(SPARE_TYPES)" $(SPARE_CONE_SYNTH) $(SPARE_DIR_1.4)/output_1_3.v \
+	    $(OUTPUT_SOURCES) rtl/iru_output.sv > $(SPARE_DIR_1.4)/output_1_3.log 2>&1
+	SPARE_TOP=iru_output SPARE_TYPES="$(SPARE_TYPES)" $(SPARE_CONE_SYNTH) $(SPARE_DIR_1.4)/output_1_4.v \
+	    $(OUTPUT_SOURCES) $(ECO_SOURCE)/rtl/iru_output.sv > $(SPARE_DIR_1.4)/output_1_4.log 2>&1
+	$(SPARE_CONE_1.4) --radius 20 > $(SPARE_DIR_1.4)/case.txt; test $$? -eq 1 && grep '^FAIL' $(SPARE_DIR_1.4)/case.txt
+	$(SPARE_CONE_1.4) --radius 250 | tee $(SPARE_DIR_1.4)/cone.txt
+
+# Release 1.4's failing case, the settings run with 1.4's cases on the bench copy: on release 1.3's RTL and its
+# routed netlist it fails on out_repaired of chirp 0's gap samples, and on release 1.4's RTL and routed netlist it
+# passes. The RTL runs in four states, the netlists from a random two-state start, as sign-off's gate
+# simulation does.
+ECO_BENCH_DIR_1.4 := $(VERIF)/eco_bench
+ECO_BENCH_ARGS_1.4 = $(ECO_SOURCE)/tb/iru_tb.sv +test=settings +cases=$(ECO_SOURCE)/tests/cases +period_ns=$(CLK_PERIOD)
+RTL_FILES_1.3 = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO_BENCH_MISS := MISMATCH chirp 0 sample 116: got 00000000 last 0 repaired 0 overflow 0, expected 00000000 last 0 repaired 1 overflow 0
+
+define eco_bench_fail
+grep -xF '$(ECO_BENCH_MISS)' $(1)
+tail -n 1 $(1) | grep -x 'BENCH FAIL'
+endef
+
+.PHONY: eco-bench-1.4
+eco-bench-1.4: $(BUILD)/$(FINAL).odb $(SOURCE_MADE)
+	rm -rf $(ECO_BENCH_DIR_1.4)
+	mkdir -p $(ECO_BENCH_DIR_1.4)
+	$(BENCH_SIM_RUN) $(XCHECK_MODELS) $(RTL_FILES_1.3) $(ECO_BENCH_ARGS_1.4) > $(ECO_BENCH_DIR_1.4)/rtl_1_3.log 2>&1
+	$(call eco_bench_fail,$(ECO_BENCH_DIR_1.4)/rtl_1_3.log)
+	$(BENCH_SIM_RUN) $(XCHECK_MODELS) $(RTL_FILES) $(ECO_BENCH_ARGS_1.4) > $(ECO_BENCH_DIR_1.4)/rtl_1_4.log 2>&1
+	tail -n 1 $(ECO_BENCH_DIR_1.4)/rtl_1_4.log | grep -x 'BENCH PASS'
+	$(NETLIST_SIM_RUN) $(XCHECK_MODELS) $(ECO_BASE_BUILD)/15_final.v $(ECO_BENCH_ARGS_1.4) \
+	    > $(ECO_BENCH_DIR_1.4)/netlist_1_3.log 2>&1
+	$(call eco_bench_fail,$(ECO_BENCH_DIR_1.4)/netlist_1_3.log)
+	$(NETLIST_SIM_RUN) $(XCHECK_MODELS) $(BUILD)/$(FINAL).v $(ECO_BENCH_ARGS_1.4) > $(ECO_BENCH_DIR_1.4)/netlist_1_4.log 2>&1
+	tail -n 1 $(ECO_BENCH_DIR_1.4)/netlist_1_4.log | grep -x 'BENCH PASS'
+	grep -H 'samples compared' $(ECO_BENCH_DIR_1.4)/*.log
+
+# Worst paths through the pins that release 1.4's change moved, at every corner and mode, on both releases'
+# final databases
+ECO_PINS_1.4 := _52946_/A _51376_/A2 _51384_/B1 _51387_/B1 _51381_/A2 _51378_/A2 _51389_/B1 _51383_/A2 _51386_/A2
+ECO_TIMING_DIR_1.4 := build/eco_timing-1.4
+
+.PHONY: eco-timing-1.4
+eco-timing-1.4: base-layout $(BUILD)/$(FINAL).odb
+	rm -rf $(ECO_TIMING_DIR_1.4)
+	mkdir -p $(ECO_TIMING_DIR_1.4)
+	BUILD=$(ECO_BASE_BUILD) FINAL=15_final ECO_PINS="$(ECO_PINS_1.4)" REPORT=$(ECO_TIMING_DIR_1.4)/release_1_3.rpt \
+	    $(PNR_RUN) $(FLOW_DIR)/eco_timing.tcl > $(ECO_TIMING_DIR_1.4)/release_1_3.log 2>&1
+	BUILD=$(BUILD) FINAL=$(FINAL) ECO_PINS="$(ECO_PINS_1.4)" REPORT=$(ECO_TIMING_DIR_1.4)/release_1_4.rpt \
+	    $(PNR_RUN) $(FLOW_DIR)/eco_timing.tcl > $(ECO_TIMING_DIR_1.4)/release_1_4.log 2>&1
+	paste $(ECO_TIMING_DIR_1.4)/release_1_3.rpt $(ECO_TIMING_DIR_1.4)/release_1_4.rpt | grep -E 'setup|hold|^[a-z_]'
 
 $(BUILD)/17_eco_final.odb: $(STAMPS)/17_eco_final.sum
 	SDC=$(SDC_FUNC) ROUTED=16_eco FINAL=17_eco_final $(PNR_RUN) $(FLOW_DIR)/15_final.tcl 2>&1 | tee $(LOGS)/17_eco_final.log
