@@ -725,7 +725,7 @@ bench-four-state: $(SOURCE_MADE)
 	    grep -m1 'out_valid x' $(FOUR_STATE_DIR)/case.log && tail -1 $(FOUR_STATE_DIR)/case.log | grep -x 'BENCH FAIL'
 	failed=0; \
 	for run in $(BENCH_RUNS); do \
-	    log=$(FOUR_STATE_DIR)/$$(echo $$run | tr -d + | tr =, -_).log; \
+	    log=$(FOUR_STATE_DIR)/$$(echo $$run | sed "s/,+cases=[^,]*//" | tr -d + | tr =, -_).log; \
 	    $(BENCH_SIM_RUN) $(XCHECK_MODELS) $(RTL_FILES) $(BENCH_FILES) $${run//,/ } +period_ns=$(CLK_PERIOD) > $$log 2>&1; \
 	    status=$$?; result=$$(tail -1 $$log); echo "$$run: $$result"; \
 	    if [ $$status -ne 0 ] || [ "$$result" != "BENCH PASS" ]; then failed=1; fi; \
