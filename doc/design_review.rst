@@ -31,6 +31,14 @@ a 1.2 netlist, and the timing of the gates' enables on a trial layout (at
 least 2.29 ns of setup slack at the slow corner), and found no fault in them.
 It did not run equivalence between the two releases' RTL.
 
+The plan of release 1.4's metal-only change of the gap flag was read against
+the locked bench, the ECO machinery of release 1.1, the model's case writer
+and the RTL of the FFT engine and the output stage before the change was
+made, which gave F1 to F5. F6 and F7 come from the change itself, from the
+model's cases and from the change file. Equivalence of release 1.4's routed
+netlist with its RTL is sign-off's ``equiv`` check; no equivalence was run
+between the two releases' RTL, since they differ by design.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 32 25
@@ -235,3 +243,74 @@ It did not run equivalence between the two releases' RTL.
      - low
      - Hold repair with its 0.1 ns margin, as before.
      - sign-off's slack check at both corners
+   * - F1
+     - The locked bench reads ``tests/cases/NAME.txt`` from the project's root,
+       so release 1.4's cases could reach it only by changing the locked
+       bench or the locked cases.
+     - high
+     - The patch of release 1.4 gives the copy of the bench a ``+cases=``
+       setting (``tests/cases`` by default), and 1.4's cases are written
+       into the copy's own folder. The locked files stay as they are.
+     - sign-off's ``lock`` check (18 locked files) and ``bench`` check of
+       release 1.4 with its own cases; ``make cases-1.4``
+   * - F2
+     - The ECO stage, ``make eco-case``, ``make spare-cone``, ``make
+       eco-bench`` and ``make eco-timing`` were release 1.1's own, and the
+       lists keyed by release (test-mode bench in the landing check, the
+       wire-junction rule, the checks after sign-off, the idle
+       configuration) had no entry for 1.4, so moving the default to 1.4
+       would have dropped them.
+     - medium
+     - Each change has its own base and change file; release 1.4 has its own
+       cone, bad-input, failing-case and timing targets and an entry in every
+       list, and 1.1's targets stay as they are.
+     - ``make signoff RELEASE=1.1`` on a clean checkout (its release checks
+       unchanged) and ``make signoff`` of release 1.4 with its release checks
+   * - F3
+     - The case writer's own check that a chirp with ``iterations`` 0 passes
+       through with no repaired sample would have rejected release 1.4's
+       cases.
+     - medium
+     - The check follows each release's flag rule, which the reference model
+       holds as an option.
+     - the model's tests for both rules; ``make cases-1.4`` (release 1.3's
+       cases written again byte for byte)
+   * - F4
+     - Release 1.4's routed netlist exists only after the change, so the
+       failing case cannot first be seen on it.
+     - low
+     - The failing case runs first on both releases' RTL, before the layout
+       change, then on both routed netlists.
+     - ``make eco-bench-1.4`` (68 mismatches on release 1.3's RTL and routed
+       netlist, none on release 1.4's)
+   * - F5
+     - The term ``merge && read_gap`` that forms the flag also selects the
+       repaired data (``merged_low``, ``merged_high``). Taking ``merge`` out of
+       that term would give a bypassed chirp's gap samples stale data of the
+       work bank in place of zero.
+     - high
+     - The select keeps its term. The flag gets logic of its own: in the RTL
+       the word's flags are the gap flags alone; in the layout the word
+       store's pins move to the gap flags and to their inverted forms from
+       two spare cells, and the nand2 that forms the term still drives the
+       select.
+     - bench run ``settings`` with release 1.4's cases (chirp 0 and the added
+       bypassed chirp, data compared sample by sample) on the RTL and in
+       sign-off's gate simulation; sign-off's ``equiv`` check
+   * - F6
+     - With the word's flags taken from the gap flags alone, a flagged chirp
+       would leave with ``out_repaired`` 1 on its gap samples.
+     - high
+     - The output register takes the flag only for a word that is not
+       flagged; in the layout a spare nand2 forms the stored word's overflow
+       bit and a spare mux2 joins it to the word-available term at the flag
+       register's input gate, on nets of Metal1 to Metal3 alone.
+     - the flagged chirp with more than 8 gaps added to bench run
+       ``settings``; ``make eco-bench-1.4``
+   * - F7
+     - ``spare_32_nor`` works as an inverter only while its input B stays on
+       ``spare_32_tie0_out``, so that tie net now drives a functional pin.
+     - low
+     - Not changed. *Viborg-IRU integration notes* (Spare cells) says that a
+       later change must leave that net and its tie cell in place.
+     - none needed

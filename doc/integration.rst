@@ -7,8 +7,15 @@ decimation chain on its north side and the range FFT on its south side. This
 note lists what chip integration needs beyond the port table of *Viborg-IRU
 interface*.
 
-It holds for release 1.3, the 156.25 MHz grade. Release 1.3 is a new layout
-of the block, with three more clock gates in the FFT engine for power, on
+It holds for release 1.4, the 156.25 MHz grade. Release 1.4 is release 1.3's
+routed layout with one change made in metal: ``out_repaired`` now flags the
+gap samples of every chirp that is not flagged, chirps with ``iterations`` 0
+included (Gap flags below). Four spare cells are taken into use and 16 nets
+are rewired on Metal1 to Metal3; no cell is added, moved or resized, so the
+die, pins, pin order, grid, floorplan and clock tree are release 1.3's, and
+release 1.4 takes release 1.3's slots in the SoC. The hand-off views are
+written from release 1.4's layout. Release 1.3, in turn, is a new layout of
+the block, with three more clock gates in the FFT engine for power, on
 release 1.2's die, pins, pin order, grid and floorplan plan, so it takes
 release 1.2's slots in the SoC. What changes for the SoC is the clock
 (6.400 ns), the clock insertion delay (0.18 ns shorter than release 1.2's at
@@ -21,7 +28,8 @@ layout with two nets rewired on Metal1 to Metal3.
 Views
 -----
 
-``make handoff`` writes these views of the routed block into ``build/handoff/``:
+``make handoff`` writes these views of the routed block into ``build/handoff-1.4/``
+(``build/handoff/`` with ``RELEASE=1.3``):
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +184,21 @@ model figures those of the read-back of its views in the same run. Release
 corner, so an SoC that moves from release 1.2 to release 1.3 must balance
 its tree again.
 
+Gap flags
+---------
+
+From release 1.4 on, ``out_repaired`` is 1 on every sample inside a recorded
+gap of a chirp that is not flagged, whatever the repair made of it: with
+``iterations`` of 1 or more the sample is the repaired one, with
+``iterations`` 0 it is the blanked sample, zero. The SoC's software can
+therefore take the gap mask from ``out_repaired`` in every chirp with
+``out_overflow`` 0, its calibration and interference-survey chirps included,
+and weight the blanked samples in its range FFT. Releases 1.0 to 1.3 give 0
+on every sample of a chirp with ``iterations`` 0, so software that serves
+those releases too must not read a missing flag in such a chirp as a
+measured sample. A flagged chirp (``out_overflow`` 1) still has
+``out_repaired`` 0 on every sample, and its gap samples are zero.
+
 Register ring
 -------------
 
@@ -261,6 +284,41 @@ same stage, on the same lattice (51 groups, 408 cells), and every one of
 them, tie nets included, is free. So are release 1.3's, placed anew the same
 way.
 
+Release 1.4 is the next such change, on release 1.3's layout
+(``eco/release_1_4.eco``). It takes four spare logic cells into use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Use
+     - Inputs now
+   * - ``spare_32_inv``
+     - inverted gap flag of the low sample, for the word store
+     - A on the engine's ``read_gap[4]``
+   * - ``spare_32_nor``
+     - inverted gap flag of the high sample, for the word store
+     - A on the engine's ``read_gap[5]``, B still on ``spare_32_tie0_out``
+   * - ``spare_14_nand``
+     - the stored word's overflow bit
+     - A, B on the two nets that form it at the overflow register's input
+       gate
+   * - ``spare_14_mux``
+     - no word available, or a flagged word: clears the flag register's input
+     - A0 on ``spare_14_nand``'s output, A1 and S on the word-available term
+
+One tie net now drives a functional pin: ``spare_32_tie0_out`` holds B of
+``spare_32_nor`` low, which makes the nor2 an inverter. A later change that
+takes another cell of group 32 moves that cell's inputs off the tie net and
+must leave the net and its tie cell in place. ``spare_14_tie0_out`` and
+``spare_14_tie1_out`` lose the pins that moved and drive only spare pins.
+Left for a later change are the other 47 groups whole (376 cells), and of
+groups 14 and 32 the cells not used: ``spare_14_inv``, ``spare_14_buf``,
+``spare_14_nor``, ``spare_14_flop``, ``spare_32_buf``, ``spare_32_nand``,
+``spare_32_mux`` and ``spare_32_flop`` with their tie cells. The record of
+the change, with each spare's distance to the cells that it joins, is
+*Release 1.4: the gap flag in bypassed chirps, made in metal*.
+
 Power
 -----
 
@@ -282,7 +340,10 @@ The block draws 24.0 mW under the sustained workload at the typical corner
 with ``clk`` at 6.400 ns (release 1.2 at 7.042 ns: 22.3 mW, release 1.1:
 27.8 mW) and 3.0 mW idle with the clock running (3.0 and 9.6 mW), of which the
 six SRAMs take 8.3 mW and the clock network 3.5 mW under the workload
-(``runs/speed_grade_release_1_3.rst``). The SoC's budget for its four
+(``runs/speed_grade_release_1_3.rst``). Release 1.4's metal-only change
+leaves these figures as they are: 23.98 mW under the workload, 3.04 mW idle
+and 0.069% drop on the worse rail in its recorded sign-off
+(``runs/eco_release_1_4.rst``). The SoC's budget for its four
 instances at this grade is 100 mW. At 24.0 mW the drop is 0.069% on the worse
 rail (release 1.2: 0.050% on VDD and 0.060% on VSS at 22.3 mW). Release 1.1's
 figures at 27.8 mW, 0.083% on VDD and 0.071% on VSS, bound it. A sparser SoC grid raises the drop only a little

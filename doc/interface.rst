@@ -96,7 +96,8 @@ Ports
      - 1
      - ``clk``
      - south
-     - the sample was in a gap and has been replaced
+     - the sample was in a recorded gap of a chirp that is not flagged (flag
+       table below)
    * - ``out_overflow``
      - out
      - 1
@@ -238,8 +239,11 @@ simulation until the first chirp has left).
    * - Flag
      - Value
    * - ``out_repaired``
-     - 1 on a sample inside a recorded gap of a chirp that is not flagged and was
-       processed with ``iterations`` of 1 or more
+     - 1 on every sample inside a recorded gap of a chirp that is not flagged,
+       whatever the repair made of it: with ``iterations`` of 1 or more the
+       sample is the repaired one, with ``iterations`` 0 it leaves as zero.
+       Releases 1.0 to 1.3 give 0 on the gap samples of a chirp with
+       ``iterations`` 0, so 0 on every sample of such a chirp.
    * - ``out_overflow``
      - 1 on every sample of a flagged chirp, which is passed through with its
        gap samples zero and no repair
@@ -286,7 +290,8 @@ first.
    * - ``iterations``
      - 32:30
      - number of repair iterations, 0 to 7. At 0 the chirp is passed through
-       blanked, with ``out_repaired`` 0. 6 and 7 act as 5.
+       blanked, with ``out_repaired`` 1 on its gap samples (releases 1.0 to
+       1.3: 0). 6 and 7 act as 5.
      - 4
    * - ``k0``
      - 29:24
@@ -311,8 +316,11 @@ first.
 
 Each K field holds 0 to 63. A value above ``K_MAX`` acts as ``K_MAX``. A K
 of 0 keeps no bin, so that iteration's result is zero, and when it is the last
-iteration the gap samples leave as zero with ``out_repaired`` 1. K fields of
-iterations beyond ``iterations`` are not used.
+iteration the gap samples leave as zero with ``out_repaired`` 1, in every
+release. From release 1.4 on, a chirp with ``iterations`` 0 gives the same
+flags (releases 1.0 to 1.3 give 0 there), so the SoC reads the gap mask of
+every chirp that is not flagged from ``out_repaired``. K fields of iterations
+beyond ``iterations`` are not used.
 
 The shift register resets to 0, the holding register to the values above.
 ``ring_out`` always shows the shift register, never the holding register or

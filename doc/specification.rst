@@ -17,7 +17,9 @@ with two candidates per element per cycle in place of eight.
 
 The block is one flat hard macro named ``iru`` in IHP SG13G2, with about
 31,000 cells and six SRAM macros. Release 1.3 runs ``clk`` at 156.25 MHz on
-the footprint of release 1.2, which stays the 142 MHz grade. What is seen at the ports and the
+the footprint of release 1.2, which stays the 142 MHz grade, and release 1.4
+is release 1.3's layout with the flag rule of Read-out and flags changed in
+metal. What is seen at the ports and the
 register ring is specified in the interface document (*Viborg-IRU interface*).
 This document holds the arithmetic, the internal organization, the budgets and
 the physical plan.
@@ -384,7 +386,12 @@ Sample ``n`` of the output is
   false,
 * else ``z[n]`` of the last iteration.
 
-``out_repaired`` is 1 exactly when the second case applies. ``out_overflow`` is
+``out_repaired`` is 1 exactly when ``gap(n)`` is true and the chirp is not
+flagged, whatever the repair made of the sample: with ``iterations = 0`` the
+sample is ``y[n]``, which is zero there. Releases 1.0 to 1.3 give 1 only
+where the second case applies, so 0 throughout a chirp with
+``iterations = 0``. The reference model holds both rules, and each release's
+bench cases are its output under that release's rule. ``out_overflow`` is
 1 on every sample of a flagged chirp. A flagged chirp is not processed at all:
 it leaves with its gap samples zero and no repair.
 
@@ -617,4 +624,19 @@ one for the pass settings and stage geometry, which change only as a pass or a
 stage starts (commit 3968691). Function, cycle counts, pipeline depth
 (``L = 7``) and every port stay as in release 1.2. The RTL is frozen again at
 commit 3968691, and ``runs/speed_grade_release_1_3.rst`` records both changes.
+
+Release 1.4 changes the rule of ``out_repaired`` (Read-out and flags): the SoC
+runs its calibration and interference-survey chirps with ``iterations`` 0 and
+needs the gap mask of every chirp that is not flagged, which release 1.3 gives
+only for repaired chirps. The change is made in metal on release 1.3's routed
+layout, through four of the spare cells, with the change file
+``eco/release_1_4.eco``. Its RTL change, two lines in the FFT engine's word
+flags and the output register, is the patch ``eco/release_1_4.patch``, which
+the build applies to a copy of ``rtl/`` that release 1.4's own design
+description names, so that release 1.3's RTL, flow and constraints stay as
+released and still build. The same patch gives the copy of the testbench a
+setting for its case folder. The select of the repaired data keeps its term
+(merge and gap), so a bypassed chirp's gap samples stay blanked. Data,
+``out_last``, ``out_overflow``, cycle counts, latencies and every port stay as
+in release 1.3. ``runs/eco_release_1_4.rst`` records the change.
 

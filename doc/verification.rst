@@ -272,6 +272,26 @@ Checks beyond the testbench
      - ``reset_core`` in gate simulation from a random start: release 1.0's
        netlist must keep the old settings at edge 11 and fail, release 1.1's
        must pass
+   * - release 1.4's cases
+     - ``make cases-1.4``
+     - release 1.3's cases written again by the model equal the locked ones
+       byte for byte, and release 1.4's differ from them only in
+       ``out_repaired`` 0 to 1 on blanked samples of chirps that carry no
+       flag and in the chirps added to ``settings``; it must first fail on a
+       copy of 1.4's cases with one flag taken off a repaired chirp
+   * - release 1.4's failing case
+     - ``make eco-bench-1.4``
+     - ``settings`` with release 1.4's cases on the bench copy: release
+       1.3's RTL and routed netlist must fail on ``out_repaired`` of chirp
+       0's gap samples, release 1.4's must pass
+   * - release 1.4's change file and cone
+     - ``make eco-case-1.4``, ``make spare-cone-1.4``, ``make eco-timing-1.4``
+     - the ECO stage stops at a change file that takes a functional cell for
+       a spare and at a splice without the touched nets' wiring; the cone of
+       the flag register at synthesis fits the spares within reach, and
+       every spare of the change file is a placed spare within reach of the
+       cells that it joins (it must first fail at a reach of 20 um); worst
+       paths through the moved pins on both releases' final databases
    * - model tests
      - ``python3 -m pytest model``
      - the transform against a floating-point DFT on single tones, rounding,
@@ -356,7 +376,10 @@ only shortens the core's part of the handshake.
 The locked testbench never enters test mode, so the ``scan_mode`` bypass of
 the reset synchronizers was a survivor in every release up to 1.2. The
 test-mode testbench (``tb/iru_test_mode_tb.sv``) checks the bypass at the ports
-(table above) and is an extra bench of release 1.3's sign-off configuration.
+(table above) and is an extra bench of the sign-off configurations of
+releases 1.3 and 1.4. It is among the locked files, with its bad input
+``tests/cases/reset_bypass_ring_stuck.patch``, since the review of release
+1.3.
 It counts for coverage and mutants in a recorded run but not at a release,
 where the locked bench alone binds. It covers the bypass line, so release
 1.3's configuration has no coverage exclusion for it; release 1.2's keeps its
@@ -390,6 +413,32 @@ it displaces reaches each element after that element has been read. A read
 enable during a write to chirp buffer 1 returns write-through data that
 nothing reads. Neither depends on the clock period, and release 1.3 leaves
 both modules as they were.
+
+Release 1.4's flag rule
+-----------------------
+
+The reference model holds each release's rule for ``out_repaired``
+(``FLAG_RULES`` in ``model/iru_model.py``): in releases 1.0 to 1.3 a gap
+sample is flagged only in a repaired chirp, from release 1.4 on in every
+chirp that is not flagged. ``model/make_cases.py --release 1.4`` writes
+release 1.4's cases into its build folder (``build/iru-1.4/src/tests/cases``);
+release 1.3's, the default, are the locked ``tests/cases``. The case writer's
+own check that a chirp with ``iterations`` 0 passes through follows the
+release's rule. Release 1.4's ``settings`` run gains three chirps at its end:
+a bypassed chirp with gaps, a repaired chirp and a flagged chirp with more
+than 8 gaps. The locked testbench reads only the locked cases, so release
+1.4 runs a copy of it whose one change is a ``+cases=`` setting naming the
+case folder (``tests/cases`` by default); every run of release 1.4's design
+description names its own folder. The model's tests run both rules.
+
+In release 1.4's recorded sign-off on a clean checkout of commit 388a7e0,
+the twelve runs pass with 1.4's cases at the clocks above with the same
+``chirp_cycles`` (24,294) and ``iteration_cycles`` (4,754), on the RTL and
+in gate simulation of the synthesized and final netlists. Coverage is 100%
+of lines and 99.8% of branches, and 29 of 30 mutants and 19 of 20 in
+control logic are caught, the same survivors as in release 1.3. The failing
+case and its figures are in *Release 1.4: the gap flag in bypassed chirps,
+made in metal*.
 
 Interface corrected by a run
 ----------------------------

@@ -59,3 +59,18 @@ iru-1.3,setup_slack_ns,0.302454
 iru-1.3,synth_cells,32003
 iru-1.3,timed_endpoints,23936
 iru-1.3,wire_length_um,2.06805e+06
+iru-1.4,bench_chirp_cycles,24294
+iru-1.4,bench_iteration_cycles,4754
+iru-1.4,cell_area_um2,653518
+iru-1.4,core_area_um2,1.89979e+06
+iru-1.4,die_area_um2,1.97729e+06
+iru-1.4,excepted_endpoints,984
+iru-1.4,exceptions,12
+iru-1.4,hold_slack_ns,0.069043
+iru-1.4,max_delays_ns,6.4
+iru-1.4,period_ns,6.4
+iru-1.4,power_mw,23.9776
+iru-1.4,setup_slack_ns,0.302454
+iru-1.4,synth_cells,31750
+iru-1.4,timed_endpoints,23936
+iru-1.4,wire_length_um,2.06989e+06
