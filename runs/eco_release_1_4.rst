@@ -14,7 +14,7 @@ blanked samples on its own, but in a bypassed chirp release 1.3 gives ``out_repa
 blanked sample (zero) cannot be told from a sample that was zero at the input. The SoC asks for the gap
 mask in every chirp that is not flagged. Release 1.3's masks are made, so the change is made in metal.
 
-Release 1.4's rule (*Viborg-IRU interface*, Output; *Viborg-IRU specification*, Read-out and flags):
+Release 1.4's rule (*Viborg-IRU interface*, Sample output; *Viborg-IRU specification*, Read-out and flags):
 ``out_repaired`` is 1 on every sample inside a recorded gap of a chirp that is not flagged, whatever the
 repair made of it. With ``iterations`` of 1 or more the sample is the repaired one, as before; with
 ``iterations`` 0 it leaves as zero with ``out_repaired`` 1, where releases 1.0 to 1.3 give 0. Data,
@@ -377,3 +377,68 @@ What was not run
 * The cone at synthesis covers the output stage. The engine's part of the change (the ``merge`` term of
   the word's flags) was worked on the routed netlist alone, and sign-off's ``equiv`` proves the result.
 * No equivalence was run between release 1.3's and release 1.4's netlists, since they differ by design.
+
+Earlier releases
+----------------
+
+Release 1.4 changes no file under ``releases/``, neither ``rtl/``, ``flow/`` nor ``constraints/``, nor
+any earlier release's configuration; its RTL and bench are a patched copy in its build folder. On one
+clean checkout of commit 388a7e0, before the release, run one after the other on seven threads (the
+first run of release 1.0 was made again at the end, since no locked-file folder stood beside the
+checkout when it started, and ``lock`` was then not applicable):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Verdict
+     - Record
+     - Time
+   * - ``make signoff RELEASE=1.0``
+     - ``SIGNOFF PASS iru-1.0: 30 passed`` (first run: 29, ``lock`` not applicable)
+     - 17 of 17
+     - 25 min (second run, layout already built)
+   * - ``make signoff RELEASE=1.1``
+     - ``SIGNOFF PASS iru-1.1: 31 passed``, ``frozen`` against release 1.0; ``spare-cone``,
+       ``eco-bench`` and ``eco-case`` as before
+     - 17 of 17
+     - 46 min
+   * - ``make signoff RELEASE=1.2``
+     - ``SIGNOFF PASS iru-1.2: 31 passed``, ``frozen`` against release 1.1
+     - 17 of 17
+     - 31 min
+   * - ``make signoff RELEASE=1.3``
+     - ``SIGNOFF PASS iru-1.3: 31 passed``, ``frozen`` against release 1.2; setup and hold at every
+       corner and mode, and power (23.972 mW), as in its record
+     - 17 of 17
+     - 30 min
+
+Each run's project checks passed too. Release 1.3's final DEF from that checkout equals its released one
+byte for byte (sha256 051645645829c8215fde76a6cfc9d603055967fe0955f757c06b23ed65753b7f), as in the
+record and release runs of release 1.4. No hash of the released final DEFs of releases 1.0 to 1.2 was
+recorded before, so their equality with the released DEFs rests on the record check; the hashes of this
+checkout are recorded here for the next re-check: release 1.0 ``cf8b8bfc2910ac76…``, release 1.1
+``f3e37bc3eb4df00c…``, release 1.2 ``92ca689571070d04…``. These runs had ``HOME`` set; the record and
+release runs of release 1.4 ran with an empty ``HOME``.
+
+Release run
+-----------
+
+Commit 4440e6f holds these records and is release 1.4. ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of it, with an empty ``HOME`` and seven threads, rebuilt release 1.3's layout (final DEF
+byte for byte the released one), ran the ECO stage (final DEF byte for byte the record run's), the
+project's own checks and the sign-off command with the release bars, in 27 minutes::
+
+    SIGNOFF PASS iru-1.4: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       15 of 15 items passed, 164 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+
+Nothing was open, and the record check found all 17 figures within its bounds of the record run above;
+power 23.978 mW, setup +0.302 ns, hold +0.069 ns, IR 0.069%, DRC 0, 16 nets rerouted and no cell moved,
+as in that run. As for earlier releases, the DRC of a release of over 10,000 cells ran the kit's main
+rules only (``note: the kit's extra rules were not run: this is a release of over 10,000 cells``); the
+extra rules ran with no marker in the record run on the same layout. Every project check of the run
+passed, the four-state bench's twelve runs included, each after its kept bad input had failed.
+

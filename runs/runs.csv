@@ -47,3 +47,8 @@ release_1_3,9254b76,signoff --release,0.302,0.000,0.069,0,0,653518,"make signoff
 eco_1_4,388a7e0,16_eco,,,,,0,653518,"patch of eco/release_1_4.eco on release 1.3's 15_final.odb: 4 spare cells used (spare_32_inv, spare_32_nor, spare_14_nand, spare_14_mux); 20 pins moved; 16 nets rerouted on Metal1 to Metal3 with every other wire held; 0 router and antenna violations; no cell added or moved"
 eco_bench_1_4,388a7e0,RTL and gate simulation,,,,,,,"settings with release 1.4's cases at 6.400 ns: release 1.3's RTL and routed netlist BENCH FAIL with 68 mismatches (out_repaired on gap samples), release 1.4's RTL and routed netlist BENCH PASS"
 record_1_4,388a7e0,signoff --record,0.302,0.000,0.069,0,0,653518,"make signoff SIGNOFF_FLAGS=--record on a clean checkout: SIGNOFF PASS iru-1.4 with 29 checks (lock not applicable: no locked-file folder beside the checkout); frozen 15 of 15 with 0 cells changed and 16 nets rerouted; power 23.98 mW; idle 3.04 mW; IR 0.069%; project checks passed except the four-state bench (log names, fixed in 598d41f)"
+release_1_4,4440e6f,signoff --release,0.302,0.000,0.069,0,0,653518,"make signoff SIGNOFF_FLAGS=--release on a clean checkout of release 1.4 with an empty HOME: SIGNOFF PASS iru-1.4 with 31 checks and nothing open; lock; frozen 15 of 15; power goal (23.98 mW) and record 17 of 17 passed; DRC main rules only at a release; final DEF equal to the record run's; project checks passed"
+release_1_1_check_1_4,388a7e0,signoff,0.609,0.000,0.079,0,0,662154,"make signoff RELEASE=1.1 on a clean checkout: SIGNOFF PASS iru-1.1 with 31 checks; lock, frozen and record 17 of 17 passed; release 1.1's own release checks (spare-cone, eco-bench, eco-case) passed"
+release_1_0_check_1_4,388a7e0,signoff,0.609,0.000,0.079,0,0,662154,"make signoff RELEASE=1.0 on a clean checkout: SIGNOFF PASS iru-1.0 with 30 checks; lock and record 17 of 17 passed (a first run before the locked-file folder stood beside the checkout: 29 checks, lock not applicable)"
+release_1_2_check_1_4,388a7e0,signoff,0.453,0.000,0.060,0,0,646777,"make signoff RELEASE=1.2 on a clean checkout: SIGNOFF PASS iru-1.2 with 31 checks; lock, frozen and record 17 of 17 passed"
+release_1_3_check_1_4,388a7e0,signoff,0.302,0.000,0.069,0,0,653518,"make signoff RELEASE=1.3 on a clean checkout: SIGNOFF PASS iru-1.3 with 31 checks; lock, frozen and record 17 of 17 passed; final DEF equal to the released one"
