@@ -279,8 +279,9 @@ between the two releases' RTL, since they differ by design.
      - Release 1.4's routed netlist exists only after the change, so the
        failing case cannot first be seen on it.
      - low
-     - The failing case runs first on both releases' RTL, before the layout
-       change, then on both routed netlists.
+     - The failing case runs first on both releases' RTL, then on both
+       routed netlists. The layout change was made before the RTL runs were
+       recorded, so the plan's order stands in the target only (*Release 1.4: the gap flag in bypassed chirps, made in metal*).
      - ``make eco-bench-1.4`` (68 mismatches on release 1.3's RTL and routed
        netlist, none on release 1.4's)
    * - F5

@@ -79,7 +79,10 @@ The failing case, before and after
 
 ``make eco-bench-1.4`` runs ``settings`` with release 1.4's cases on the bench copy at 6.400 ns: on the RTL
 in four states, and on the routed netlists from a random two-state start as sign-off's gate simulation
-does. The RTL runs came first, before the layout change was made.
+does. The target runs the RTL first. The order that the plan asked for in time, the RTL runs before the
+layout change, was not kept on record: the change file and the ECO stage (commit ff48e7a) were made
+before the failing case on the RTL was written into a target and recorded (commit 388a7e0), and no
+earlier RTL run of it is on record. The RTL results do not depend on the layout.
 
 .. list-table::
    :header-rows: 1
