@@ -11,8 +11,9 @@ THREADS := 4
 # as they are: 1.0 through the whole flow from its RTL, 1.1 as the routed layout of 1.0 with the metal-only
 # change of eco/, whose own synthesis is only the reference for equivalence, and 1.2 as a new layout from its
 # RTL on 1.1's floorplan plan. Releases 1.0 and 1.1 share the flow and constraints under releases/1.1. Release
-# 1.3, the 156.25 MHz grade, is a new layout from rtl/, flow/ and constraints/. Release 1.4 is release 1.3's
-# routed layout with the metal-only change of eco/, and its RTL and testbench are a patched copy under its build.
+# 1.3, the 156.25 MHz grade of the 4:1 strip, is a new layout from rtl/ with the flow and constraints under
+# releases/1.3. Release 1.4 is release 1.3's routed layout with the metal-only change of eco/, and its RTL and
+# testbench are a patched copy under its build.
 RELEASE ?= 1.4
 BASE_BUILD := build/$(DESIGN)-1.0
 ifeq ($(RELEASE),1.0)
@@ -42,16 +43,16 @@ FINAL := 15_final
 else ifeq ($(RELEASE),1.3)
 BUILD := build/$(DESIGN)
 DESIGN_JSON := design.json
-FLOW_DIR := flow
-SDC_DIR := constraints
+FLOW_DIR := releases/1.3/flow
+SDC_DIR := releases/1.3/constraints
 SIGNOFF_CONFIG := signoff/iru_156mhz.toml
 POWER_CONFIG := signoff/iru_1_3.power.toml
 FINAL := 15_final
 else ifeq ($(RELEASE),1.4)
 BUILD := build/$(DESIGN)-1.4
 DESIGN_JSON := eco/release_1_4.json
-FLOW_DIR := flow
-SDC_DIR := constraints
+FLOW_DIR := releases/1.3/flow
+SDC_DIR := releases/1.3/constraints
 SIGNOFF_CONFIG := signoff/iru_1_4.toml
 POWER_CONFIG := signoff/iru_1_3.power.toml
 FINAL := 17_eco_final
@@ -380,7 +381,7 @@ $(STAMPS)/17_eco_final.sum: $(BUILD)/16_eco.odb $(SDC_FILES) FORCE
 # Release 1.1's pins for release 1.2, which keeps them, and release 1.3 after it
 .PHONY: kept-pins
 kept-pins: frozen-start-1.1
-	python3 scripts/kept_pins.py build/$(DESIGN)-1.1/17_eco_final.def --out flow/pins_release_1_1.tcl
+	python3 scripts/kept_pins.py build/$(DESIGN)-1.1/17_eco_final.def --out releases/1.3/flow/pins_release_1_1.tcl
 
 # Timing after global placement, a report only
 $(BUILD)/8_timing.rpt: $(STAMPS)/8_timing.sum

@@ -1,4 +1,4 @@
-include = ["signoff/iru_156mhz.limits.toml", "signoff/iru_1_3.power.toml", "signoff/iru.common.toml"]
+include = ["signoff/iru_156mhz.limits.toml", "signoff/iru_1_3.power.toml", "signoff/iru_1_3.common.toml"]
 name = "iru-1.4-idle"
 design = "eco/release_1_4.json"
 
