@@ -78,9 +78,9 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/settings.tcl",
+    "config": "releases/1.3/flow/settings.tcl",
     "sdc": [
-      "constraints/iru_func.sdc"
+      "releases/1.3/constraints/iru_func.sdc"
     ]
   },
   "goal": {
