@@ -56,11 +56,20 @@ SDC_DIR := releases/1.3/constraints
 SIGNOFF_CONFIG := signoff/iru_1_4.toml
 POWER_CONFIG := signoff/iru_1_3.power.toml
 FINAL := 17_eco_final
+else ifeq ($(RELEASE),2.0)
+BUILD := build/$(DESIGN)-2.0
+DESIGN_JSON := design_2_0.json
+FLOW_DIR := flow
+SDC_DIR := constraints
+SIGNOFF_CONFIG := signoff/iru_2_0.toml
+POWER_CONFIG := signoff/iru_2_0.power.toml
+FINAL := 15_final
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or 2.0)
 endif
-# Releases with a new layout of their own, each held to the final layout of the release before it
-NEW_LAYOUT := $(filter 1.2 1.3,$(RELEASE))
+# Releases with a new layout of their own. Releases 1.2 and 1.3 are each held to the final layout of the
+# release before it; release 2.0, the 2:1 derivative, has a new outline and pins.
+NEW_LAYOUT := $(filter 1.2 1.3 2.0,$(RELEASE))
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 SUFFIX := $(if $(filter 1.3,$(RELEASE)),,-$(RELEASE))
@@ -74,10 +83,11 @@ LAYOUT_BASE := $(if $(filter 1.1 1.4,$(RELEASE)),$(ECO_BASE_BUILD),$(BUILD))
 include tools/tools.mk
 
 # Release 1.4's sources: a copy of rtl/ and the testbench with the patch of eco/, and its bench cases from the
-# reference model under release 1.4's rule
-ECO_SOURCE := build/$(DESIGN)-1.4/src
+# reference model under release 1.4's rule. Release 2.0, the 2:1 derivative of release 1.4, makes its own copy
+# the same way under its own build folder.
+ECO_SOURCE := $(if $(filter 2.0,$(RELEASE)),$(BUILD),build/$(DESIGN)-1.4)/src
 ECO_SOURCE_PATCH := eco/release_1_4.patch
-SOURCE_MADE := $(if $(filter 1.4,$(RELEASE)),$(ECO_SOURCE)/made)
+SOURCE_MADE := $(if $(filter 1.4 2.0,$(RELEASE)),$(ECO_SOURCE)/made)
 
 $(ECO_SOURCE)/made: $(STAMPS)/source.sum
 	rm -rf $(ECO_SOURCE)
@@ -445,7 +455,9 @@ SCAN_DIR := $(BUILD)/scan_shift
 SCAN_MODELS := $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(foreach macro,$(MACROS),$(SRAM_VIEWS)/verilog/$(macro).v) \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
-SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(LAYOUT_BASE)/scan_chains.txt --netlist $(BUILD)/$(FINAL).v \
+LOCKUP := $(filter 2.0,$(RELEASE))
+SCAN_SHIFT = python3 scripts/scan_shift.py $(if $(LOCKUP),--lockup) --chains $(LAYOUT_BASE)/scan_chains.txt \
+    --netlist $(BUILD)/$(FINAL).v \
     --cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v --models $(SCAN_MODELS)
 
 .PHONY: scan-shift scan-shift-case
@@ -454,10 +466,19 @@ scan-shift: $(BUILD)/$(FINAL).odb
 	$(SCAN_SIM_RUN) $(SCAN_DIR)/chains/files.f 2>&1 | tee $(SCAN_DIR)/chains.log
 	grep -q '^SCAN PASS' $(SCAN_DIR)/chains.log
 
-scan-shift-case: $(BUILD)/$(FINAL).odb
+scan-shift-case: $(BUILD)/$(FINAL).odb $(if $(LOCKUP),scan-shift-case-lockup)
 	$(SCAN_SHIFT) --skip 3 --out $(SCAN_DIR)/skipped
 	$(SCAN_SIM_RUN) $(SCAN_DIR)/skipped/files.f > $(SCAN_DIR)/skipped.log 2>&1; \
 	    test $$? -eq 1 && grep '^SCAN FAIL' $(SCAN_DIR)/skipped.log
+
+# Release 2.0's scan outputs leave through lock-up latches. The kept bad input passes chain 3's latch by, so that
+# its scan_out changes at the clock edge, which the check must find.
+.PHONY: scan-shift-case-lockup
+scan-shift-case-lockup: $(BUILD)/$(FINAL).odb
+	$(SCAN_SHIFT) --bypass-lockup 3 --out $(SCAN_DIR)/bypassed
+	$(SCAN_SIM_RUN) $(SCAN_DIR)/bypassed/files.f > $(SCAN_DIR)/bypassed.log 2>&1; \
+	    test $$? -eq 1 && grep -m1 '^chain 3 cycle [0-9]* after the edge, latch closed' $(SCAN_DIR)/bypassed.log \
+	    && grep '^SCAN FAIL' $(SCAN_DIR)/bypassed.log
 
 # Hand-off views: GDS, abstract, netlist, the constraints of both modes, and parasitics and a timing model
 # for each corner. The kit's extraction rules are nominal only, so the slow and fast parasitics scale its
@@ -568,11 +589,13 @@ RELEASE_CHECKS_1.2 := ring-bench
 RELEASE_CHECKS_1.3 := ring-bench bench-test-mode wire-junctions
 RELEASE_CHECKS_1.4 := ring-bench bench-test-mode wire-junctions cases-1.4 eco-case-1.4 spare-cone-1.4 eco-bench-1.4 \
                       eco-timing-1.4
+RELEASE_CHECKS_2.0 := ring-bench bench-test-mode wire-junctions floorplan-cases
 RELEASE_CHECKS := $(RELEASE_CHECKS_$(RELEASE))
 AFTER_SIGNOFF_1.1 := power-breakdown idle-power
 AFTER_SIGNOFF_1.2 := power-breakdown idle-power
 AFTER_SIGNOFF_1.3 := power-breakdown idle-power
 AFTER_SIGNOFF_1.4 := power-breakdown idle-power
+AFTER_SIGNOFF_2.0 := power-breakdown idle-power
 AFTER_SIGNOFF := $(AFTER_SIGNOFF_$(RELEASE))
 
 signoff:
@@ -633,6 +656,7 @@ IDLE_CONFIG_1.1 := signoff/iru_1_1_idle.toml
 IDLE_CONFIG_1.2 := signoff/iru_1_2_idle.toml
 IDLE_CONFIG_1.3 := signoff/iru_idle.toml
 IDLE_CONFIG_1.4 := signoff/iru_1_4_idle.toml
+IDLE_CONFIG_2.0 := signoff/iru_2_0_idle.toml
 IDLE_OUT := build/backend/idle$(SUFFIX)
 
 .PHONY: idle-power
@@ -670,14 +694,41 @@ wire-junctions: $(BUILD)/$(FINAL).odb
 	    test $$? -eq 1 && cat $(LOGS)/wire_junctions_case.txt
 	python3 $(FLOW_DIR)/checks/wire_junctions.py --fail $(BUILD)/$(FINAL).def
 
-# Each check must reject its kept bad input, with a finding rather than a crash
-check-cases:
+# Each check must reject its kept bad input, with a finding rather than a crash. Release 2.0's floorplan check
+# has its own, made from the run's placed database.
+check-cases: $(if $(filter 2.0,$(RELEASE)),floorplan-cases)
 	@mkdir -p $(LOGS)
 	python3 $(FLOW_DIR)/checks/sdc_exceptions.py tests/cases/sorter_exception.sdc > $(LOGS)/case_sorter_exception.log; \
 	    test $$? -eq 1 && tail -1 $(LOGS)/case_sorter_exception.log
-	python3 $(FLOW_DIR)/checks/floorplan.py --start tests/cases/floorplan_flipped_bank.def --legal \
+	$(if $(filter 2.0,$(RELEASE)),,python3 $(FLOW_DIR)/checks/floorplan.py --start tests/cases/floorplan_flipped_bank.def --legal \
 	    --placed tests/cases/floorplan_flipped_bank.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	    > $(LOGS)/case_floorplan_flipped_bank.log; test $$? -eq 1 && tail -1 $(LOGS)/case_floorplan_flipped_bank.log
+	    > $(LOGS)/case_floorplan_flipped_bank.log; test $$? -eq 1 && tail -1 $(LOGS)/case_floorplan_flipped_bank.log)
+
+# Release 2.0's floorplan check on bad inputs made from its own placed database by scripts/def_case.py: a die
+# widened by 5% (outline and die area), in_valid moved 5 um off the west edge (pin sides), scan_out[3] moved
+# one track east of scan_in[3] (chained pins) and work bank 2 turned to W (macro orientations). Each must fail
+# on its own finding.
+FLOORPLAN_CASES := $(BUILD)/floorplan_cases
+comma := ,
+FLOORPLAN_CASE = python3 $(FLOW_DIR)/checks/floorplan.py --start $(BUILD)/6_scan.def --settings $(FLOW_DIR)/settings.tcl \
+    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --placed
+
+define floorplan_case
+python3 scripts/def_case.py $(BUILD)/7_global_place.def $(2) --out $(FLOORPLAN_CASES)/$(1).def
+$(FLOORPLAN_CASE) $(FLOORPLAN_CASES)/$(1).def > $(FLOORPLAN_CASES)/$(1).txt; test $$? -eq 1
+grep -E '$(3)' $(FLOORPLAN_CASES)/$(1).txt
+
+endef
+
+.PHONY: floorplan-cases
+floorplan-cases: $(BUILD)/7_global_place.odb
+	rm -rf $(FLOORPLAN_CASES)
+	mkdir -p $(FLOORPLAN_CASES)
+	$(call floorplan_case,wide,--scale-die 1.05,^FAIL  outline +2071.94 x 986.58 um$(comma) 2.100:1)
+	grep -E '^FAIL  die area +2,044,139 um2' $(FLOORPLAN_CASES)/wide.txt
+	$(call floorplan_case,pin_off_edge,--move-pin in_valid 5 0,^FAIL  west pins +37 pins$(comma) misplaced: in_valid at 5\.4)
+	$(call floorplan_case,chain_apart,--move-pin scan_out[3] 0.48 0,^FAIL  chained pins at equal x +9 pairs$(comma) apart: scan_out\[3\] at x)
+	$(call floorplan_case,bank_turned,--orient u_work_bank2.u_macro W,^FAIL  macro orientations N or FS +u_work_bank2.u_macro W)
 
 clean-flow:
 	rm -rf $(BUILD)/[2-9]_* $(STAMPS)/[2-9]_* $(BUILD)/iru_placed.png

@@ -42,9 +42,9 @@ foreach inst [$block getInsts] {
 set core_chains [expr {$scan_chain_count - 1}]
 puts "scan flops: [llength $core_flops] on clk, [llength $ring_flops] on ring_clk"
 
-# Order of one chain. The flops are split at their median height into an outward and a return half, each cut into
-# columns that are walked up and down in turn. Outward runs west from the ports at the east end and the return
-# comes back east, so both ends of the chain lie near its ports.
+# Order of one stripe. The flops are split at their median height into an outward and a return half, each cut
+# into columns that are walked up and down in turn. Outward runs west from the east end of the stripe and the
+# return comes back east, so both ends of the stripe lie next to its chain's riser.
 proc snake {flops column_width} {
     set points {}
     foreach inst $flops {
@@ -79,24 +79,102 @@ proc snake {flops column_width} {
     return $order
 }
 
-# Core flops in bands of equal count, from south to north
-set by_height {}
-foreach inst $core_flops {
-    lappend by_height [list $inst [lindex [center $inst] 1]]
-}
-set by_height [lsort -real -index 1 $by_height]
-set count [llength $by_height]
-set chains {}
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * $count / $core_chains}]
-    set last [expr {($chain + 1) * $count / $core_chains - 1}]
-    set flops {}
-    foreach item [lrange $by_height $first $last] {
-        lappend flops [lindex $item 0]
+# Order of a riser or of the ring's flops, from north to south: slabs of the given height from the top down,
+# each walked east and west in turn
+proc descend {flops slab_height} {
+    set slabs [dict create]
+    foreach inst $flops {
+        set point [list $inst {*}[center $inst]]
+        dict lappend slabs [expr {int(floor([lindex $point 2] / $slab_height))}] $point
     }
-    lappend chains [snake $flops $scan_column_width]
+    set order {}
+    set east 0
+    foreach key [lreverse [lsort -integer [dict keys $slabs]]] {
+        set slab [lsort -real -index 1 [dict get $slabs $key]]
+        if {!$east} {
+            set slab [lreverse $slab]
+        }
+        set east [expr {!$east}]
+        foreach point $slab {
+            lappend order [lindex $point 0]
+        }
+    }
+    return $order
 }
-lappend chains [snake $ring_flops $scan_column_width]
+
+proc port_location {name} {
+    set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::micron}]
+}
+
+# Risers: the core chains' scan_in pins stand in the middle of equal risers that end at the core's east edge
+set core_right [expr {double([[$block getCoreArea] xMax]) / $micron}]
+set pin_x {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    lappend pin_x [list $chain [lindex [port_location "scan_in\[$chain\]"] 0]]
+}
+set pin_x [lsort -real -index 1 $pin_x]
+set riser_width [expr {2.0 * ($core_right - [lindex $pin_x end 1])}]
+set riser_start [expr {$core_right - $core_chains * $riser_width}]
+set riser_of [dict create]
+foreach item $pin_x {
+    lassign $item chain x
+    dict set riser_of $chain [expr {int(floor(($x - $riser_start) / $riser_width))}]
+}
+puts [format "risers from %.2f um, %.2f um wide" $riser_start $riser_width]
+
+# Each core flop east of riser_start goes to the riser under it, the rest to the stripes
+set riser_flops [dict create]
+set stripe_flops {}
+foreach inst $core_flops {
+    set x [lindex [center $inst] 0]
+    if {$x >= $riser_start} {
+        dict lappend riser_flops [expr {min($core_chains - 1, int(floor(($x - $riser_start) / $riser_width)))}] $inst
+    } else {
+        lappend stripe_flops [list $inst [lindex [center $inst] 1]]
+    }
+}
+
+# Stripes from north to south, the northernmost for the chain whose riser is westmost, each sized so that
+# every core chain holds an equal share of the core flops with its riser's
+set count [llength $core_flops]
+set stripe_flops [lreverse [lsort -real -index 1 $stripe_flops]]
+set chains [lrepeat $scan_chain_count {}]
+set stripe_top [dict create]
+set first 0
+set placed_count 0
+foreach item $pin_x {
+    set chain [lindex $item 0]
+    set riser [dict get $riser_of $chain]
+    set in_riser [expr {[dict exists $riser_flops $riser] ? [llength [dict get $riser_flops $riser]] : 0}]
+    set share [expr {($chain + 1) * $count / $core_chains - $chain * $count / $core_chains}]
+    set take [expr {max(0, $share - $in_riser)}]
+    if {$item eq [lindex $pin_x end]} {
+        set take [expr {[llength $stripe_flops] - $first}]
+    }
+    set stripe {}
+    foreach entry [lrange $stripe_flops $first [expr {$first + $take - 1}]] {
+        lappend stripe [lindex $entry 0]
+    }
+    set top [expr {$first < [llength $stripe_flops] ? [lindex $stripe_flops $first 1] : 0.0}]
+    incr first $take
+
+    # The riser above the stripe's top, the stripe, then the riser below it
+    set above {}
+    set below {}
+    if {[dict exists $riser_flops $riser]} {
+        foreach inst [dict get $riser_flops $riser] {
+            if {[lindex [center $inst] 1] > $top} {
+                lappend above $inst
+            } else {
+                lappend below $inst
+            }
+        }
+    }
+    lset chains $chain [concat [descend $above $scan_slab_height] [snake $stripe $scan_column_width] \
+        [descend $below $scan_slab_height]]
+}
+lset chains $core_chains [descend $ring_flops $scan_slab_height]
 
 # A synchronizer's first stage must not drive a scan output, so the last flop that may end the chain moves to its end.
 set ordered {}
@@ -146,10 +224,6 @@ proc sweep {net} {
     }
 }
 
-proc port_location {name} {
-    set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::micron}]
-}
 
 proc place_near {inst location} {
     set master [$inst getMaster]
@@ -160,8 +234,8 @@ proc place_near {inst location} {
     $inst setPlacementStatus PLACED
 }
 
-# Stitching: scan_in through a new buffer to the first flop, each Q to the next SCD, the last Q to the
-# buffer of scan_out, whose tie-low from the RTL is swept away
+# Stitching: scan_in through a new buffer to the first flop, each Q to the next SCD, the last Q through the
+# lock-up latch and its mux to the buffer of scan_out, whose tie-low from the RTL is swept away
 set index 0
 foreach chain $chains {
     set in_port "scan_in\[$index\]"
@@ -180,6 +254,33 @@ foreach chain $chains {
         $scan_data connect $previous
         set previous [[$flop findITerm Q] getNet]
     }
+
+    # Lock-up latch: open while the chain's clock is low, so that scan_out changes half a shift period after the
+    # edge that moved the chain, and the next instance's first flop keeps that margin of hold whatever the skew
+    # between the two instances. While scan_en is low the mux passes it by, so that in the functional mode the
+    # port follows the last flop as before. Its reset is tied inactive.
+    set clock_port [expr {$index == $scan_chain_count - 1 ? "ring_clk" : "clk"}]
+    set last [lindex $chain end]
+    set enable [[$last findITerm SCE] getNet]
+    set latch [odb::dbInst_create $block [$db findMaster $scan_lockup_latch] "scan_lockup_$index"]
+    set tie [odb::dbInst_create $block [$db findMaster $scan_lockup_tie] "scan_lockup_tie_$index"]
+    set mux [odb::dbInst_create $block [$db findMaster $scan_lockup_mux] "scan_lockup_mux_$index"]
+    set tie_net [odb::dbNet_create $block "scan_lockup_tie_$index"]
+    set latched [odb::dbNet_create $block "scan_lockup_$index"]
+    set passed [odb::dbNet_create $block "scan_lockup_out_$index"]
+    [$tie findITerm L_HI] connect $tie_net
+    [$latch findITerm RESET_B] connect $tie_net
+    [$latch findITerm D] connect $previous
+    [$latch findITerm GATE_N] connect [[$block findBTerm $clock_port] getNet]
+    [$latch findITerm Q] connect $latched
+    [$mux findITerm A0] connect $previous
+    [$mux findITerm A1] connect $latched
+    [$mux findITerm S] connect $enable
+    [$mux findITerm X] connect $passed
+    foreach inst [list $latch $tie $mux] {
+        place_near $inst [port_location $out_port]
+    }
+    set previous $passed
 
     set port_net [[$block findBTerm $out_port] getNet]
     set driver NULL
@@ -225,8 +326,13 @@ foreach chain $chains {
         set wire [expr {$wire + abs([lindex $here 0] - [lindex $last 0]) + abs([lindex $here 1] - [lindex $last 1])}]
         set last $here
     }
-    puts [format "chain %d %-5s %5d flops, %8.0f um between flops, ends on %s" $index $clock [llength $chain] $wire \
-        [[lindex $chain end] getName]]
+    set first [center [lindex $chain 0]]
+    set in_at [port_location "scan_in\[$index\]"]
+    set out_at [port_location "scan_out\[$index\]"]
+    set hop_in [expr {abs([lindex $first 0] - [lindex $in_at 0]) + abs([lindex $first 1] - [lindex $in_at 1])}]
+    set hop_out [expr {abs([lindex $here 0] - [lindex $out_at 0]) + abs([lindex $here 1] - [lindex $out_at 1])}]
+    puts [format "chain %d %-5s %5d flops, %8.0f um between flops, hops %5.0f um in and %5.0f um out, ends on %s" \
+        $index $clock [llength $chain] $wire $hop_in $hop_out [[lindex $chain end] getName]]
     puts $report "chain $index scan_in\[$index\] scan_out\[$index\] $clock [llength $chain]"
     foreach flop $chain {
         puts $report "  [$flop getName]"

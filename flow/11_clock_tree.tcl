@@ -1,4 +1,4 @@
-# Clock tree: the registers' tree first, then an early branch for the SRAM clock pins
+# Clock tree: the registers' tree first, then an early branch for the SRAM clock pins from beside the west clk pin
 source [file join [file dirname [info script]] settings.tcl]
 open_stage 10_scan_chains
 read_sdc $::env(SDC)
@@ -29,8 +29,14 @@ set branch [odb::dbNet_create $block sram_clock]
 foreach pin $sram_clock_pins {
     $pin connect $branch
 }
+# The root stands beside the clk pin on the west edge, on the core's first sites at the pin's height, rounded
+# to a row
 set box [[lindex [$port getBPins] 0] getBBox]
-$root setLocation [$box xMin] [expr {[[$block getCoreArea] yMax] - [[$root getMaster] getHeight]}]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+set root_y [expr {[$core yMin] + round(double($pin_y - [$core yMin]) / $row_height) * $row_height}]
+$root setLocation [$core xMin] $root_y
 $root setPlacementStatus PLACED
 clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size $cts_cluster_size -apply_ndr $cts_ndr
 detailed_placement
@@ -71,5 +77,13 @@ close $report
 puts [join $lines "\n"]
 report_clock_latency
 report_cts
+
+# The stage stops where the lead ends outside its plan by more than the tolerance, either way: too short a lead
+# takes the SRAM reads' margin, too long a one puts hold repair on the SRAM inputs
+set miss [expr {$lead - $sram_clock_lead}]
+if {abs($miss) > $sram_clock_lead_tolerance} {
+    error [format "SRAM branch lead %.3f ns is %+.3f ns off its plan of %.3f ns, beyond %.3f ns, after %d buffers" \
+        $lead $miss $sram_clock_lead $sram_clock_lead_tolerance $added]
+}
 
 save_stage 11_clock_tree

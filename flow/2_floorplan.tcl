@@ -1,4 +1,4 @@
-# Floorplan: a 4:1 outline sized from the netlist, or kept from an earlier release
+# Floorplan: the 2:1 outline of release 2.0, sized from its own netlist at the start utilization
 source [file join [file dirname [info script]] settings.tcl]
 
 read_lef $::env(TECH_LEF)
@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 
-# The die is four times as wide as tall and the core sits inside it by the margins on each side:
+# The die is core_aspect times as wide as tall and the core sits inside it by the margins on each side:
 # (aspect h - 2 mx)(h - 2 my) = core area, solved for the die height h. The margins are whole sites and rows,
 # so the core stays on the placement grid.
 foreach lib [[ord::get_db] getLibs] {
@@ -52,11 +52,6 @@ set b [expr {-2.0 * ($a * $my + $mx)}]
 set c [expr {4.0 * $mx * $my - $core_area}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
-# A die kept from an earlier release overrides the one sized here, while the start utilization stays
-# within the floorplan check's band
-if {[info exists kept_die]} {
-    set die_height [lindex $kept_die 1]
-}
 set rows [expr {round(($die_height - 2.0 * $my) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $my}]
@@ -64,6 +59,17 @@ set die_width [expr {$a * $die_height}]
 set sites [expr {round(($die_width - 2.0 * $mx) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $mx}]
+
+# The die-area goal, and the cell area with scan that it leaves at this start utilization and aspect: the
+# die of area goal is sqrt(goal / aspect) tall, before rounding to rows and sites
+set die_area [expr {$die_width * $die_height}]
+set goal_height [expr {sqrt($die_area_goal / $a)}]
+set goal_core [expr {($a * $goal_height - 2.0 * $mx) * ($goal_height - 2.0 * $my)}]
+set cell_ceiling [expr {$core_utilization * $goal_core - $macro_area}]
+if {$die_area > $die_area_goal} {
+    error [format "die %.2f x %.2f um is %.0f um2, over the goal of %.0f um2" $die_width $die_height $die_area \
+        $die_area_goal]
+}
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -78,6 +84,8 @@ set figures [list \
     "macro area (um2)" [format %.1f $macro_area] \
     "core (um)" [format "%.2f x %.2f" $core_width $core_height] \
     "die (um)" [format "%.2f x %.2f" $die_width $die_height] \
+    "die area (um2)" [format "%.0f (goal at most %.0f)" $die_area $die_area_goal] \
+    "cell area ceiling (um2)" [format "%.0f with scan, under the die-area goal" $cell_ceiling] \
     "outline ratio" [format %.3f [expr {$die_width / $die_height}]] \
     "start utilization (%)" [format %.2f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]]
 set report [open $::env(BUILD)/2_floorplan.rpt w]

@@ -13,7 +13,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid. The macros' supply pins run upright on Metal4, so Metal5 straps across each macro meet them
 # and the TopMetal1 straps above.
-define_pdn_grid -name sram -macro -cells [list $north_row_master $south_row_master] -grid_over_boundary
+define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch -offset $macro_strap_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -1,30 +1,40 @@
 # Layout settings, by stage
 
-# Floorplan
+# Floorplan: release 2.0, the 2:1 derivative for a column of instances. The die is sized from its own netlist
+# at 52% start utilization, since at 51% it would break the die-area goal of 1,980,000 um2.
 set core_utilization 0.52
-set core_aspect 4.0
+set core_aspect 2.0
 set core_margin_x 10.08
 set core_margin_y 11.34
 set site CoreSite
+set die_area_goal 1980000.0
 
-# Release 1.1's die (2,812.32 x 703.08 um), so that release 1.2 drops into the SoC in its place. The width
-# follows from the height by the aspect and the margins.
-set kept_die {2812.32 703.08}
-
-# Macros
-set north_row_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set south_row_master RM_IHPSG13_1P_256x32_c2_bm_bist
+# Macros, placed from the west-to-east data flow in two rows along the north and south edges, each from the
+# west end of the core. A north-row macro keeps N (R0), so its pin edge faces south into the logic; a
+# south-row macro is flipped (FS, MX), so its pin edge faces north. No macro is turned, since the SRAMs'
+# supply pins are upright Metal4 bars that the Metal5 straps must cross.
+set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set macro_rows {
+    north {u_chirp_buffer0.* u_work_bank0.* u_work_bank1.*}
+    south {u_chirp_buffer1.* u_work_bank2.* u_work_bank3.*}
+}
 set macro_halo 20.0
 set macro_channel 30.0
 set macro_gap 20.16
 
-# Pins
+# Pins. Samples in, clk and rst_n in the middle of the west edge, samples out in the middle of the east edge;
+# the ring and scan inputs on the north edge east of the macro rows, and the ring and scan outputs on the south
+# edge, each at the x of its input, so that the SoC chains a column by straight wires.
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
-set pin_group_length 240.0
-
-# Release 1.1's pins, made by make kept-pins from its final layout
-set kept_pins pins_release_1_1.tcl
+set pin_pitch_side 1.68
+set pin_pitch_top 1.92
+set pin_group_west {in_data[31:16] in_valid in_ready in_last clk rst_n in_data[15:0]}
+set pin_group_east {out_data[31:16] out_valid out_ready out_last out_repaired out_overflow out_data[15:0]}
+set pin_group_north {ring_clk ring_rst_n ring_shift ring_update scan_en scan_mode}
+set chained_pins {ring_in ring_out scan_in[7] scan_out[7] scan_in[0] scan_out[0] scan_in[1] scan_out[1]
+    scan_in[2] scan_out[2] scan_in[3] scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5]
+    scan_in[6] scan_out[6]}
 
 # Routing: signals stay below TopMetal1, which carries the supply straps, and TopMetal2 is left to the SoC
 set signal_layers Metal1-Metal5
@@ -41,8 +51,9 @@ set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 set macro_strap_offset 5.0
 
-# Placement
+# Placement. The ring's ring_clk cells stand in a fence of this width east of the macro rows.
 set place_density 0.60
+set ring_fence_width 36.0
 set dont_use_cells {sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_sdfbbp_1}
 
@@ -55,14 +66,23 @@ set spare_tie_loads 8
 set spare_share 0.01
 
 # Scan chains. The last chain takes the ring_clk flops, and no chain may end on a synchronizer's first stage.
+# Each chain runs from its scan_in on the north edge down to its scan_out on the south edge: the east end, clear
+# of macros, is cut into one riser a core chain, and the rest of the core into one stripe a core chain, each
+# walked west and back east between the two halves of its riser. Each scan_out leaves through a lock-up latch on
+# the chain's clock, which a mux passes by while scan_en is low.
 set scan_chain_count 8
 set scan_forbidden_ends {*_sync.first_stage* *_reset_sync.stages[[]0[]]*}
 set scan_column_width 20.0
+set scan_slab_height 10.0
 set scan_port_buffer sg13g2_buf_2
+set scan_lockup_latch sg13g2_dllrq_1
+set scan_lockup_mux sg13g2_mux2_1
+set scan_lockup_tie sg13g2_tiehi
 
 # Clock tree. The kit's fanout limit of 8 binds the tree's leaves too. The tree keeps the default wire rule,
-# since the builder's own rules name TopMetal2, which is left to the SoC. The SRAM branch's lead is its
-# distance ahead of the registers' mean arrival at the slow corner.
+# since the builder's own rules name TopMetal2, which is left to the SoC. The SRAM branch's root stands beside
+# the clk pin inside the core. Its lead is its distance ahead of the registers' mean arrival at the slow corner,
+# and the stage stops if the lead ends outside the plan by more than the tolerance in either direction.
 set cts_cluster_size 8
 set cts_ndr none
 set sram_branch_root sg13g2_buf_8

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Scan shift bench: each scan output must return its input's pattern after exactly its chain's length."""
+"""Scan shift bench: each scan output must return its input's pattern after exactly its chain's length.
+
+With --lockup, each scan output leaves through a lock-up latch: its bit must stand before the clock edge that
+follows the shift and still stand just after that edge, until the clock falls again."""
 
 import argparse
 import pathlib
@@ -64,7 +67,28 @@ def skip_flop(netlist, chain, out):
     return before
 
 
-def bench(chains, ports, seed):
+def bypass_lockup(netlist, index, out):
+    """Copy of the netlist in which chain index's lock-up mux takes the latch's input in place of its output."""
+    text = pathlib.Path(netlist).read_text()
+
+    def pin(instance, name):
+        start = re.search(r"\b" + re.escape(instance) + r"\s+\(", text)
+        if not start:
+            raise SystemExit(f"no instance {instance} in {netlist}")
+        end = text.index(");", start.end())
+        match = re.compile(r"\." + name + r"\(([^)]*)\)").search(text, start.end(), end)
+        if not match:
+            raise SystemExit(f"instance {instance} has no pin {name}")
+        return match
+
+    feeding = pin(f"scan_lockup_{index}", "D").group(1)
+    target = pin(f"scan_lockup_mux_{index}", "A1")
+    text = text[:target.start(1)] + feeding + text[target.end(1):]
+    pathlib.Path(out).write_text(text)
+    return feeding.strip()
+
+
+def bench(chains, ports, seed, lockup=False):
     generator = random.Random(seed)
     cycles = max(chain["length"] for chain in chains) + EXTRA_CYCLES
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
@@ -91,19 +115,32 @@ def bench(chains, ports, seed):
         bits = "".join(generator.choice("01") for _ in range(cycles))
         lines.append(f"    pattern[{chain['index']}] = {cycles}'b{bits[::-1]};")
         lines.append(f"    length[{chain['index']}] = {chain['length']};")
+    def compare(when):
+        return [
+            f"      for (chain = 0; chain < {len(chains)}; chain = chain + 1) begin",
+            "        if (cycle >= length[chain] && scan_out[chain] !== pattern[chain][cycle - length[chain]]) begin",
+            "          if (errors < 20)",
+            f"            $display(\"chain %0d cycle %0d{when}: scan_out %b, expected %b\", chain, cycle, scan_out[chain],",
+            "                     pattern[chain][cycle - length[chain]]);",
+            "          errors = errors + 1;",
+            "        end",
+            "      end",
+        ]
+
     lines += [
         "    errors = 0;",
         f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
         "      @(negedge clk);",
-        f"      for (chain = 0; chain < {len(chains)}; chain = chain + 1) begin",
-        "        if (cycle >= length[chain] && scan_out[chain] !== pattern[chain][cycle - length[chain]]) begin",
-        "          if (errors < 20)",
-        "            $display(\"chain %0d cycle %0d: scan_out %b, expected %b\", chain, cycle, scan_out[chain],",
-        "                     pattern[chain][cycle - length[chain]]);",
-        "          errors = errors + 1;",
-        "        end",
+    ]
+    if lockup:
+        # The bit of this cycle stands 1 ns before the next rising edge, and still 1 ns after it
+        lines += ["      #19;"] + compare(" before the edge") + ["      @(posedge clk);", "      #1;"] \
+            + compare(" after the edge, latch closed")
+    else:
+        lines += compare("")
+    lines += [
+        f"      for (chain = 0; chain < {len(chains)}; chain = chain + 1)",
         "        scan_in[chain] = pattern[chain][cycle];",
-        "      end",
         "    end",
     ]
     for chain in chains:
@@ -113,7 +150,8 @@ def bench(chains, ports, seed):
         "      $display(\"SCAN FAIL: %0d bits out of place\", errors);",
         "      $error(\"scan shift failed\");",
         "    end else",
-        f"      $display(\"SCAN PASS: {len(chains)} chains, {EXTRA_CYCLES} bits through each\");",
+        f"      $display(\"SCAN PASS: {len(chains)} chains, {EXTRA_CYCLES} bits through each"
+        + (", each held through the edge after it by its lock-up latch" if lockup else "") + "\");",
         "    $finish;",
         "  end",
         "endmodule",
@@ -130,6 +168,10 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the bench, the model copy and the file list")
     parser.add_argument("--skip", type=int, help="bypass one flop of this chain in a copy of the netlist, "
                         "on which the bench must fail")
+    parser.add_argument("--lockup", action="store_true", help="the scan outputs leave through lock-up latches")
+    parser.add_argument("--bypass-lockup", type=int, metavar="CHAIN",
+                        help="pass the lock-up latch of this chain by in a copy of the netlist, on which the bench "
+                        "must fail")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--top", default="iru")
     args = parser.parse_args()
@@ -146,7 +188,12 @@ def main():
         skipped = skip_flop(args.netlist, chains[args.skip], netlist)
         print(f"chain {args.skip}: {skipped} bypassed in {netlist}")
 
-    (out / "scan_shift_tb.v").write_text(bench(chains, top_ports(args.netlist, args.top), args.seed))
+    if args.bypass_lockup is not None:
+        netlist = str(out / "netlist_bypassed.v")
+        feeding = bypass_lockup(args.netlist, args.bypass_lockup, netlist)
+        print(f"chain {args.bypass_lockup}: lock-up latch passed by from {feeding} in {netlist}")
+
+    (out / "scan_shift_tb.v").write_text(bench(chains, top_ports(args.netlist, args.top), args.seed, args.lockup))
     files = [str(out / "cells.v"), *args.models, netlist, str(out / "scan_shift_tb.v")]
     (out / "files.f").write_text("\n".join(files) + "\n")
     print(f"{len(chains)} chains, {sum(chain['length'] for chain in chains)} flops; bench in {out}")

@@ -1,4 +1,4 @@
-# Settings of release 1.3: macros, modes, crossings, scan and port budgets
+# Settings of release 2.0, the 2:1 derivative of release 1.4: macros, modes, crossings, scan and port budgets
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -40,6 +40,15 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Each scan_out leaves through a lock-up latch on its chain's clock, open while the clock is low, so that the next
+# instance of the column keeps half a shift period of hold margin whatever the skew between the two. A mux passes
+# it by while scan_en is low, so in the functional mode it holds nothing that reaches a compared output.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0", "scan_lockup_1", "scan_lockup_2", "scan_lockup_3", "scan_lockup_4", "scan_lockup_5",
+         "scan_lockup_6", "scan_lockup_7"]
+reason = "lock-up latches ahead of the scan outputs, which the SoC chains to the next instance of a column"
 
 # The spare cells (spare_*) have no [[allow]] entry. Their outputs are open and their inputs tied, so the
 # structure check finds no constant output, unread input or undriven net in them, and an entry that matches

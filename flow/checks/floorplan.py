@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
-"""Holds a placed iru database, as DEF, and the layout settings to the floorplan and scan targets."""
+"""Holds a placed iru database of release 2.0, as DEF, and the layout settings to the floorplan and scan targets."""
 
 import argparse
 import re
 import sys
+from fnmatch import fnmatchcase
 from pathlib import Path
 
-# Targets of the specification
+# Targets of the specification and of release 2.0's plan
 UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
-ASPECT = 4.0
+ASPECT = 2.0
 ASPECT_TOLERANCE = 0.01
+DIE_AREA_GOAL = 1980000.0
 HALO = 20.0
 CHANNEL = 30.0
 ORIENTATION = {"north": "N", "south": "FS"}
@@ -21,7 +23,20 @@ SCAN_FLOP = "sg13g2_sdf"
 SPARE = "spare_"
 TIE_CELL = "sg13g2_tie"
 RING_CLOCK = "ring_clk"
-PIN_SIDES = [("north", ["in_*", "clk", "rst_n"]), ("south", ["out_*"]), ("east", ["ring_*", "scan_*"])]
+CORE_CLOCK = "clk"
+SCAN_ENABLE = "scan_en"
+LOCKUP_LATCH = "sg13g2_dllrq_"
+LOCKUP_MUX = "sg13g2_mux2_"
+# Edge of each group, and where along it: the middle of the west and east edges, the east half of the north and
+# south edges
+PIN_SIDES = [("west", ["in_*", "clk", "rst_n"]), ("east", ["out_*"]),
+             ("north", ["ring_clk", "ring_rst_n", "ring_in", "ring_shift", "ring_update", "scan_en", "scan_mode",
+                        "scan_in*"]),
+             ("south", ["ring_out", "scan_out*"])]
+MIDDLE_TOLERANCE = 0.1
+# Pins that the SoC chains from one instance to the next below it: each output at the x of its input
+CHAINED = [("ring_in", "ring_out")] + [(f"scan_in[{index}]", f"scan_out[{index}]") for index in range(CHAINS)]
+CHAINED_TOLERANCE_UM = 0.001
 
 
 def read_settings(path):
@@ -31,6 +46,14 @@ def read_settings(path):
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
+
+
+def read_macro_rows(path):
+    """The macro plan of the settings: each row's name and its instance patterns, from the west end."""
+    match = re.search(r"^set macro_rows \{(.*?)^\}", path.read_text(), re.M | re.S)
+    if not match:
+        return {}
+    return {row: patterns.split() for row, patterns in re.findall(r"(\w+)\s*\{([^}]*)\}", match.group(1))}
 
 
 def read_lef(paths):
@@ -166,11 +189,40 @@ class Netlist:
                     queue.append((after, inverted != step[1]))
         return found
 
+    # A chain's way to its scan_out: through the lock-up latch and the mux input that scan_en selects
+    SCAN_PASS = PASS_THROUGH + [(LOCKUP_LATCH, "D", "Q", False), (LOCKUP_MUX, "A1", "X", False)]
+
     def scan_targets(self, net):
         """SCD pins and scan_out ports behind a net, as (name, inverted)."""
         return [(pin if instance == "PIN" else instance, inverted)
-                for instance, pin, inverted in self.reach(net, self.PASS_THROUGH)
+                for instance, pin, inverted in self.reach(net, self.SCAN_PASS)
                 if (instance == "PIN" and pin.startswith("scan_out")) or (pin == "SCD" and instance in self.flops)]
+
+    def lockup(self, last, port, clock):
+        """What is wrong with the lock-up latch between a chain's last flop and its scan_out port, or None: the
+        flop's Q on a latch's D and on a mux's A0, the latch's Q on that mux's A1, the mux's X on the port, the
+        latch's GATE_N on the chain's clock and the mux's S on scan_en, each through buffers alone."""
+        behind = self.reach(self.net_of.get((last, "Q")), self.PASS_THROUGH)
+        latches = [instance for instance, pin, _ in behind
+                   if pin == "D" and self.parts.get(instance, {}).get("master", "").startswith(LOCKUP_LATCH)]
+        if len(latches) != 1:
+            return f"{len(latches)} lock-up latches on the last flop's Q"
+        latch = latches[0]
+        muxes = [instance for instance, pin, inverted in self.reach(self.net_of.get((latch, "Q")), self.PASS_THROUGH)
+                 if pin == "A1" and not inverted and self.parts.get(instance, {}).get("master", "").startswith(LOCKUP_MUX)]
+        if len(muxes) != 1:
+            return f"latch {latch} reaches {len(muxes)} mux A1 inputs"
+        mux = muxes[0]
+        if (mux, "A0", False) not in behind:
+            return f"mux {mux} does not take the last flop on A0"
+        if ("PIN", port, False) not in self.reach(self.net_of.get((mux, "X")), self.PASS_THROUGH):
+            return f"mux {mux} does not drive {port}"
+        clocked = self.reach(self.port_net(clock), self.PASS_THROUGH + self.CLOCK_GATE)
+        if (latch, "GATE_N", False) not in clocked:
+            return f"latch {latch} is not on {clock} without inversion"
+        if (mux, "S", False) not in self.reach(self.port_net(SCAN_ENABLE), self.PASS_THROUGH):
+            return f"mux {mux} is not selected by {SCAN_ENABLE}"
+        return None
 
     def tied(self, instance, pin):
         """Whether a tie cell drives the pin."""
@@ -277,7 +329,7 @@ def main():
     check(abs(float(settings.get("macro_halo", 0)) - HALO) <= 2.0, "setting macro_halo", settings.get("macro_halo"))
     check(float(settings.get("macro_channel", 0)) >= CHANNEL, "setting macro_channel", settings.get("macro_channel"))
 
-    # Outline and start utilization
+    # Outline, die area and start utilization
     missing = sorted({part["master"] for design in (start, placed) for part in design["components"].values()} - sizes.keys())
     if missing:
         print(f"FAIL no LEF size for {', '.join(missing[:5])}")
@@ -287,33 +339,50 @@ def main():
     x0, y0, x1, y1 = placed["die"]
     ratio = (x1 - x0) / (y1 - y0)
     check(abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE, "outline", f"{x1 - x0:.2f} x {y1 - y0:.2f} um, {ratio:.3f}:1")
+    area = (x1 - x0) * (y1 - y0)
+    check(area <= DIE_AREA_GOAL, "die area", f"{area:,.0f} um2 (goal at most {DIE_AREA_GOAL:,.0f})")
 
-    # Macros: rows along the north and south edges from the west end, facing the core
+    # Macros: the plan's rows along the north and south edges from the west end, each N or FS with its pin edge
+    # facing the core, a gap of at least the settings' between neighbours
     core = core_of(placed, settings)
-    rows = {"north": settings.get("north_row_master"), "south": settings.get("south_row_master")}
-    macros = {name: part for name, part in placed["components"].items() if part["master"] in rows.values()}
-    check(bool(macros), "macros found", f"{len(macros)} of {', '.join(filter(None, rows.values()))}")
-    keep_outs = []
-    for side, master in rows.items():
-        members = sorted((part["origin"][0] if part["origin"] else 0.0, name)
-                         for name, part in macros.items() if part["master"] == master)
-        for index, (_, name) in enumerate(members):
+    plan = read_macro_rows(arguments.settings)
+    macros = {name: part for name, part in placed["components"].items() if part["master"] in sizes
+              and part["master"].startswith("RM_")}
+    check(bool(plan) and bool(macros), "macros found", f"{len(macros)} macros, plan rows {', '.join(plan) or 'none'}")
+    turned = sorted(f"{name} {part['orientation']}" for name, part in macros.items()
+                    if part["orientation"] not in ORIENTATION.values())
+    check(not turned, "macro orientations N or FS", ", ".join(turned) or f"{len(macros)} macros")
+    keep_outs, planned = [], set()
+    gap = float(settings.get("macro_gap", 0))
+    for side, patterns in plan.items():
+        previous = None
+        for index, pattern in enumerate(patterns):
+            found = [name for name in macros if fnmatchcase(name.replace("\\", ""), pattern)]
+            if len(found) != 1:
+                check(False, f"plan entry {pattern}", f"matches {len(found)} macros")
+                continue
+            name = found[0]
+            planned.add(name)
             part = macros[name]
             if part["origin"] is None:
                 check(False, f"{name} placed", part["status"])
                 continue
             box = box_of(part, sizes)
-            check(part["orientation"] == ORIENTATION[side], f"{name} orientation",
-                  f"{part['orientation']} (wanted {ORIENTATION[side]})")
+            check(part["orientation"] == ORIENTATION.get(side), f"{name} orientation",
+                  f"{part['orientation']} (wanted {ORIENTATION.get(side)})")
             edge = box[3] if side == "north" else box[1]
             wanted = core[3] if side == "north" else core[1]
             check(abs(edge - wanted) < 0.01, f"{name} on the {side} edge", f"{edge:.2f} um (core edge {wanted:.2f})")
             if index == 0:
                 check(abs(box[0] - core[0]) < 0.01, f"{name} at the west end", f"x {box[0]:.2f} um")
+            else:
+                check(box[0] - previous >= gap - 0.01, f"{name} gap", f"{box[0] - previous:.2f} um (at least {gap:g})")
+            previous = box[2]
             # The pin edge faces the core: bottom for the north row, top for the south row.
             bottom = CHANNEL if side == "north" else HALO
             top = HALO if side == "north" else CHANNEL
             keep_outs.append((name, (box[0] - HALO, box[1] - bottom, box[2] + HALO, box[3] + top), box))
+    check(planned == set(macros), "every macro in the plan", ", ".join(sorted(set(macros) - planned)) or f"{len(planned)}")
 
     # Keep-outs: no row within a macro's halo or pin channel, and after legalization no cell either
     row_height = {site: size[1] for site, size in sites.items()}
@@ -321,12 +390,17 @@ def main():
         intruders = [row for row in placed["rows"]
                      if overlaps(keep_out, (row[0], row[1], row[0] + row[2], row[1] + row_height.get(row[3], 0.0)))]
         cells = [cell for cell, part in placed["components"].items() if arguments.legal and part["origin"]
-                 and part["master"] not in rows.values() and overlaps(keep_out, box_of(part, sizes))]
+                 and cell not in macros and overlaps(keep_out, box_of(part, sizes))]
         check(not intruders and not cells, f"{name} keep-out", f"{len(intruders)} rows and {len(cells)} cells inside")
 
-    # Pins: each group on its edge, beyond the macro rows, and none above a macro
-    ends = {side: max((box_of(part, sizes)[2] for part in macros.values() if part["master"] == master), default=0.0)
-            for side, master in rows.items()}
+    # Pins: each group on its edge, the west and east groups about the edge's middle, the north and south
+    # groups in the edge's east half
+    def edge_of(at):
+        sides = [("west", abs(at[0] - x0)), ("east", abs(at[0] - x1)), ("south", abs(at[1] - y0)),
+                 ("north", abs(at[1] - y1))]
+        side, distance = min(sides, key=lambda item: item[1])
+        return side if distance < 2.0 else None
+
     for side, patterns in PIN_SIDES:
         names = [name for name, pin in placed["pins"].items() if pin["use"] == "SIGNAL" and pin_matches(name, patterns)]
         wrong = []
@@ -334,21 +408,45 @@ def main():
             at = placed["pins"][name]["at"]
             if at is None:
                 wrong.append(f"{name} unplaced")
-            elif side == "north" and not (abs(at[1] - y1) < 2.0 and at[0] > ends["north"]):
+            elif edge_of(at) != side:
                 wrong.append(f"{name} at {at[0]:.1f} {at[1]:.1f}")
-            elif side == "south" and not (abs(at[1] - y0) < 2.0 and at[0] > ends["south"]):
-                wrong.append(f"{name} at {at[0]:.1f} {at[1]:.1f}")
-            elif side == "east" and abs(at[0] - x1) >= 2.0:
-                wrong.append(f"{name} at {at[0]:.1f} {at[1]:.1f}")
-        check(names and not wrong, f"{side} pins", f"{len(names)} pins" + (f", misplaced: {', '.join(wrong[:4])}" if wrong else ""))
+            elif side in ("north", "south") and at[0] <= (x0 + x1) / 2:
+                wrong.append(f"{name} at {at[0]:.1f}, west of the middle")
+        where = ""
+        if names and not wrong and side in ("west", "east"):
+            middle = sum(placed["pins"][name]["at"][1] for name in names) / len(names)
+            off = abs(middle - (y0 + y1) / 2) / (y1 - y0)
+            where = f", centre {off:.1%} of the edge off its middle"
+            if off > MIDDLE_TOLERANCE:
+                wrong.append(f"group centre at {middle:.1f}")
+        check(names and not wrong, f"{side} pins", f"{len(names)} pins{where}"
+              + (f", misplaced: {', '.join(wrong[:4])}" if wrong else ""))
+    unplanned = [name for name, pin in placed["pins"].items() if pin["use"] == "SIGNAL"
+                 and not any(pin_matches(name, patterns) for _, patterns in PIN_SIDES)]
+    check(not unplanned, "every pin in a group", ", ".join(unplanned[:4]))
+
+    # Chained pins: each output at the x of its input, so that the SoC joins them by a straight wire
+    apart = []
+    for upper, lower in CHAINED:
+        first, second = placed["pins"].get(upper), placed["pins"].get(lower)
+        if not first or not second or not first["at"] or not second["at"]:
+            apart.append(f"{upper}/{lower} missing")
+        elif abs(first["at"][0] - second["at"][0]) > CHAINED_TOLERANCE_UM:
+            apart.append(f"{lower} at x {second['at'][0]:.2f}, {upper} at {first['at'][0]:.2f}")
+    check(not apart, "chained pins at equal x", f"{len(CHAINED)} pairs" + (f", apart: {', '.join(apart[:4])}" if apart else ""))
+
+    # No pin above a macro: along each edge that a macro touches, no pin within the macro's extent
     above = []
     for name, pin in placed["pins"].items():
         if pin["use"] != "SIGNAL" or not pin["at"]:
             continue
+        side = edge_of(pin["at"])
         for _, _, box in keep_outs:
-            facing = (abs(pin["at"][1] - y1) < 2.0 and abs(box[3] - core[3]) < 0.01) or \
-                     (abs(pin["at"][1] - y0) < 2.0 and abs(box[1] - core[1]) < 0.01)
-            if facing and box[0] <= pin["at"][0] <= box[2]:
+            along = {"north": (abs(box[3] - core[3]) < 0.01, box[0], box[2], pin["at"][0]),
+                     "south": (abs(box[1] - core[1]) < 0.01, box[0], box[2], pin["at"][0]),
+                     "west": (abs(box[0] - core[0]) < 0.01, box[1], box[3], pin["at"][1]),
+                     "east": (abs(box[2] - core[2]) < 0.01, box[1], box[3], pin["at"][1])}.get(side)
+            if along and along[0] and along[1] <= along[3] <= along[2]:
                 above.append(name)
     check(not above, "no pin above a macro", ", ".join(above[:4]))
 
@@ -388,6 +486,16 @@ def main():
         check(not loose, "spare flops off the chains",
               f"{len(netlist.spare_flops) - len(loose)} of {len(netlist.spare_flops)} with SCD on a tie cell"
               + (f", not: {', '.join(loose[:3])}" if loose else ""))
+
+        # Each chain leaves through its lock-up latch on the chain's own clock
+        wrong = []
+        for chain in chains:
+            if chain["flops"] and chain["end"]:
+                clock = RING_CLOCK if chain["flops"][-1] in netlist.clocked_by(RING_CLOCK) else CORE_CLOCK
+                problem = netlist.lockup(chain["flops"][-1], chain["end"], clock)
+                if problem:
+                    wrong.append(f"{chain['head']}: {problem}")
+        check(not wrong, "lock-up latches", f"{len(chains)} chains" + (f"; {'; '.join(wrong[:3])}" if wrong else ""))
 
         ring = netlist.clocked_by(RING_CLOCK)
         holders = [(chain["head"], len(ring & set(chain["flops"]))) for chain in chains if ring & set(chain["flops"])]
