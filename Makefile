@@ -499,6 +499,16 @@ FINAL=$(FINAL) HANDOFF=$(HANDOFF) CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" 
 
 endef
 
+# Release 2.0 hands off the shift mode's timing models too, so that the SoC can time the scan pins that it
+# chains from one instance of a column to the next
+SHIFT_MODELS := $(filter 2.0,$(RELEASE))
+
+define handoff_shift_model
+FINAL=$(FINAL) HANDOFF=$(HANDOFF) CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" MODEL_SDC=$(MODEL_SDC)/$(SDC_SHIFT) \
+    MODEL_TAG=shift_ $(PNR_RUN) $(FLOW_DIR)/handoff_model.tcl 2>&1 | tee $(LOGS)/handoff_shift_$(1).log
+
+endef
+
 .PHONY: handoff
 handoff: $(BUILD)/$(DESIGN).gds
 	rm -rf $(HANDOFF) $(MODEL_SDC)
@@ -518,6 +528,7 @@ handoff: $(BUILD)/$(DESIGN).gds
 	        > $(MODEL_SDC)/$$file; \
 	done
 	$(foreach corner,$(CORNERS),$(call handoff_model,$(corner)))
+	$(if $(SHIFT_MODELS),$(foreach corner,$(CORNERS),$(call handoff_shift_model,$(corner))))
 	ls -l $(HANDOFF)
 
 # Read-back of the hand-off views as the SoC sees them: the abstract placed in a small die and timed from each
@@ -530,10 +541,18 @@ READBACK_CASE_GDS := tests/cases/readback_topmetal2.gdstxt
 READBACK_JUDGE = python3 $(FLOW_DIR)/checks/handoff_readback.py --block $(READBACK)
 
 define readback_top
-CORNER=$(1) HANDOFF=$(HANDOFF) READBACK=$(2) READBACK_LEF=$(3) CLK_PERIOD=$(CLK_PERIOD) \
+CORNER=$(1) HANDOFF=$(HANDOFF) READBACK=$(2) READBACK_LEF=$(3) CLK_PERIOD=$(if $(4),40.0,$(CLK_PERIOD)) MODEL_TAG=$(4) \
     BOUNDARY_SDC=$(MODEL_SDC)/$(SDC_DIR)/iru_boundary.sdc MARGINS_SDC=$(SDC_DIR)/iru_margins.sdc $(PNR_RUN) $(FLOW_DIR)/handoff_readback_top.tcl \
-    > $(2)/top_$(1).log 2>&1 || { tail -5 $(2)/top_$(1).log; false; }
+    > $(2)/top_$(4)$(1).log 2>&1 || { tail -5 $(2)/top_$(4)$(1).log; false; }
 
+endef
+
+# The shift mode's model of one corner against the block's own timing in that mode
+define readback_shift
+FINAL=$(FINAL) CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" HANDOFF=$(HANDOFF) READBACK=$(READBACK) MODEL_TAG=shift_ \
+    MODEL_SDC=$(MODEL_SDC)/$(SDC_SHIFT) $(PNR_RUN) $(FLOW_DIR)/handoff_readback_block.tcl \
+    > $(READBACK)/block_shift_$(1).log 2>&1 || { tail -5 $(READBACK)/block_shift_$(1).log; false; }
+$(call readback_top,$(1),$(READBACK),$(HANDOFF)/$(DESIGN).lef,shift_)
 endef
 
 define readback_corner
@@ -554,19 +573,35 @@ FINAL=$(FINAL) CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" HANDOFF=$(HANDOFF) 
 
 endef
 
+# Release 2.0's bad abstract is made from its own: out_valid moved 5 um off the east edge, scan_out[3] one track
+# east of scan_in[3], and an obstruction on TopMetal2. Its read-back must fail on all three, and on the outline.
+ifneq ($(SHIFT_MODELS),)
+READBACK_CASE_LEF := $(READBACK)/case/pin_off_edge.lef
+define readback_case_lef
+python3 scripts/def_case.py $(HANDOFF)/$(DESIGN).lef --move-lef-pin out_valid -5 0 --move-lef-pin 'scan_out[3]' 0.48 0 \
+    --add-obstruction TopMetal2 --out $(READBACK_CASE_LEF)
+endef
+READBACK_CASE_FINDINGS := 'FAIL  pins on their edges: 97 of 98, misplaced out_valid' \
+    'FAIL  chained pins at equal x: 8 of 9, apart scan_out[3]'
+else
+READBACK_CASE_FINDINGS := 'FAIL  pins on their edges: 97 of 98, misplaced out_valid'
+endif
+
 .PHONY: handoff-readback
 handoff-readback:
 	rm -rf $(READBACK)
 	mkdir -p $(READBACK)/case
 	$(foreach corner,$(CORNERS),$(call readback_corner,$(corner)))
+	$(if $(SHIFT_MODELS),$(foreach corner,$(CORNERS),$(call readback_shift,$(corner))))
+	$(readback_case_lef)
 	$(call readback_top,slow_1p08V_125C,$(READBACK)/case,$(READBACK_CASE_LEF))
 	$(READBACK_JUDGE) --top $(READBACK)/case --corners slow_1p08V_125C --gds $(READBACK_CASE_GDS) \
 	    > $(READBACK)/case.txt; test $$? -eq 1
-	grep -F 'FAIL  pins on their edges: 97 of 98, misplaced out_valid' $(READBACK)/case.txt
+	for finding in $(READBACK_CASE_FINDINGS); do grep -F "$$finding" $(READBACK)/case.txt || exit 1; done
 	grep -F 'FAIL  abstract clear of TopMetal2, 1 obstructions on TopMetal2' $(READBACK)/case.txt
 	grep -F 'FAIL  GDS of iru clear of TopMetal2, 1 shapes on 134/0' $(READBACK)/case.txt
-	$(READBACK_JUDGE) --top $(READBACK) --corners $(CORNERS) --constraints --gds $(HANDOFF)/$(DESIGN).gds \
-	    | tee $(READBACK)/readback.txt
+	$(READBACK_JUDGE) --top $(READBACK) --corners $(CORNERS) $(if $(SHIFT_MODELS),--shift-corners $(CORNERS)) \
+	    --constraints --gds $(HANDOFF)/$(DESIGN).gds | tee $(READBACK)/readback.txt
 
 # Feed points of the IR check, where the SoC's TopMetal2 straps cross the block's TopMetal1 straps. The grid is
 # release 1.0's in both releases.
@@ -595,7 +630,7 @@ AFTER_SIGNOFF_1.1 := power-breakdown idle-power
 AFTER_SIGNOFF_1.2 := power-breakdown idle-power
 AFTER_SIGNOFF_1.3 := power-breakdown idle-power
 AFTER_SIGNOFF_1.4 := power-breakdown idle-power
-AFTER_SIGNOFF_2.0 := power-breakdown idle-power
+AFTER_SIGNOFF_2.0 := power-breakdown idle-power path-classes
 AFTER_SIGNOFF := $(AFTER_SIGNOFF_$(RELEASE))
 
 signoff:
@@ -847,7 +882,7 @@ equivalence-placed: $(BUILD)/7_global_place.v $(BUILD)/1_synth.v $(SOURCE_MADE)
 
 # Landing check. Every step runs in this order even after a failure, and any failure fails the whole.
 ci:
-	$(MAKE) -k ci-model ci-source ring-bench $(if $(filter 1.3 1.4,$(RELEASE)),bench-test-mode) ci-flow equivalence-placed ci-early
+	$(MAKE) -k ci-model ci-source ring-bench $(if $(filter 1.3 1.4 2.0,$(RELEASE)),bench-test-mode) ci-flow equivalence-placed ci-early
 
 ci-model:
 	python3 -m pytest -q model

@@ -135,21 +135,25 @@ foreach inst $core_flops {
     }
 }
 
-# Stripes from north to south, the northernmost for the chain whose riser is westmost, each sized so that
-# every core chain holds an equal share of the core flops with its riser's
+# Stripes from north to south, each sized so that every core chain holds an equal share of the core flops with
+# its riser's. A stripe starts and ends at its east end, next to the risers. The chain of the northernmost stripe
+# has little riser above it and the chain of the southernmost little below it, so those two stripes go to the two
+# westmost risers, where the hop from the stripe's east end to the pin is shortest; the middle stripes go to the
+# other risers from west to east.
+set stripe_order [list [lindex $pin_x 0] {*}[lrange $pin_x 2 end] [lindex $pin_x 1]]
 set count [llength $core_flops]
 set stripe_flops [lreverse [lsort -real -index 1 $stripe_flops]]
 set chains [lrepeat $scan_chain_count {}]
 set stripe_top [dict create]
 set first 0
 set placed_count 0
-foreach item $pin_x {
+foreach item $stripe_order {
     set chain [lindex $item 0]
     set riser [dict get $riser_of $chain]
     set in_riser [expr {[dict exists $riser_flops $riser] ? [llength [dict get $riser_flops $riser]] : 0}]
     set share [expr {($chain + 1) * $count / $core_chains - $chain * $count / $core_chains}]
     set take [expr {max(0, $share - $in_riser)}]
-    if {$item eq [lindex $pin_x end]} {
+    if {$item eq [lindex $stripe_order end]} {
         set take [expr {[llength $stripe_flops] - $first}]
     }
     set stripe {}
@@ -265,8 +269,8 @@ foreach chain $chains {
     set latch [odb::dbInst_create $block [$db findMaster $scan_lockup_latch] "scan_lockup_$index"]
     set tie [odb::dbInst_create $block [$db findMaster $scan_lockup_tie] "scan_lockup_tie_$index"]
     set mux [odb::dbInst_create $block [$db findMaster $scan_lockup_mux] "scan_lockup_mux_$index"]
-    set tie_net [odb::dbNet_create $block "scan_lockup_tie_$index"]
-    set latched [odb::dbNet_create $block "scan_lockup_$index"]
+    set tie_net [odb::dbNet_create $block "scan_lockup_hi_$index"]
+    set latched [odb::dbNet_create $block "scan_lockup_q_$index"]
     set passed [odb::dbNet_create $block "scan_lockup_out_$index"]
     [$tie findITerm L_HI] connect $tie_net
     [$latch findITerm RESET_B] connect $tie_net

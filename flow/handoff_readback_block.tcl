@@ -1,7 +1,8 @@
 # Read-back of the hand-off views: the block's own port timing at one corner, from the routed database
 source [file join [file dirname [info script]] settings.tcl]
 set corner $::env(CORNER)
-set report $::env(READBACK)/block_$corner.rpt
+set tag [expr {[info exists ::env(MODEL_TAG)] ? $::env(MODEL_TAG) : ""}]
+set report $::env(READBACK)/block_$tag$corner.rpt
 
 foreach lib $::env(CORNER_LIBS) {
     read_liberty $lib

@@ -1,12 +1,13 @@
 # Read-back of the hand-off views: the block placed from its abstract and timed from its Liberty at one corner
 set corner $::env(CORNER)
-set report $::env(READBACK)/top_$corner.rpt
+set tag [expr {[info exists ::env(MODEL_TAG)] ? $::env(MODEL_TAG) : ""}]
+set report $::env(READBACK)/top_$tag$corner.rpt
 set design $::env(DESIGN)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 read_lef $::env(READBACK_LEF)
-read_liberty $::env(HANDOFF)/${design}_$corner.lib
+read_liberty $::env(HANDOFF)/${design}_$tag$corner.lib
 read_verilog [file join [file dirname [info script]] handoff_readback_top.v]
 link_design iru_readback
 

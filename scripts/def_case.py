@@ -56,6 +56,15 @@ def move_lef_pin(text, name, dx, dy):
     return text[:match.start()] + body + text[match.end():]
 
 
+def add_obstruction(text, layer):
+    """LEF: one obstruction rectangle on the layer, in the corner of the first macro's OBS section."""
+    match = re.search(r"^(\s*)OBS\s*$", text, re.M)
+    if not match:
+        raise ValueError("no OBS section")
+    indent = match.group(1) + "  "
+    return text[:match.end()] + f"\n{indent}LAYER {layer} ;\n{indent}  RECT 0.000 0.000 1.000 1.000 ;" + text[match.end():]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source", type=Path)
@@ -63,7 +72,9 @@ def main():
     parser.add_argument("--scale-die", type=float, help="DEF: widen the die by this factor")
     parser.add_argument("--move-pin", nargs=3, metavar=("NAME", "DX", "DY"), help="DEF: shift a pin, in um")
     parser.add_argument("--orient", nargs=2, metavar=("INSTANCE", "ORIENTATION"), help="DEF: turn a component")
-    parser.add_argument("--move-lef-pin", nargs=3, metavar=("NAME", "DX", "DY"), help="LEF: shift a pin, in um")
+    parser.add_argument("--move-lef-pin", nargs=3, action="append", metavar=("NAME", "DX", "DY"),
+                        help="LEF: shift a pin, in um")
+    parser.add_argument("--add-obstruction", metavar="LAYER", help="LEF: an obstruction on this layer")
     args = parser.parse_args()
 
     try:
@@ -75,8 +86,10 @@ def main():
             text = move_def_pin(text, args.move_pin[0], float(args.move_pin[1]), float(args.move_pin[2]))
         if args.orient:
             text = orient(text, *args.orient)
-        if args.move_lef_pin:
-            text = move_lef_pin(text, args.move_lef_pin[0], float(args.move_lef_pin[1]), float(args.move_lef_pin[2]))
+        for name, dx, dy in args.move_lef_pin or []:
+            text = move_lef_pin(text, name, float(dx), float(dy))
+        if args.add_obstruction:
+            text = add_obstruction(text, args.add_obstruction)
     except (OSError, ValueError, AttributeError) as error:
         print(f"error: {error}")
         return 2

@@ -19,12 +19,14 @@ UNITS = [
     ("sequencer", ["u_sequencer.", "u_core_reset_sync."]),
     ("ring", ["u_ring.", "u_ring_reset_sync."]),
 ]
-EXTRA_UNITS = ["clock tree", "hold delay cells", "spares"]
+EXTRA_UNITS = ["clock tree", "hold delay cells", "spares", "scan lock-up latches"]
 KINDS = ["clock tree", "clock gates", "flip-flops", "logic", "SRAMs"]
 CLOCK_PORTS = ["clk", "ring_clk"]
 HOLD_CELL = re.compile(r"^sg13g2_dlygate")
 HOLD_NAME = re.compile(r"^hold\d+$")
 SPARE_NAME = re.compile(r"^spare_")
+# Release 2.0: the lock-up latch ahead of each scan output, with its mux and tie cell
+LOCKUP_NAME = re.compile(r"^scan_lockup_")
 
 
 class Failure(Exception):
@@ -199,7 +201,7 @@ def breakdown(arguments):
             elif kind == "clock gate" and pin == "CLK":
                 clock_gates.add(name)
                 frontier.append((instances[name]["pins"]["GCLK"], name))
-            elif kind in ("flop", "latch") and pin == "CLK":
+            elif kind in ("flop", "latch") and pin in ("CLK", "GATE_N"):
                 gate_of_flop[name] = gate
 
     # Units: registers and named cells by name, the rest by the registers they feed, then by those that feed them
@@ -213,6 +215,8 @@ def breakdown(arguments):
             special[name] = "hold delay cells"
         elif SPARE_NAME.match(name):
             special[name] = "spares"
+        elif LOCKUP_NAME.match(name):
+            special[name] = "scan lock-up latches"
         if name in special:
             continue
         if kind in ("flop", "latch", "clock gate", "sram") or name.startswith("u_"):

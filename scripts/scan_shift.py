@@ -132,17 +132,19 @@ def bench(chains, ports, seed, lockup=False):
         f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
         "      @(negedge clk);",
     ]
-    if lockup:
-        # The bit of this cycle stands 1 ns before the next rising edge, and still 1 ns after it
-        lines += ["      #19;"] + compare(" before the edge") + ["      @(posedge clk);", "      #1;"] \
-            + compare(" after the edge, latch closed")
-    else:
-        lines += compare("")
-    lines += [
+    drive = [
         f"      for (chain = 0; chain < {len(chains)}; chain = chain + 1)",
         "        scan_in[chain] = pattern[chain][cycle];",
-        "    end",
     ]
+    if lockup:
+        # The next bit goes in at the falling edge as before. The bit that this falling edge let out stands 1 ns
+        # before the next rising edge, and still 1 ns after it, while the latch is closed.
+        lines += drive + ["      #19;"] + compare(" before the edge") + ["      @(posedge clk);", "      #1;"] \
+            + compare(" after the edge, latch closed")
+    else:
+        # As before the lock-up latches: each chain's bit checked and the next one driven in the same pass
+        lines += compare("")[:-1] + ["        scan_in[chain] = pattern[chain][cycle];", "      end"]
+    lines += ["    end"]
     for chain in chains:
         lines.append(f"    $display(\"chain {chain['index']} on {chain['clock']}: {chain['length']} flops\");")
     lines += [

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the hand-off views, read back as the SoC reads them, to the block's own timing and floorplan."""
+"""Holds release 2.0's hand-off views, read back as the SoC reads them, to the block's own timing and floorplan."""
 
 import argparse
 import re
@@ -10,7 +10,14 @@ from pathlib import Path
 # Largest difference between a figure of the Liberty and the block's own. It is a tenth of the block's
 # smallest sign-off slack (hold, +0.054 ns fast), and far above the rounding of the views and reports.
 TOLERANCE_NS = 0.005
-PIN_SIDES = [("north", ["in_*", "clk", "rst_n"]), ("south", ["out_*"]), ("east", ["ring_*", "scan_*"])]
+PIN_SIDES = [("west", ["in_*", "clk", "rst_n"]), ("east", ["out_*"]),
+             ("north", ["ring_clk", "ring_rst_n", "ring_in", "ring_shift", "ring_update", "scan_en", "scan_mode",
+                        "scan_in*"]),
+             ("south", ["ring_out", "scan_out*"])]
+# Release 2.0 is a 2:1 derivative whose chained outputs stand at their inputs' x
+ASPECT = 2.0
+ASPECT_TOLERANCE = 0.01
+CHAINED = [("ring_in", "ring_out")] + [(f"scan_in[{index}]", f"scan_out[{index}]") for index in range(8)]
 SUPPLY_LAYER = "TopMetal1"
 SOC_LAYERS = {"TopMetal2", "TopVia2"}
 SOC_GDS_LAYERS = {133: "TopVia2", 134: "TopMetal2"}
@@ -144,6 +151,17 @@ def check_pins(text, where, results):
         elif edges != wanted[:1]:
             misplaced.append(f"{name} at {px0:.2f} {py0:.2f} on {' and '.join(edges) or 'no edge'}"
                              f" (wanted {wanted[0]})")
+    ratio = (x1 - x0) / (y1 - y0)
+    results.append((abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE,
+                    f"abstract outline {x1 - x0:.2f} x {y1 - y0:.2f} um, {ratio:.3f}:1"))
+    centres = {name: ((float(box[0]) + float(box[2])) / 2, (float(box[1]) + float(box[3])) / 2)
+               for name, kind, *box, _ in pins}
+    apart = [f"{lower} at x {centres[lower][0] - x0:.3f}, {upper} at {centres[upper][0] - x0:.3f}"
+             if upper in centres and lower in centres else f"{upper}/{lower} missing"
+             for upper, lower in CHAINED
+             if upper not in centres or lower not in centres or abs(centres[upper][0] - centres[lower][0]) > EDGE_TOLERANCE_UM]
+    results.append((not apart, f"chained pins at equal x: {len(CHAINED) - len(apart)} of {len(CHAINED)}"
+                    + (f", apart {', '.join(apart[:4])}" if apart else "")))
     signals = sum(1 for _, kind, *_ in pins if kind not in ("POWER", "GROUND"))
     results.append((not misplaced, f"pins on their edges: {signals - len(misplaced)} of {signals}"
                     + (f", misplaced {', '.join(misplaced[:4])}" if misplaced else "")))
@@ -184,13 +202,14 @@ def main():
     parser.add_argument("--block", type=Path, required=True, help="folder of the block's own reports")
     parser.add_argument("--top", type=Path, required=True, help="folder of the read-back top's reports")
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--shift-corners", nargs="*", default=[], help="corners of the shift mode's models")
     parser.add_argument("--constraints", action="store_true", help="also compare the hand-off SDC's slack")
     parser.add_argument("--gds", type=Path, required=True)
     arguments = parser.parse_args()
 
     results = []
     try:
-        for corner in arguments.corners:
+        for corner in arguments.corners + [f"shift_{corner}" for corner in arguments.shift_corners]:
             top_path = arguments.top / f"top_{corner}.rpt"
             block_path = arguments.block / f"block_{corner}.rpt"
             top, block = read(top_path), read(block_path)
@@ -200,7 +219,7 @@ def main():
             # The Liberty's clock tree delays carry no derate, and the timer adds none to them.
             own.update(latency_figures(block, "latency without derates", block_path))
             compare_timing(corner, liberty, own, results)
-            if arguments.constraints:
+            if arguments.constraints and corner in arguments.corners:
                 compare_constraints(arguments.block, corner, results)
         top_path = arguments.top / f"top_{arguments.corners[0]}.rpt"
         check_pins(read(top_path), top_path, results)
