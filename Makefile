@@ -624,7 +624,7 @@ RELEASE_CHECKS_1.2 := ring-bench
 RELEASE_CHECKS_1.3 := ring-bench bench-test-mode wire-junctions
 RELEASE_CHECKS_1.4 := ring-bench bench-test-mode wire-junctions cases-1.4 eco-case-1.4 spare-cone-1.4 eco-bench-1.4 \
                       eco-timing-1.4
-RELEASE_CHECKS_2.0 := ring-bench bench-test-mode wire-junctions floorplan-cases
+RELEASE_CHECKS_2.0 := ring-bench bench-test-mode wire-junctions floorplan-cases clock-lead-case
 RELEASE_CHECKS := $(RELEASE_CHECKS_$(RELEASE))
 AFTER_SIGNOFF_1.1 := power-breakdown idle-power
 AFTER_SIGNOFF_1.2 := power-breakdown idle-power
@@ -657,6 +657,21 @@ signoff-run: route $(POWER_CONFIG) $(FROZEN_START_$(RELEASE)) $(SOURCE_MADE)
 	mkdir -p build/home
 	HOME="$${HOME:-$(CURDIR)/build/home}" signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(LOGS)/signoff.log
+
+# Release 2.0's clock tree stage stops where the SRAM branch's lead ends outside its plan by more than the
+# tolerance in either direction. The kept bad input is a plan of 0.9 ns, which the branch rooted beside the west
+# clk pin cannot reach: the stage must stop and write no database.
+CLOCK_LEAD_CASE := $(BUILD)/clock_lead_case
+
+.PHONY: clock-lead-case
+clock-lead-case: $(BUILD)/10_scan_chains.odb
+	rm -rf $(CLOCK_LEAD_CASE)
+	mkdir -p $(CLOCK_LEAD_CASE)
+	ln -s $(CURDIR)/$(BUILD)/10_scan_chains.odb $(CLOCK_LEAD_CASE)/10_scan_chains.odb
+	BUILD=$(CLOCK_LEAD_CASE) SRAM_CLOCK_LEAD=0.9 SDC=$(SDC_FUNC) $(PNR_RUN) $(FLOW_DIR)/11_clock_tree.tcl \
+	    > $(CLOCK_LEAD_CASE)/11_clock_tree.log 2>&1; test $$? -ne 0
+	grep -E 'SRAM branch lead [0-9.]+ ns is -[0-9.]+ ns off its plan of 0.900 ns' $(CLOCK_LEAD_CASE)/11_clock_tree.log
+	test ! -e $(CLOCK_LEAD_CASE)/11_clock_tree.odb
 
 # Power of the last sign-off run by unit and kind, with each clock gate's enable duty. Cells other than
 # registers, gates and macros take the unit of the nearest registers that they feed. The kept bad input, the

@@ -3,6 +3,11 @@ source [file join [file dirname [info script]] settings.tcl]
 open_stage 10_scan_chains
 read_sdc $::env(SDC)
 
+# A plan given from outside, for the stage's kept bad input alone
+if {[info exists ::env(SRAM_CLOCK_LEAD)]} {
+    set sram_clock_lead $::env(SRAM_CLOCK_LEAD)
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
