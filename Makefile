@@ -603,6 +603,16 @@ handoff-readback:
 	$(READBACK_JUDGE) --top $(READBACK) --corners $(CORNERS) $(if $(SHIFT_MODELS),--shift-corners $(CORNERS)) \
 	    --constraints --gds $(HANDOFF)/$(DESIGN).gds | tee $(READBACK)/readback.txt
 
+# Release 2.0: the skew between two instances of a column that each chained pin pair tolerates, from the
+# hand-off models as the read-back gives them. The kept bad input, the read-back's result without the fast
+# corner's hold line of ring_in, must fail first.
+.PHONY: chain-skew
+chain-skew:
+	grep -v '^pass  fast_1p32V_m40C  hold                 ring_in ' $(READBACK)/readback.txt > $(READBACK)/chain_skew_case.txt
+	python3 scripts/chain_skew.py $(READBACK)/chain_skew_case.txt --handoff $(HANDOFF) > $(READBACK)/chain_skew_case.log; \
+	    test $$? -eq 1 && grep '^FAIL chain skew: fast_1p32V_m40C: no figure for hold ring_in' $(READBACK)/chain_skew_case.log
+	python3 scripts/chain_skew.py $(READBACK)/readback.txt --handoff $(HANDOFF) | tee $(READBACK)/chain_skew.txt
+
 # Feed points of the IR check, where the SoC's TopMetal2 straps cross the block's TopMetal1 straps. The grid is
 # release 1.0's in both releases.
 ifneq ($(NEW_LAYOUT),)
@@ -624,7 +634,7 @@ RELEASE_CHECKS_1.2 := ring-bench
 RELEASE_CHECKS_1.3 := ring-bench bench-test-mode wire-junctions
 RELEASE_CHECKS_1.4 := ring-bench bench-test-mode wire-junctions cases-1.4 eco-case-1.4 spare-cone-1.4 eco-bench-1.4 \
                       eco-timing-1.4
-RELEASE_CHECKS_2.0 := ring-bench bench-test-mode wire-junctions floorplan-cases clock-lead-case
+RELEASE_CHECKS_2.0 := ring-bench bench-test-mode wire-junctions floorplan-cases clock-lead-case chain-skew
 RELEASE_CHECKS := $(RELEASE_CHECKS_$(RELEASE))
 AFTER_SIGNOFF_1.1 := power-breakdown idle-power
 AFTER_SIGNOFF_1.2 := power-breakdown idle-power
