@@ -449,6 +449,12 @@ doc/iru_layout.png: $(BUILD)/$(FINAL).odb $(FLOW_DIR)/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(FINAL).def IMAGE=$@ IMAGE_WIDTH=1200 \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW_DIR)/image.tcl 2>&1 | tee $(LOGS)/image_doc.log
 
+# Release 2.0's picture for its record, small enough to commit (the README's stays release 1.4's)
+runs/release_2_0_layout.png: $(BUILD)/$(FINAL).odb $(FLOW_DIR)/image.tcl
+	test "$(RELEASE)" = 2.0
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(FINAL).def IMAGE=$@ IMAGE_WIDTH=1200 \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW_DIR)/image.tcl 2>&1 | tee $(LOGS)/image_record.log
+
 # Scan shift through every chain of the final netlist, then on a copy with one flop of chain 3 bypassed,
 # which must fail
 SCAN_DIR := $(BUILD)/scan_shift

@@ -315,3 +315,143 @@ between the two releases' RTL, since they differ by design.
      - Not changed. *Viborg-IRU integration notes* (Spare cells) says that a
        later change must leave that net and its tie cell in place.
      - none needed
+
+Release 2.0, the 2:1 derivative
+-------------------------------
+
+The plan of release 2.0 (*Viborg-IRU architecture plan*, Release 2.0 plan: a 2:1 derivative for a column of
+instances) was read, by reading only, against the locked limits, the floorplan, pin, grid, clock-tree and scan
+scripts, the project's floorplan and read-back checks, the port constraints and the Makefile's release
+machinery before the work began. That reading gave D1 to D5 and the lesser points L1 to L3, each fixed in the
+plan
+(*Viborg-IRU design review of the architecture plan*, Review of the release 2.0 plan). G1 to G5 come from the derivative's
+own work: its first layouts, its sign-off runs and its scan chain report. G5 is a weakness that stays open.
+No RTL change was made: the derivative is release 1.4's RTL, synthesized afresh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With the floorplan script's rounding, release 1.3's cell area and the macros, a 2:1 die at 51%
+       start utilization is 1,995.84 x 997.92 um (1,991,689 um2), over the locked die-area goal of
+       1,980,000 um2, while the floorplan check's band of 51% to 53% passes it.
+     - high
+     - The die is sized at 52%. The floorplan stage stops on a die over the goal and reports the cell
+       area that the goal leaves at 52% (611,623 um2 with scan); the derivative's floorplan check holds
+       the die area to the goal as well as the band.
+     - floorplan check (``die area``, ``start utilization``, ``outline``) in ``make ci RELEASE=2.0`` and
+       ``make signoff-floorplan``; its bad input, a die 5% wider (``make floorplan-cases``); sign-off's
+       ``goals`` check (``die_area_um2``)
+   * - D2
+     - The flow, checks and constraints that releases 1.3 and 1.4 build from were written for the 4:1
+       strip (aspect, macro rows, pin sides, the SRAM clock root, the feed points from the base layout),
+       so changing ``flow/`` in place would change the scripts of both releases and their rebuilt DEFs.
+     - high
+     - Releases 1.3 and 1.4 build from their own copy under ``releases/1.3`` (flow, checks,
+       constraints, and their settings in ``signoff/iru_1_3.common.toml``). The derivative has its own
+       settings, scripts and check expectations in ``flow/``: 2:1, the die area, four pin sides, chained
+       pins at equal x, macros N or FS, in the floorplan check and the hand-off read-back.
+     - a clean rebuild of releases 1.3 and 1.4 from the copy (both final DEFs byte for byte the released
+       ones); ``make signoff RELEASE=1.0`` to ``1.4`` on one clean checkout with their record checks;
+       each new expectation's bad input (``make floorplan-cases``, ``make handoff-readback``)
+   * - D3
+     - A work bank turned to R90 or R270 so that its pins face a west-to-east flow has its upright Metal4
+       supply bars parallel to the Metal5 straps, so only the few that a strap overlaps get a via.
+     - high
+     - Every SRAM keeps N or FS with its pin edge facing north or south into the band of logic; the flow
+       is served by where the macros stand along x.
+     - floorplan check (``macro orientations N or FS``, each macro's own orientation) and its bad input,
+       work bank 2 turned to W; sign-off's ``macros`` and ``grid`` checks
+   * - D4
+     - The SRAM clock branch's root stood on the core's top row at the clock pin's x. With ``clk`` in the
+       middle of the west edge that is outside the core and about 480 um north of the pin, and the stage
+       only trimmed a lead that was too long.
+     - medium
+     - The root stands beside the west ``clk`` pin on the core's first sites at the pin's height. The
+       stage stops, after writing its report, when the lead ends outside its plan of 0.5 ns by more than
+       0.05 ns in either direction.
+     - ``11_clock_tree.rpt`` of the recorded run (lead 0.503 ns after three delay buffers); the stage's
+       bad input, a plan of 0.9 ns that the branch cannot reach (``make clock-lead-case``: lead 0.823 ns,
+       the stage stops and writes no database)
+   * - D5
+     - ``scan_out[i]`` meets the next instance's ``scan_in[i]`` by a wire, both ports have a minimum delay
+       of 0.0 ns, and the hand-off models covered ``func`` only, so shift-mode hold between two instances
+       rested on their skew staying below about 0.2 ns at the fast corner, with no model to show it.
+     - high
+     - A lock-up latch (``sg13g2_dllrq_1``, reset tied inactive) on the chain's clock ahead of each
+       ``scan_out[i]``, open while the clock is low; the hand-off adds the ``shift`` mode's timing models
+       at three corners, whose scan outputs are timed from the falling edge; the integration notes give
+       the skew that ``ring_out`` to ``ring_in`` and each chained scan pair tolerate.
+     - floorplan check (``lock-up latches``: last flop, latch, mux, clock and select of each chain);
+       ``make scan-shift`` in lock-up mode (each bit still standing 1 ns after the next edge) and its bad
+       input, chain 3's latch passed by; ``make handoff-readback`` (shift models against the block's own
+       shift timing at three corners)
+   * - L1
+     - Release 1.4's patched RTL and bench copy is made only for ``RELEASE=1.4``, in a folder that its rule
+       deletes and remakes.
+     - low
+     - Release 2.0 makes its own copy the same way under ``build/iru-2.0/src``, named by
+       ``design_2_0.json``.
+     - sign-off's ``design``, ``bench``, ``rtl`` and ``equiv`` checks of ``iru-2.0``
+   * - L2
+     - The IR feed points of a release that is not a new layout come from release 1.0's DEF.
+     - low
+     - Release 2.0 is a new layout: its feed points come from its own final DEF
+       (``signoff/iru_2_0.power.toml``).
+     - sign-off's ``ir`` check of ``iru-2.0``
+   * - L3
+     - The scan chains were cut into bands that start and end at the east end, where 1.3's scan pins
+       stand; with ``scan_in`` on the north edge and ``scan_out`` on the south they would end with a hop
+       across the block.
+     - medium
+     - The chains are cut anew: the macro-free east end into one riser a core chain under its pins, the
+       rest into one stripe a core chain walked west and back east, each chain from the top of its riser
+       down through its stripe to the bottom. The ring's chain walks its fenced registers from north to
+       south.
+     - the scan chain report (hops at both ends, in the record); floorplan check (``scan chains``)
+   * - G1
+     - A lock-up latch alone ahead of ``scan_out`` would launch at the falling edge in ``func`` too, about
+       0.4 ns past the port's 2.8 ns budget at 6.400 ns (worked by hand from the insertion delay and the
+       latch's delay).
+     - medium
+     - A mux (``sg13g2_mux2_1``) passes the latch by while ``scan_en`` is low, so in ``func`` the port
+       follows the chain's last flop as before and the latch times only in ``shift``.
+     - sign-off's ``slack`` check in both modes; the ``func`` models' rising-edge arcs and the ``shift``
+       models' falling-edge arcs of ``scan_out`` (``make handoff-readback``)
+   * - G2
+     - Unfenced, the placer drew the ring's ring_clk registers west along the north band toward the
+       settings' users (x from 60 to 1,690 um), so chain 7 ran 5,366 um between its flops and ended
+       1,961 um from ``scan_out[7]``.
+     - medium
+     - The ring's ring_clk registers and clock gates are fenced in a 36 um strip east of the macro rows,
+       from the north edge to the south edge.
+     - the scan chain report: chain 7 runs 1,679 um between its flops, 26 um from ``scan_in[7]``
+   * - G3
+     - The lock-up cells' nets first took their cells' names (``scan_lockup_0`` for a latch and its
+       output), and sign-off's netlist reader stopped on them: ``rtl``, ``equiv``, ``structure``,
+       ``crossings``, ``power``, ``ir`` and ``gatesim`` ended in errors, and 13 nets had no parasitics.
+     - high
+     - The nets are named apart from the cells (``scan_lockup_q_N``, ``scan_lockup_hi_N``,
+       ``scan_lockup_out_N``).
+     - the next sign-off run, where all of those checks passed
+   * - G4
+     - With the stripes given to the risers from west to east, the southernmost stripe's chain had no
+       riser below it and ended 484 um from its ``scan_out``.
+     - low
+     - The northernmost and southernmost stripes go to the two westmost risers.
+     - the scan chain report: the longest end hop of a core chain is 312 um
+   * - G5
+     - The ends of the chains still hop: the core chains start 157 to 213 um below their ``scan_in`` and
+       end 172 to 312 um above their ``scan_out``, since the east end's top and bottom rows hold no flop,
+       and chain 7 ends 389 um above ``scan_out[7]``, since the ring's registers reach no lower than
+       370 um in their fence; ``ring_out``'s own wire runs the same way.
+     - low
+     - Open: the hops are wires of the 25 MHz shift and ring paths, repaired for slew and timed in
+       both modes; pulling flops into the corners was not tried.
+     - sign-off's ``slack`` and ``electrical`` checks in ``shift``; ``make scan-shift``

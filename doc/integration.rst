@@ -456,3 +456,151 @@ with a setup margin of 0.302 ns at the slow corner and a hold margin of
 0.609 ns and 0.079 ns), and the SoC's timing after fill must be run
 with the block's SPEF extracted again from the filled layout, or with the
 fill's coupling counted in some other way.
+
+Release 2.0: the 2:1 derivative for a column of instances
+---------------------------------------------------------
+
+Release 2.0 is a second macro, ``iru`` in a 2:1 outline, for the SoC's imaging variant, which stacks its
+receive channels in columns. Each instance stands in its own region with the decimation chain to its west
+and the range FFT to its east, and the instances of a column stand north to south with a routing channel of
+the SoC's between them. Its function, ports, clocks, modes, port budgets and timing targets are release
+1.4's: release 1.4's RTL synthesized afresh, with a new floorplan, pins, grid, clock tree and scan chains.
+Release 1.4, the 4:1 strip, stays the product of the four-channel SoC; nothing in the sections above
+changes. The figures below are release 2.0's, from its recorded sign-off on a clean checkout of commit
+aac08e6 and the read-back of its views in the same run (*Release 2.0: the 2:1 derivative for a column of
+instances*).
+
+Views. ``make handoff RELEASE=2.0`` writes the same views as above into ``build/handoff-2.0/``, and the
+``shift`` mode's timing models besides: ``iru_shift_slow_1p08V_125C.lib``, ``iru_shift_typ_1p20V_25C.lib``
+and ``iru_shift_fast_1p32V_m40C.lib`` (library ``iru_shift_CORNER``), each written in a session with its
+own corner alone, from the ``shift`` constraints without the ports' driving cell. ``make handoff-readback
+RELEASE=2.0`` times the block from all six models and compares every port figure with the routed block's
+own timing in that mode and corner (1,177 figures, none more than 5 ps apart), and checks the abstract's
+2:1 outline, each pin's edge and the chained pins' equal x.
+
+Outline and pins. The die is 1,973.28 um wide and 986.58 um tall (1,946,799 um2), a whole number of
+tracks in both directions (4,111 by 2,349), so a placed copy keeps its pins on the SoC's tracks when its
+origin stands on a multiple of 0.48 um in x and 0.42 um in y. Signal pins are 0.2 um by 0.72 um, on Metal3
+on the west and east edges and on Metal2 on the north and south edges, each on a track; no pin lies above a
+macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Place
+   * - ``in_data[31:16]``, ``in_valid``, ``in_ready``, ``in_last``, ``clk``, ``rst_n``, ``in_data[15:0]``
+     - west
+     - from north to south at a pitch of 1.68 um, centred on the middle of the edge (y 463.26 to 523.74 um, ``clk`` at 491.82 um),
+       facing the decimation chain
+   * - ``out_data[31:16]``, ``out_valid``, ``out_ready``, ``out_last``, ``out_repaired``,
+       ``out_overflow``, ``out_data[15:0]``
+     - east
+     - the same places on the east edge, facing the range FFT
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_shift``, ``ring_update``, ``scan_en``, ``scan_mode``
+     - north
+     - x 1,690.56 to 1,700.16 um, east of the macro rows
+   * - ``ring_in``, ``scan_in[7]``, then ``scan_in[0]`` to ``scan_in[6]``
+     - north
+     - ``ring_in`` at x 1,704.00 um, ``scan_in[7]`` at 1,705.92 um, ``scan_in[i]`` in the middle of chain
+       i's riser, about 36.5 um apart from 1,727.52 um to 1,944.96 um
+   * - ``ring_out``, ``scan_out[7]``, ``scan_out[0]`` to ``scan_out[6]``
+     - south
+     - each at the x of its input on the north edge
+
+Chaining a column. The SoC joins each instance's ``ring_out`` and ``scan_out[i]`` to the ``ring_in`` and
+``scan_in[i]`` of the instance below it by a straight vertical wire across its channel, and brings the
+broadcast ring and scan controls (``ring_clk``, ``ring_rst_n``, ``ring_shift``, ``ring_update``,
+``scan_en``, ``scan_mode``) to each instance's north edge in the same channel. A full ring load of a column
+of N instances is N x 61 shifts, the last instance's bits first, then one ``ring_update`` pulse. Each
+instance takes ``clk`` and ``ring_clk`` from the SoC's tree at its own pins, so a chained pair meets the
+skew between the two instances' clock pins. From the hand-off models (``make chain-skew``: the models'
+clock-to-output of the upper instance's output and setup and hold of the lower instance's input, with the
+wire between them left at zero), the lower instance's clock pin may be later or earlier than the upper one's
+by at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Mode
+     - Later, fast corner (ns)
+     - Earlier, slow corner (ns)
+   * - ``ring_out`` to ``ring_in``, ``ring_clk`` at 25 MHz
+     - ``func`` and ``shift``
+     - 0.481
+     - 38.273
+   * - ``scan_out[i]`` to ``scan_in[i]``, 25 MHz shift
+     - ``shift``
+     - 20.345 (the worst of the eight chains)
+     - 18.439
+
+``ring_out`` leaves from a ``ring_clk`` register, so the SoC must keep the skew between adjacent instances'
+``ring_clk`` pins within the first figure at the fast corner, less its wire and its own margins. Each
+``scan_out[i]`` leaves through a lock-up latch (``scan_lockup_i``, ``sg13g2_dllrq_1`` with its reset tied
+inactive) on its chain's clock, ``clk`` for chains 0 to 6 and ``ring_clk`` for chain 7, open while that
+clock is low, so in shift the output changes half a shift period after the edge that moved the chain, and
+the next instance's first scan flop keeps about 20 ns of hold margin whatever the skew. The ``shift``
+models give these arcs from the falling edge. A mux (``scan_lockup_mux_i``) passes the latch by while
+``scan_en`` is low, so in ``func`` and in capture ``scan_out[i]`` follows the chain's last flop from the
+rising edge, as in release 1.4, and the ``func`` models give those arcs from the rising edge. A tester that
+samples ``scan_out`` directly, with no next instance, reads each bit from the falling edge to the next
+falling edge.
+
+Orientations. The abstract declares ``SYMMETRY X Y``. A copy in the imaging SoC stands in N: the samples
+enter on the west, the outputs leave on the east, and the chain runs from the north edge to the south edge.
+FS (mirrored about the x axis) keeps the west-to-east flow and puts ``scan_in`` and ``ring_in`` on the south
+edge, for a column whose chain runs north; FN and S put the sample input on the east. The rotated
+orientations are not allowed, since the block's TopMetal1 straps would then run parallel to the SoC's
+TopMetal2 straps and get no feed point.
+
+Clocks. The block's clock tree starts at the west ``clk`` pin; the SRAMs' own branch starts beside that pin
+inside the core and leads the registers' mean arrival by 0.503 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, mean at the registers (ns)
+     - ``clk``, earliest to latest pin in the models (ns)
+     - ``ring_clk``, mean at the registers (ns)
+   * - slow_1p08V_125C
+     - 1.533 (release 1.3: 1.444)
+     - 0.819 to 1.446
+     - 0.911
+   * - typ_1p20V_25C
+     - 0.972 (0.919)
+     - 0.511 to 0.903
+     - 0.573
+   * - fast_1p32V_m40C
+     - 0.649 (0.620)
+     - 0.342 to 0.595
+     - 0.384
+
+The port budgets count from the mean arrival as above, so the SoC balances its tree against these figures.
+
+Scan. Every flip-flop except the spares is on one of eight chains, 783 or 784 flops on each of chains 0 to
+6 and the 131 ``ring_clk`` flops on chain 7, each chain from its ``scan_in`` down to its ``scan_out``
+through its lock-up latch. ``make scan-shift RELEASE=2.0`` shifts 64 bits through every chain of the routed
+netlist and checks each bit before the edge after it and again 1 ns after that edge, after two bad inputs
+have failed: a chain with a flop passed by and a chain whose lock-up latch is passed by.
+
+Spare cells. The block carries 52 groups of spare cells, 416 cells and 6,510 um2 in all, the same group of
+eight cells and two ties as above, on a lattice of 12 columns and 6 lines over the core, 162.8 um by
+160.7 um apart, wherever a group falls clear of the SRAMs' halos and pin channels. ``make route
+RELEASE=2.0`` writes the lower left corner of every group into ``build/iru-2.0/9_spare_cells.rpt``. None is
+in use.
+
+Power and IR. The grid is release 1.4's in kind, laid out for the new outline: vertical TopMetal1 straps
+2.2 um wide at a pitch of 75.6 um as the supply pins, Metal5 straps at a 20 um pitch across the SRAM rows
+and Metal1 rails. The IR analysis assumes, as for release 1.4, horizontal SoC straps on TopMetal2 every
+100 um for each net, the first VDD strap 25 um above the block's lower edge and each VSS strap 50 um above a
+VDD strap; their crossings with the TopMetal1 straps, 260 for each net, are the feed points
+(``signoff/iru_2_0.power.toml``, written by ``scripts/power_sources.py`` from release 2.0's own final DEF).
+The block draws 23.93 mW under the sustained workload at the typical corner with ``clk`` at 6.400 ns and
+3.02 mW idle, and the static drop is 0.075% on the worse rail. The spare cells, the fill note and the
+metal fill figures above hold in kind; release 2.0's GDS densities were not measured.
+
+The block was signed off without fill, with a setup margin of +0.394 ns at the slow corner and a hold
+margin of +0.036 ns at the fast one.

@@ -640,3 +640,21 @@ setting for its case folder. The select of the repaired data keeps its term
 ``out_last``, ``out_overflow``, cycle counts, latencies and every port stay as
 in release 1.3. ``runs/eco_release_1_4.rst`` records the change.
 
+Release 2.0 is a second macro for the SoC's imaging variant, which stacks its
+receive channels in columns: release 1.4's function at 156.25 MHz in a 2:1
+outline at 52% start utilization (1,973.28 x 986.58 um), laid out anew for a
+west-to-east data flow. Its RTL is release 1.4's, synthesized afresh from its
+own copy; no RTL change was made. The samples enter in the middle of the west
+edge with ``clk`` and ``rst_n``, the outputs leave in the middle of the east
+edge, the ring and scan inputs stand on the north edge east of the macro rows,
+and ``ring_out`` and each ``scan_out[i]`` on the south edge at the x of their
+input, so that the SoC chains a column by straight wires. The chirp buffers
+take the west end of the two macro rows, the work banks the middle, and the
+sorter and output stage the macro-free east end. Each ``scan_out[i]`` leaves
+through a lock-up latch on its chain's clock, which a mux passes by while
+``scan_en`` is low, so ports, modes, port budgets and functional behaviour are
+release 1.4's. The flow, checks and constraints of releases 1.3 and 1.4 are
+kept under ``releases/1.3``. ``runs/release_2_0.rst`` records the derivative,
+and *Viborg-IRU integration notes* (Release 2.0) gives its pins, chaining and
+figures.
+

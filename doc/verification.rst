@@ -440,6 +440,39 @@ control logic are caught, the same survivors as in release 1.3. The failing
 case and its figures are in *Release 1.4: the gap flag in bypassed chirps,
 made in metal*.
 
+Release 2.0, the 2:1 derivative
+-------------------------------
+
+Release 2.0 runs release 1.4's bench copy and cases on its own copy of release
+1.4's RTL (``build/iru-2.0/src``), so its functional verification is release
+1.4's: in its recorded sign-off on a clean checkout of commit aac08e6 the twelve
+runs pass with ``chirp_cycles`` 24,294 and ``iteration_cycles`` 4,754, on the
+RTL and in gate simulation of the synthesized and final netlists; coverage is
+100% of lines and 99.8% of branches, and 29 of 30 mutants and 19 of 20 in
+control logic are caught, with release 1.4's survivors. What the derivative
+adds is checked by its own targets, each after a bad input has failed:
+
+* the floorplan check with the 2:1 plan (outline, die area against the goal,
+  four pin sides, chained pins at equal x, macros N or FS, lock-up latches),
+  on bad inputs made from the run's own placed DEF (``make floorplan-cases``);
+* the scan-shift bench in lock-up mode, which checks each bit before the
+  edge that follows it and again 1 ns after that edge, on a netlist with a
+  flop passed by and on one with chain 3's latch passed by (``make
+  scan-shift-case``);
+* the clock tree stage's stop on an SRAM branch lead outside its plan, on a
+  plan of 0.9 ns (``make clock-lead-case``);
+* the hand-off read-back with the shift mode's models, on an abstract with a
+  pin off its edge, a chained pin off its partner's x and a TopMetal2
+  obstruction (``make handoff-readback``);
+* the chained pins' skew tolerance from the models, on a read-back without
+  ``ring_in``'s fast hold figure (``make chain-skew``).
+
+The lock-up latches are compared in functional mode only, where the mux passes
+them by: sign-off's ``equiv`` and ``rtl`` hold ``scan_en`` and ``scan_mode`` at
+0 and leave ``scan_out`` out, and its ``structure`` check allows the eight
+latches by name. Their behaviour in shift rests on the scan-shift bench in
+zero-delay simulation and on sign-off's ``shift`` timing.
+
 Interface corrected by a run
 ----------------------------
 

@@ -52,3 +52,8 @@ release_1_1_check_1_4,388a7e0,signoff,0.609,0.000,0.079,0,0,662154,"make signoff
 release_1_0_check_1_4,388a7e0,signoff,0.609,0.000,0.079,0,0,662154,"make signoff RELEASE=1.0 on a clean checkout: SIGNOFF PASS iru-1.0 with 30 checks; lock and record 17 of 17 passed (a first run before the locked-file folder stood beside the checkout: 29 checks, lock not applicable)"
 release_1_2_check_1_4,388a7e0,signoff,0.453,0.000,0.060,0,0,646777,"make signoff RELEASE=1.2 on a clean checkout: SIGNOFF PASS iru-1.2 with 31 checks; lock, frozen and record 17 of 17 passed"
 release_1_3_check_1_4,388a7e0,signoff,0.302,0.000,0.069,0,0,653518,"make signoff RELEASE=1.3 on a clean checkout: SIGNOFF PASS iru-1.3 with 31 checks; lock, frozen and record 17 of 17 passed; final DEF equal to the released one"
+release_1_4_rebuild_2_0,3d35c64,17_eco_final,,,,,,,"make RELEASE=1.4 THREADS=7 build/iru-1.4/17_eco_final.odb on a clean checkout with releases 1.3 and 1.4 building from releases/1.3: release 1.3's and 1.4's final DEFs byte for byte the released ones (sha256 0516456458..., 63599e4fee...)"
+release_2_0_trial_gr,uncommitted,13_global_route,0.417,0.000,0.221,0,,,"first 2:1 floorplan, no ring fence; the flow's own timing at global route; scan chain 7 ended 1,961 um from scan_out[7]"
+release_2_0_trial_route,d0d2a26,15_final,0.312,0.000,0.054,0,0,,"ring fence; the flow's own timing after routing; sign-off's netlist reader stopped on the lock-up nets' names"
+release_2_0_trial_signoff,uncommitted,signoff,0.195,0.000,0.045,0,0,654759,"d0d2a26 with the lock-up nets renamed: every sign-off check passed but record (no row yet); 23.87 mW; chain 6 ended 484 um from scan_out[6]"
+release_2_0_record,aac08e6,signoff --record,0.394,0.000,0.036,0,0,655995,"make signoff RELEASE=2.0 SIGNOFF_FLAGS=--record on a clean checkout with an empty HOME: SIGNOFF PASS iru-2.0 with 29 checks; lock and power goal (23.93 mW) passed; 3.02 mW idle; every project check passed"

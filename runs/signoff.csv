@@ -74,3 +74,18 @@ iru-1.4,setup_slack_ns,0.302454
 iru-1.4,synth_cells,31750
 iru-1.4,timed_endpoints,23936
 iru-1.4,wire_length_um,2.06989e+06
+iru-2.0,bench_chirp_cycles,24294
+iru-2.0,bench_iteration_cycles,4754
+iru-2.0,cell_area_um2,655995
+iru-2.0,core_area_um2,1.88261e+06
+iru-2.0,die_area_um2,1.9468e+06
+iru-2.0,excepted_endpoints,984
+iru-2.0,exceptions,12
+iru-2.0,hold_slack_ns,0.036125
+iru-2.0,max_delays_ns,6.4
+iru-2.0,period_ns,6.4
+iru-2.0,power_mw,23.9295
+iru-2.0,setup_slack_ns,0.39362
+iru-2.0,synth_cells,31750
+iru-2.0,timed_endpoints,23952
+iru-2.0,wire_length_um,2.12849e+06
