@@ -447,9 +447,9 @@ No RTL change was made: the derivative is release 1.4's RTL, synthesized afresh.
      - The northernmost and southernmost stripes go to the two westmost risers.
      - the scan chain report: the longest end hop of a core chain is 312 um
    * - G5
-     - The ends of the chains still hop: the core chains start 157 to 213 um below their ``scan_in`` and
-       end 172 to 312 um above their ``scan_out``, since the east end's top and bottom rows hold no flop,
-       and chain 7 ends 389 um above ``scan_out[7]``, since the ring's registers reach no lower than
+     - The ends of the chains still hop: the core chains start 157 to 213 um from their ``scan_in`` and
+       end 172 to 312 um from their ``scan_out`` (along x and y), since the east end's top and bottom rows hold no flop,
+       and chain 7 ends 389 um from ``scan_out[7]``, since the ring's registers reach no lower than
        370 um in their fence; ``ring_out``'s own wire runs the same way.
      - low
      - Open: the hops are wires of the 25 MHz shift and ring paths, repaired for slew and timed in

@@ -475,7 +475,7 @@ Views. ``make handoff RELEASE=2.0`` writes the same views as above into ``build/
 and ``iru_shift_fast_1p32V_m40C.lib`` (library ``iru_shift_CORNER``), each written in a session with its
 own corner alone, from the ``shift`` constraints without the ports' driving cell. ``make handoff-readback
 RELEASE=2.0`` times the block from all six models and compares every port figure with the routed block's
-own timing in that mode and corner (1,177 figures, none more than 5 ps apart), and checks the abstract's
+own timing in that mode and corner (1,177 checks passed, no figure more than 5 ps apart), and checks the abstract's
 2:1 outline, each pin's edge and the chained pins' equal x.
 
 Outline and pins. The die is 1,973.28 um wide and 986.58 um tall (1,946,799 um2), a whole number of

@@ -312,7 +312,7 @@ butterfly's products, as before), ``structure`` (the eight latches listed under 
 locked bench alone) and 19 of 20 in control logic, as in release 1.4, with the same survivors (the sorter's
 lane-0 valid bit, a read enable during a chirp-buffer write). Synthesis gave 31,750 cells (31,066 without buffers and
 ties); 37,833 cells were placed in the end, 269 of them hold delay cells. Every project check of the run
-passed: the hand-off and its read-back (1,177 figures within 5 ps, the shift models included), both scan
+passed: the hand-off and its read-back (1,177 checks passed, no figure more than 5 ps apart, the shift models included), both scan
 shift benches, the four-state reset check and bench, the floorplan check, the ring and test-mode benches,
 the wire-junction rule, the floorplan bad inputs, the power breakdown with its bad input, idle power and
 path classes.
