@@ -209,7 +209,8 @@ The first routes overflowed 700 tracks on 550 gcell edges (release 1.3: 2,622 on
 after the router's extra passes (release 1.3 ended with one edge over its adjusted capacity with free
 tracks). The tightest spot is 88% of what detailed routing can fill (1.3: 94%); total global wire
 2,866,056 um (1.3: 2,830,426 um). Detailed routing then ended with no violation, no antenna violation and
-no net at a junction of four segments and a via.
+no net at a junction of four segments and a via. No timing violation was left on the routed layout at any
+corner or mode, so no ECO stage was needed and none ran.
 
 Routed endpoints by class, with sign-off's slow-corner parasitics (``make path-classes`` after the
 recorded run; release 1.3's from *Release 1.3: the 156.25 MHz grade*): no class fails; the worst are the
@@ -317,7 +318,28 @@ shift benches, the four-state reset check and bench, the floorplan check, the ri
 the wire-junction rule, the floorplan bad inputs, the power breakdown with its bad input, idle power and
 path classes.
 
-The release run and the re-check of releases 1.0 to 1.4 are recorded below once run.
+Release run
+~~~~~~~~~~~
+
+Commit 6e30a36 holds these records and is release 2.0 (tag ``v2.0``). ``make signoff RELEASE=2.0
+SIGNOFF_FLAGS=--release`` on a clean checkout of it, with an empty ``HOME`` and seven threads, rebuilt the
+layout (final DEF byte for byte the record run's, sha256 d8514740cb02…), ran the project's own checks and
+the sign-off command with the release bars, in 17 minutes::
+
+    SIGNOFF PASS iru-2.0: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+
+Nothing was open. Power 23.929 mW against the goal of 25.0, setup +0.394 ns, hold +0.036 ns, IR 0.075%,
+DRC 0, LVS clean, as in the record run. At a release the test-mode testbench does not count, so coverage
+is 100% of lines and 99.6% of branches and 28 of 30 and 19 of 20 mutants are caught, by the locked
+testbench alone. The DRC ran the kit's main rules only (``note: the kit's extra rules were not run: this
+is a release of over 10,000 cells``); the extra rules ran with no marker in the record run on the same
+layout. Every project check of the run passed, release 2.0's floorplan, clock tree, scan-shift, read-back
+and chain-skew bad inputs and the idle power (3.020 mW) among them.
+
+The re-check of releases 1.0 to 1.4 on one clean checkout before the release is recorded below once run.
 
 What was not run
 ----------------

@@ -57,3 +57,4 @@ release_2_0_trial_gr,uncommitted,13_global_route,0.417,0.000,0.221,0,,,"first 2:
 release_2_0_trial_route,d0d2a26,15_final,0.312,0.000,0.054,0,0,,"ring fence; the flow's own timing after routing; sign-off's netlist reader stopped on the lock-up nets' names"
 release_2_0_trial_signoff,uncommitted,signoff,0.195,0.000,0.045,0,0,654759,"d0d2a26 with the lock-up nets renamed: every sign-off check passed but record (no row yet); 23.87 mW; chain 6 ended 484 um from scan_out[6]"
 release_2_0_record,aac08e6,signoff --record,0.394,0.000,0.036,0,0,655995,"make signoff RELEASE=2.0 SIGNOFF_FLAGS=--record on a clean checkout with an empty HOME: SIGNOFF PASS iru-2.0 with 29 checks; lock and power goal (23.93 mW) passed; 3.02 mW idle; every project check passed"
+release_2_0,6e30a36,signoff --release,0.394,0.000,0.036,0,0,655995,"make signoff RELEASE=2.0 SIGNOFF_FLAGS=--release on a clean checkout of release 2.0 with an empty HOME: SIGNOFF PASS iru-2.0 with 30 checks and nothing open; lock, power goal (23.93 mW) and record 17 of 17 passed; DRC main rules only at a release; final DEF equal to the record run's; project checks passed"
