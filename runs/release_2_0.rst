@@ -339,7 +339,46 @@ is a release of over 10,000 cells``); the extra rules ran with no marker in the 
 layout. Every project check of the run passed, release 2.0's floorplan, clock tree, scan-shift, read-back
 and chain-skew bad inputs and the idle power (3.020 mW) among them.
 
-The re-check of releases 1.0 to 1.4 on one clean checkout before the release is recorded below once run.
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+On one clean checkout of commit 162f59d, before the release, with seven threads, ``make signoff
+RELEASE=1.0``, ``1.1``, ``1.2``, ``1.3`` and ``1.4`` were run one after the other. Each gave ``SIGNOFF
+PASS`` with ``lock`` and ``record`` 17 of 17 against its own rows, and every project check of each run
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Verdict
+     - Time
+     - Final DEF, sha256
+   * - ``make signoff RELEASE=1.0``
+     - ``SIGNOFF PASS iru-1.0: 30 passed``
+     - 26 min
+     - ``cf8b8bfc2910ac76…``
+   * - ``make signoff RELEASE=1.1``
+     - ``SIGNOFF PASS iru-1.1: 31 passed``, ``frozen`` 15 of 15 against release 1.0
+     - 40 min
+     - ``f3e37bc3eb4df00c…``
+   * - ``make signoff RELEASE=1.2``
+     - ``SIGNOFF PASS iru-1.2: 31 passed``, ``frozen`` against release 1.1
+     - 32 min
+     - ``92ca689571070d04…``
+   * - ``make signoff RELEASE=1.3``
+     - ``SIGNOFF PASS iru-1.3: 31 passed``, ``frozen`` against release 1.2
+     - 30 min
+     - ``051645645829c821…``
+   * - ``make signoff RELEASE=1.4``
+     - ``SIGNOFF PASS iru-1.4: 31 passed``, ``frozen`` 15 of 15 against release 1.3
+     - 38 min
+     - ``63599e4fee91e6a7…``
+
+Release 1.3's and 1.4's final DEFs are byte for byte the released ones, and releases 1.0 to 1.2's equal
+the hashes recorded at release 1.4's re-check (*Release 1.4: the gap flag in bypassed chirps, made in
+metal*). Setup, hold and power of each run equal its record (1.4: +0.302 ns, +0.069 ns, 23.978 mW). These
+runs had ``HOME`` set; the record and release runs of release 2.0 ran with an empty ``HOME``.
 
 What was not run
 ----------------

@@ -58,3 +58,8 @@ release_2_0_trial_route,d0d2a26,15_final,0.312,0.000,0.054,0,0,,"ring fence; the
 release_2_0_trial_signoff,uncommitted,signoff,0.195,0.000,0.045,0,0,654759,"d0d2a26 with the lock-up nets renamed: every sign-off check passed but record (no row yet); 23.87 mW; chain 6 ended 484 um from scan_out[6]"
 release_2_0_record,aac08e6,signoff --record,0.394,0.000,0.036,0,0,655995,"make signoff RELEASE=2.0 SIGNOFF_FLAGS=--record on a clean checkout with an empty HOME: SIGNOFF PASS iru-2.0 with 29 checks; lock and power goal (23.93 mW) passed; 3.02 mW idle; every project check passed"
 release_2_0,6e30a36,signoff --release,0.394,0.000,0.036,0,0,655995,"make signoff RELEASE=2.0 SIGNOFF_FLAGS=--release on a clean checkout of release 2.0 with an empty HOME: SIGNOFF PASS iru-2.0 with 30 checks and nothing open; lock, power goal (23.93 mW) and record 17 of 17 passed; DRC main rules only at a release; final DEF equal to the record run's; project checks passed"
+release_1_0_check_2_0,162f59d,signoff,0.609,0.000,0.079,0,0,662154,"make signoff RELEASE=1.0 on a clean checkout before release 2.0: SIGNOFF PASS iru-1.0 with 30 checks; lock and record 17 of 17 passed; final DEF equal to the hash recorded at release 1.4's re-check"
+release_1_1_check_2_0,162f59d,signoff,0.609,0.000,0.079,0,0,662154,"make signoff RELEASE=1.1 on the same checkout: SIGNOFF PASS iru-1.1 with 31 checks; lock, frozen and record 17 of 17 passed; release 1.1's own release checks passed"
+release_1_2_check_2_0,162f59d,signoff,0.453,0.000,0.060,0,0,646777,"make signoff RELEASE=1.2 on the same checkout: SIGNOFF PASS iru-1.2 with 31 checks; lock, frozen and record 17 of 17 passed"
+release_1_3_check_2_0,162f59d,signoff,0.302,0.000,0.069,0,0,653518,"make signoff RELEASE=1.3 on the same checkout, from releases/1.3: SIGNOFF PASS iru-1.3 with 31 checks; lock, frozen and record 17 of 17 passed; final DEF equal to the released one"
+release_1_4_check_2_0,162f59d,signoff,0.302,0.000,0.069,0,0,653518,"make signoff RELEASE=1.4 on the same checkout, from releases/1.3: SIGNOFF PASS iru-1.4 with 31 checks; lock, frozen 15 of 15 and record 17 of 17 passed; final DEF equal to the released one; release 1.4's own release checks passed"
