@@ -13,7 +13,8 @@ THREADS := 4
 # RTL on 1.1's floorplan plan. Releases 1.0 and 1.1 share the flow and constraints under releases/1.1. Release
 # 1.3, the 156.25 MHz grade of the 4:1 strip, is a new layout from rtl/ with the flow and constraints under
 # releases/1.3. Release 1.4 is release 1.3's routed layout with the metal-only change of eco/, and its RTL and
-# testbench are a patched copy under its build.
+# testbench are a patched copy under its build. Release 2.0, the 2:1 derivative of release 1.4, is a new layout
+# from a patched copy of rtl/ with the flow under releases/2.0 and the constraints under constraints/.
 RELEASE ?= 1.4
 BASE_BUILD := build/$(DESIGN)-1.0
 ifeq ($(RELEASE),1.0)
@@ -59,7 +60,7 @@ FINAL := 17_eco_final
 else ifeq ($(RELEASE),2.0)
 BUILD := build/$(DESIGN)-2.0
 DESIGN_JSON := design_2_0.json
-FLOW_DIR := flow
+FLOW_DIR := releases/2.0/flow
 SDC_DIR := constraints
 SIGNOFF_CONFIG := signoff/iru_2_0.toml
 POWER_CONFIG := signoff/iru_2_0.power.toml
@@ -767,7 +768,7 @@ check-cases: $(if $(filter 2.0,$(RELEASE)),floorplan-cases)
 	python3 $(FLOW_DIR)/checks/sdc_exceptions.py tests/cases/sorter_exception.sdc > $(LOGS)/case_sorter_exception.log; \
 	    test $$? -eq 1 && tail -1 $(LOGS)/case_sorter_exception.log
 	$(if $(filter 2.0,$(RELEASE)),,python3 $(FLOW_DIR)/checks/floorplan.py --start tests/cases/floorplan_flipped_bank.def --legal \
-	    --placed tests/cases/floorplan_flipped_bank.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	    --placed tests/cases/floorplan_flipped_bank.def --settings $(FLOW_DIR)/settings.tcl --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	    > $(LOGS)/case_floorplan_flipped_bank.log; test $$? -eq 1 && tail -1 $(LOGS)/case_floorplan_flipped_bank.log)
 
 # Release 2.0's floorplan check on bad inputs made from its own placed database by scripts/def_case.py: a die
