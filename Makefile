@@ -14,7 +14,9 @@ THREADS := 4
 # 1.3, the 156.25 MHz grade of the 4:1 strip, is a new layout from rtl/ with the flow and constraints under
 # releases/1.3. Release 1.4 is release 1.3's routed layout with the metal-only change of eco/, and its RTL and
 # testbench are a patched copy under its build. Release 2.0, the 2:1 derivative of release 1.4, is a new layout
-# from a patched copy of rtl/ with the flow under releases/2.0 and the constraints under constraints/.
+# from a patched copy of rtl/ with the flow under releases/2.0 and the constraints under constraints/. Release
+# 2.1, release 2.0 with its standard-cell area recovered, is a new layout from its own RTL under rtl_2_1/ with
+# flow/ and constraints/.
 RELEASE ?= 1.4
 BASE_BUILD := build/$(DESIGN)-1.0
 ifeq ($(RELEASE),1.0)
@@ -65,12 +67,20 @@ SDC_DIR := constraints
 SIGNOFF_CONFIG := signoff/iru_2_0.toml
 POWER_CONFIG := signoff/iru_2_0.power.toml
 FINAL := 15_final
+else ifeq ($(RELEASE),2.1)
+BUILD := build/$(DESIGN)-2.1
+DESIGN_JSON := design_2_1.json
+FLOW_DIR := flow
+SDC_DIR := constraints
+SIGNOFF_CONFIG := signoff/iru_2_1.toml
+POWER_CONFIG := signoff/iru_2_1.power.toml
+FINAL := 15_final
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or 2.0)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 2.0 or 2.1)
 endif
 # Releases with a new layout of their own. Releases 1.2 and 1.3 are each held to the final layout of the
-# release before it; release 2.0, the 2:1 derivative, has a new outline and pins.
-NEW_LAYOUT := $(filter 1.2 1.3 2.0,$(RELEASE))
+# release before it; releases 2.0 and 2.1, the 2:1 derivative, have outlines and pins of their own.
+NEW_LAYOUT := $(filter 1.2 1.3 2.0 2.1,$(RELEASE))
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 SUFFIX := $(if $(filter 1.3,$(RELEASE)),,-$(RELEASE))
@@ -86,10 +96,24 @@ include tools/tools.mk
 # Release 1.4's sources: a copy of rtl/ and the testbench with the patch of eco/, and its bench cases from the
 # reference model under release 1.4's rule. Release 2.0, the 2:1 derivative of release 1.4, makes its own copy
 # the same way under its own build folder.
-ECO_SOURCE := $(if $(filter 2.0,$(RELEASE)),$(BUILD),build/$(DESIGN)-1.4)/src
+# Release 2.1's RTL under rtl_2_1/ holds release 1.4's change already, so its copy takes only the testbench's part
+# of the patch, and adds the cases of release 2.1 in a folder of their own.
+ECO_SOURCE := $(if $(filter 2.0 2.1,$(RELEASE)),$(BUILD),build/$(DESIGN)-1.4)/src
 ECO_SOURCE_PATCH := eco/release_1_4.patch
-SOURCE_MADE := $(if $(filter 1.4 2.0,$(RELEASE)),$(ECO_SOURCE)/made)
+SOURCE_MADE := $(if $(filter 1.4 2.0 2.1,$(RELEASE)),$(ECO_SOURCE)/made)
 
+ifeq ($(RELEASE),2.1)
+$(ECO_SOURCE)/made: $(STAMPS)/source.sum
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests
+	cp tb/iru_tb.sv $(ECO_SOURCE)/tb/
+	sed -n '/^--- a\/tb\/iru_tb.sv$$/,$$p' $(ECO_SOURCE_PATCH) | patch -s -p1 -d $(ECO_SOURCE)
+	python3 model/make_cases.py --release 1.4 --out $(ECO_SOURCE)/tests/cases
+	touch $@
+
+$(STAMPS)/source.sum: FORCE
+	$(call stamp,$(ECO_SOURCE_PATCH) $(wildcard rtl_2_1/*.sv) tb/iru_tb.sv $(wildcard model/*.py))
+else
 $(ECO_SOURCE)/made: $(STAMPS)/source.sum
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests
@@ -101,6 +125,7 @@ $(ECO_SOURCE)/made: $(STAMPS)/source.sum
 
 $(STAMPS)/source.sum: FORCE
 	$(call stamp,$(ECO_SOURCE_PATCH) $(wildcard rtl/*.sv) tb/iru_tb.sv $(wildcard model/*.py))
+endif
 
 .PHONY: source
 source: $(SOURCE_MADE)
