@@ -475,9 +475,9 @@ doc/iru_layout.png: $(BUILD)/$(FINAL).odb $(FLOW_DIR)/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(FINAL).def IMAGE=$@ IMAGE_WIDTH=1200 \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW_DIR)/image.tcl 2>&1 | tee $(LOGS)/image_doc.log
 
-# Release 2.0's picture for its record, small enough to commit (the README's stays release 1.4's)
-runs/release_2_0_layout.png: $(BUILD)/$(FINAL).odb $(FLOW_DIR)/image.tcl
-	test "$(RELEASE)" = 2.0
+# Release 2.0's and 2.1's pictures for their records, small enough to commit (the README's stays release 1.4's)
+runs/release_2_0_layout.png runs/release_2_1_layout.png: runs/release_%_layout.png: $(BUILD)/$(FINAL).odb $(FLOW_DIR)/image.tcl
+	test "$(subst .,_,$(RELEASE))" = $*
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(FINAL).def IMAGE=$@ IMAGE_WIDTH=1200 \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW_DIR)/image.tcl 2>&1 | tee $(LOGS)/image_record.log
 
@@ -487,7 +487,7 @@ SCAN_DIR := $(BUILD)/scan_shift
 SCAN_MODELS := $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(foreach macro,$(MACROS),$(SRAM_VIEWS)/verilog/$(macro).v) \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
-LOCKUP := $(filter 2.0,$(RELEASE))
+LOCKUP := $(filter 2.0 2.1,$(RELEASE))
 SCAN_SHIFT = python3 scripts/scan_shift.py $(if $(LOCKUP),--lockup) --chains $(LAYOUT_BASE)/scan_chains.txt \
     --netlist $(BUILD)/$(FINAL).v \
     --cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v --models $(SCAN_MODELS)
@@ -531,9 +531,9 @@ FINAL=$(FINAL) HANDOFF=$(HANDOFF) CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" 
 
 endef
 
-# Release 2.0 hands off the shift mode's timing models too, so that the SoC can time the scan pins that it
-# chains from one instance of a column to the next
-SHIFT_MODELS := $(filter 2.0,$(RELEASE))
+# Releases 2.0 and 2.1 hand off the shift mode's timing models too, so that the SoC can time the scan pins that
+# it chains from one instance of a column to the next
+SHIFT_MODELS := $(filter 2.0 2.1,$(RELEASE))
 
 define handoff_shift_model
 FINAL=$(FINAL) HANDOFF=$(HANDOFF) CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" MODEL_SDC=$(MODEL_SDC)/$(SDC_SHIFT) \
@@ -667,12 +667,14 @@ RELEASE_CHECKS_1.3 := ring-bench bench-test-mode wire-junctions
 RELEASE_CHECKS_1.4 := ring-bench bench-test-mode wire-junctions cases-1.4 eco-case-1.4 spare-cone-1.4 eco-bench-1.4 \
                       eco-timing-1.4
 RELEASE_CHECKS_2.0 := ring-bench bench-test-mode wire-junctions floorplan-cases clock-lead-case chain-skew
+RELEASE_CHECKS_2.1 := ring-bench bench-test-mode wire-junctions floorplan-cases clock-lead-case chain-skew
 RELEASE_CHECKS := $(RELEASE_CHECKS_$(RELEASE))
 AFTER_SIGNOFF_1.1 := power-breakdown idle-power
 AFTER_SIGNOFF_1.2 := power-breakdown idle-power
 AFTER_SIGNOFF_1.3 := power-breakdown idle-power
 AFTER_SIGNOFF_1.4 := power-breakdown idle-power
 AFTER_SIGNOFF_2.0 := power-breakdown idle-power path-classes
+AFTER_SIGNOFF_2.1 := power-breakdown idle-power path-classes
 AFTER_SIGNOFF := $(AFTER_SIGNOFF_$(RELEASE))
 
 signoff:
@@ -749,6 +751,7 @@ IDLE_CONFIG_1.2 := signoff/iru_1_2_idle.toml
 IDLE_CONFIG_1.3 := signoff/iru_idle.toml
 IDLE_CONFIG_1.4 := signoff/iru_1_4_idle.toml
 IDLE_CONFIG_2.0 := signoff/iru_2_0_idle.toml
+IDLE_CONFIG_2.1 := signoff/iru_2_1_idle.toml
 IDLE_OUT := build/backend/idle$(SUFFIX)
 
 .PHONY: idle-power
@@ -788,18 +791,25 @@ wire-junctions: $(BUILD)/$(FINAL).odb
 
 # Each check must reject its kept bad input, with a finding rather than a crash. Release 2.0's floorplan check
 # has its own, made from the run's placed database.
-check-cases: $(if $(filter 2.0,$(RELEASE)),floorplan-cases)
+check-cases: $(if $(filter 2.0 2.1,$(RELEASE)),floorplan-cases)
 	@mkdir -p $(LOGS)
 	python3 $(FLOW_DIR)/checks/sdc_exceptions.py tests/cases/sorter_exception.sdc > $(LOGS)/case_sorter_exception.log; \
 	    test $$? -eq 1 && tail -1 $(LOGS)/case_sorter_exception.log
-	$(if $(filter 2.0,$(RELEASE)),,python3 $(FLOW_DIR)/checks/floorplan.py --start tests/cases/floorplan_flipped_bank.def --legal \
+	$(if $(filter 2.0 2.1,$(RELEASE)),,python3 $(FLOW_DIR)/checks/floorplan.py --start tests/cases/floorplan_flipped_bank.def --legal \
 	    --placed tests/cases/floorplan_flipped_bank.def --settings $(FLOW_DIR)/settings.tcl --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	    > $(LOGS)/case_floorplan_flipped_bank.log; test $$? -eq 1 && tail -1 $(LOGS)/case_floorplan_flipped_bank.log)
 
-# Release 2.0's floorplan check on bad inputs made from its own placed database by scripts/def_case.py: a die
-# widened by 5% (outline and die area), in_valid moved 5 um off the west edge (pin sides), scan_out[3] moved
+# The floorplan check of releases 2.0 and 2.1 on bad inputs made from the release's own placed database by
+# scripts/def_case.py: a die widened by 5% for release 2.0 and by 10% for release 2.1, whose bound a 5% wider
+# die still meets (outline and die area), in_valid moved 5 um off the west edge (pin sides), scan_out[3] moved
 # one track east of scan_in[3] (chained pins) and work bank 2 turned to W (macro orientations). Each must fail
 # on its own finding.
+FLOORPLAN_WIDE_2.0 := 1.05
+FLOORPLAN_WIDE_OUTLINE_2.0 = 2071.94 x 986.58 um$(comma) 2.100:1
+FLOORPLAN_WIDE_AREA_2.0 := 2,044,139
+FLOORPLAN_WIDE_2.1 := 1.10
+FLOORPLAN_WIDE_OUTLINE_2.1 = 1995.84 x 907.20 um$(comma) 2.200:1
+FLOORPLAN_WIDE_AREA_2.1 := 1,810,626
 FLOORPLAN_CASES := $(BUILD)/floorplan_cases
 comma := ,
 FLOORPLAN_CASE = python3 $(FLOW_DIR)/checks/floorplan.py --start $(BUILD)/6_scan.def --settings $(FLOW_DIR)/settings.tcl \
@@ -816,8 +826,8 @@ endef
 floorplan-cases: $(BUILD)/7_global_place.odb
 	rm -rf $(FLOORPLAN_CASES)
 	mkdir -p $(FLOORPLAN_CASES)
-	$(call floorplan_case,wide,--scale-die 1.05,^FAIL  outline +2071.94 x 986.58 um$(comma) 2.100:1)
-	grep -E '^FAIL  die area +2,044,139 um2' $(FLOORPLAN_CASES)/wide.txt
+	$(call floorplan_case,wide,--scale-die $(FLOORPLAN_WIDE_$(RELEASE)),^FAIL  outline +$(FLOORPLAN_WIDE_OUTLINE_$(RELEASE)))
+	grep -E '^FAIL  die area +$(FLOORPLAN_WIDE_AREA_$(RELEASE)) um2' $(FLOORPLAN_CASES)/wide.txt
 	$(call floorplan_case,pin_off_edge,--move-pin in_valid 5 0,^FAIL  west pins +37 pins$(comma) misplaced: in_valid at 5\.4)
 	$(call floorplan_case,chain_apart,--move-pin scan_out[3] 0.48 0,^FAIL  chained pins at equal x +9 pairs$(comma) apart: scan_out\[3\] at x)
 	$(call floorplan_case,bank_turned,--orient u_work_bank2.u_macro W,^FAIL  macro orientations N or FS +u_work_bank2.u_macro W)
@@ -939,7 +949,7 @@ equivalence-placed: $(BUILD)/7_global_place.v $(BUILD)/1_synth.v $(SOURCE_MADE)
 
 # Landing check. Every step runs in this order even after a failure, and any failure fails the whole.
 ci:
-	$(MAKE) -k ci-model ci-source ring-bench $(if $(filter 1.3 1.4 2.0,$(RELEASE)),bench-test-mode) ci-flow equivalence-placed ci-early
+	$(MAKE) -k ci-model ci-source ring-bench $(if $(filter 1.3 1.4 2.0 2.1,$(RELEASE)),bench-test-mode) ci-flow equivalence-placed ci-early
 
 ci-model:
 	python3 -m pytest -q model

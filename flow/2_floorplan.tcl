@@ -1,4 +1,4 @@
-# Floorplan: the 2:1 outline of release 2.0, sized from its own netlist at the start utilization
+# Floorplan: the 2:1 outline of release 2.1, sized from its own netlist at the start utilization
 source [file join [file dirname [info script]] settings.tcl]
 
 read_lef $::env(TECH_LEF)
@@ -32,7 +32,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 
 # The die is core_aspect times as wide as tall and the core sits inside it by the margins on each side:
 # (aspect h - 2 mx)(h - 2 my) = core area, solved for the die height h. The margins are whole sites and rows,
@@ -48,24 +47,38 @@ set row_height [expr {double([$site_master getHeight]) / $micron}]
 set mx $core_margin_x
 set my $core_margin_y
 set a $core_aspect
-set b [expr {-2.0 * ($a * $my + $mx)}]
-set c [expr {4.0 * $mx * $my - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
-set rows [expr {round(($die_height - 2.0 * $my) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $my}]
-set die_width [expr {$a * $die_height}]
-set sites [expr {round(($die_width - 2.0 * $mx) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
+proc core_size {cells macros} {
+    set core_area [expr {($cells + $macros) / $::core_utilization}]
+    set b [expr {-2.0 * ($::a * $::my + $::mx)}]
+    set c [expr {4.0 * $::mx * $::my - $core_area}]
+    set height [expr {(-$b + sqrt($b * $b - 4.0 * $::a * $c)) / (2.0 * $::a)}]
+    set rows [expr {round(($height - 2.0 * $::my) / $::row_height)}]
+    set core_height [expr {$rows * $::row_height}]
+    set width [expr {$::a * ($core_height + 2.0 * $::my)}]
+    set sites [expr {round(($width - 2.0 * $::mx) / $::site_width)}]
+    return [list [expr {$sites * $::site_width}] $core_height]
+}
+
+lassign [core_size $cell_area $macro_area] core_width core_height
 set die_width [expr {$core_width + 2.0 * $mx}]
+set die_height [expr {$core_height + 2.0 * $my}]
 
-# The die-area goal, and the cell area with scan that it leaves at this start utilization and aspect: the
-# die of area goal is sqrt(goal / aspect) tall, before rounding to rows and sites
+# The die-area goal, and the largest cell area with scan whose die, rounded to rows and sites as above, stays
+# within it
 set die_area [expr {$die_width * $die_height}]
-set goal_height [expr {sqrt($die_area_goal / $a)}]
-set goal_core [expr {($a * $goal_height - 2.0 * $mx) * ($goal_height - 2.0 * $my)}]
-set cell_ceiling [expr {$core_utilization * $goal_core - $macro_area}]
+set low 0.0
+set high [expr {$core_utilization * $die_area_goal}]
+while {$high - $low > 1.0} {
+    set middle [expr {($low + $high) / 2.0}]
+    lassign [core_size $middle $macro_area] width height
+    if {($width + 2.0 * $mx) * ($height + 2.0 * $my) <= $die_area_goal} {
+        set low $middle
+    } else {
+        set high $middle
+    }
+}
+set cell_ceiling $low
 if {$die_area > $die_area_goal} {
     error [format "die %.2f x %.2f um is %.0f um2, over the goal of %.0f um2" $die_width $die_height $die_area \
         $die_area_goal]
@@ -85,7 +98,7 @@ set figures [list \
     "core (um)" [format "%.2f x %.2f" $core_width $core_height] \
     "die (um)" [format "%.2f x %.2f" $die_width $die_height] \
     "die area (um2)" [format "%.0f (goal at most %.0f)" $die_area $die_area_goal] \
-    "cell area ceiling (um2)" [format "%.0f with scan, under the die-area goal" $cell_ceiling] \
+    "cell area ceiling (um2)" [format "%.0f with scan, after rounding to rows and sites" $cell_ceiling] \
     "outline ratio" [format %.3f [expr {$die_width / $die_height}]] \
     "start utilization (%)" [format %.2f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]]
 set report [open $::env(BUILD)/2_floorplan.rpt w]

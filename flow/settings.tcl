@@ -1,13 +1,13 @@
 # Layout settings, by stage
 
-# Floorplan: release 2.0, the 2:1 derivative for a column of instances. The die is sized from its own netlist
-# at 52% start utilization, since at 51% it would break the die-area goal of 1,980,000 um2.
+# Floorplan: release 2.1, the 2:1 derivative with its cell area recovered. The die is sized from its own netlist
+# at 52% start utilization, and the stage stops on a die over the release's bound of 1,810,000 um2.
 set core_utilization 0.52
 set core_aspect 2.0
 set core_margin_x 10.08
 set core_margin_y 11.34
 set site CoreSite
-set die_area_goal 1980000.0
+set die_area_goal 1810000.0
 
 # Macros, placed from the west-to-east data flow in two rows along the north and south edges, each from the
 # west end of the core. A north-row macro keeps N (R0), so its pin edge faces south into the logic; a

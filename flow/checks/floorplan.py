@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed iru database of release 2.0, as DEF, and the layout settings to the floorplan and scan targets."""
+"""Holds a placed iru database of release 2.1, as DEF, and the layout settings to the floorplan and scan targets."""
 
 import argparse
 import re
@@ -7,12 +7,12 @@ import sys
 from fnmatch import fnmatchcase
 from pathlib import Path
 
-# Targets of the specification and of release 2.0's plan
+# Targets of the specification and of release 2.1's plan
 UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.01
-DIE_AREA_GOAL = 1980000.0
+DIE_AREA_GOAL = 1810000.0
 HALO = 20.0
 CHANNEL = 30.0
 ORIENTATION = {"north": "N", "south": "FS"}
@@ -328,6 +328,8 @@ def main():
           settings.get("signal_layers"))
     check(abs(float(settings.get("macro_halo", 0)) - HALO) <= 2.0, "setting macro_halo", settings.get("macro_halo"))
     check(float(settings.get("macro_channel", 0)) >= CHANNEL, "setting macro_channel", settings.get("macro_channel"))
+    check(0 < float(settings.get("die_area_goal", 0)) <= DIE_AREA_GOAL, "setting die_area_goal",
+          settings.get("die_area_goal"))
 
     # Outline, die area and start utilization
     missing = sorted({part["master"] for design in (start, placed) for part in design["components"].values()} - sizes.keys())
