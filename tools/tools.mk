@@ -81,6 +81,9 @@ endef
 # A failing run prints BENCH FAIL and still exits 0.
 BENCH_SIM_RUN = $(POPPY) sim -nospecify --threads $(THREADS) --timescale 1ns/1ps --top iru_tb
 
+# The bench as BENCH_SIM_RUN runs it, on two threads, for mutant runs that go three side by side
+MUTANT_SIM_RUN = $(POPPY) sim -nospecify --threads 2 --timescale 1ns/1ps --top iru_tb
+
 # One module alone (SPARE_TOP, the register ring by default), synthesized onto the spare cells' types: the
 # netlist first, then the RTL files
 SPARE_CONE_SYNTH = $(GATESYN) tools/spare_cone.tcl
