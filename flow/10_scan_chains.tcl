@@ -107,19 +107,28 @@ proc port_location {name} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::micron}]
 }
 
-# Risers: the core chains' scan_in pins stand in the middle of equal risers that end at the core's east edge
+# Risers: equal bands, one a core chain in the order of their scan_in pins from west to east, as wide as the
+# pins' spacing. The placer leaves the column east of the macro rows, where the pins stand, to the ring's fence
+# and puts no core flop there, so the risers end at the macro rows' east end instead.
 set core_right [expr {double([[$block getCoreArea] xMax]) / $micron}]
+set rows_end 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set rows_end [expr {max($rows_end, double([[$inst getBBox] xMax]) / $micron)}]
+    }
+}
 set pin_x {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     lappend pin_x [list $chain [lindex [port_location "scan_in\[$chain\]"] 0]]
 }
 set pin_x [lsort -real -index 1 $pin_x]
 set riser_width [expr {2.0 * ($core_right - [lindex $pin_x end 1])}]
-set riser_start [expr {$core_right - $core_chains * $riser_width}]
+set riser_start [expr {$rows_end - $core_chains * $riser_width}]
 set riser_of [dict create]
+set riser 0
 foreach item $pin_x {
-    lassign $item chain x
-    dict set riser_of $chain [expr {int(floor(($x - $riser_start) / $riser_width))}]
+    dict set riser_of [lindex $item 0] $riser
+    incr riser
 }
 puts [format "risers from %.2f um, %.2f um wide" $riser_start $riser_width]
 

@@ -21,30 +21,7 @@ if {$antennas} {
     set antennas [check_antennas]
 }
 
-# Sign-off's extraction has left a segment off a net where four segments and a via meet at one point on
-# one layer, so such nets are routed again.
-set junction_check [file join [file dirname [info script]] checks wire_junctions.py]
-set block [ord::get_db_block]
-set rerouted {}
-for {set round 1} {$round <= 3} {incr round} {
-    write_def $::env(BUILD)/14_junctions.def
-    set nets [exec python3 $junction_check $::env(BUILD)/14_junctions.def]
-    file delete $::env(BUILD)/14_junctions.def
-    if {$nets eq ""} {
-        break
-    }
-    global_route -start_incremental
-    foreach name $nets {
-        odb::dbWire_destroy [[$block findNet $name] getWire]
-        lappend rerouted $name
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $::env(BUILD)/14_detail_route_drc.rpt \
-        -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
-}
-if {$nets ne ""} {
-    error "nets with four segments and a via at one point after three rounds: $nets"
-}
+set rerouted [reroute_junctions 14_detail_route]
 set antennas [check_antennas]
 
 set summary $::env(BUILD)/14_detail_route.rpt

@@ -66,9 +66,9 @@ set spare_tie_loads 8
 set spare_share 0.01
 
 # Scan chains. The last chain takes the ring_clk flops, and no chain may end on a synchronizer's first stage.
-# Each chain runs from its scan_in on the north edge down to its scan_out on the south edge: the east end, clear
-# of macros, is cut into one riser a core chain, and the rest of the core into one stripe a core chain, each
-# walked west and back east between the two halves of its riser. Each scan_out leaves through a lock-up latch on
+# Each chain runs from its scan_in on the north edge down to its scan_out on the south edge: the core's east end,
+# up to the macro rows' east end, is cut into one riser a core chain, and the rest of the core into one stripe a
+# core chain, each walked west and back east between the two halves of its riser. Each scan_out leaves through a lock-up latch on
 # the chain's clock, which a mux passes by while scan_en is low.
 set scan_chain_count 8
 set scan_forbidden_ends {*_sync.first_stage* *_reset_sync.stages[[]0[]]*}
@@ -102,6 +102,9 @@ set antenna_margin 30
 
 # Detailed routing
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Hold ECO on the routed database, on extracted wires, to about release 1.4's margin at sign-off
+set eco_hold_margin 0.07
 
 # Each flip-flop with reset has a scan twin of the same drive
 proc scan_twin {master} {
@@ -243,6 +246,32 @@ proc router_violations {path} {
     set count [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
     return $count
+}
+
+# Sign-off's extraction has left a segment off a net where four segments and a via meet at one point on one
+# layer, so such nets are routed again, for at most three rounds. Returns the nets routed again.
+proc reroute_junctions {stage} {
+    set junction_check [file join [file dirname [info script]] checks wire_junctions.py]
+    set block [ord::get_db_block]
+    set rerouted {}
+    for {set round 1} {$round <= 3} {incr round} {
+        write_def $::env(BUILD)/${stage}_junctions.def
+        set nets [exec python3 $junction_check $::env(BUILD)/${stage}_junctions.def]
+        file delete $::env(BUILD)/${stage}_junctions.def
+        if {$nets eq ""} {
+            return $rerouted
+        }
+        global_route -start_incremental
+        foreach name $nets {
+            odb::dbWire_destroy [[$block findNet $name] getWire]
+            lappend rerouted $name
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $::env(BUILD)/${stage}_drc.rpt \
+            -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+            -top_routing_layer [lindex [split $::signal_layers -] 1]
+    }
+    error "nets with four segments and a via at one point after three rounds: $nets"
 }
 
 proc save_stage {name} {
