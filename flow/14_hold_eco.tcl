@@ -2,9 +2,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 
-# Hold repair works on the global routes' estimate, and the routed wires into the SRAMs' data pins come out
-# about 60 ps faster at the fast corner, so those endpoints lose most of the repair's margin. Delay cells go in
-# on the extracted wires here, and only the nets that they touch are routed again.
+# Repair works on the global routes' estimate. The routed wires into the SRAMs' data pins come out about 60 ps
+# faster at the fast corner, so those endpoints lose most of their hold margin, and the butterfly's product
+# paths come out slower. Both are repaired here on the extracted wires, setup first, and only the nets that
+# the repairs touch are routed again.
 open_scenes 14_detail_route {
     extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
     write_spef $::env(BUILD)/14_hold_eco_routed.spef
@@ -18,6 +19,7 @@ set block [ord::get_db_block]
 set before [llength [$block getInsts]]
 remove_fillers
 global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_cells

@@ -103,7 +103,9 @@ set antenna_margin 30
 # Detailed routing
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Hold ECO on the routed database, on extracted wires, to about release 1.4's margin at sign-off
+# ECO on the routed database, on extracted wires: setup to about release 2.0's margin, then hold to about
+# release 1.4's
+set eco_setup_margin 0.3
 set eco_hold_margin 0.07
 
 # Each flip-flop with reset has a scan twin of the same drive
