@@ -109,6 +109,7 @@ $(ECO_SOURCE)/made: $(STAMPS)/source.sum
 	cp tb/iru_tb.sv $(ECO_SOURCE)/tb/
 	sed -n '/^--- a\/tb\/iru_tb.sv$$/,$$p' $(ECO_SOURCE_PATCH) | patch -s -p1 -d $(ECO_SOURCE)
 	python3 model/make_cases.py --release 1.4 --out $(ECO_SOURCE)/tests/cases
+	python3 model/make_cases.py --release 1.4 --out $(ECO_SOURCE)/tests/cases_2_1 kept_edges
 	touch $@
 
 $(STAMPS)/source.sum: FORCE
@@ -210,7 +211,21 @@ $(eval $(call stage,11_clock_tree,$(BUILD)/10_scan_chains.odb $(SDC_FILES)))
 $(eval $(call stage,12_repair_timing,$(BUILD)/11_clock_tree.odb $(SDC_FILES)))
 $(eval $(call stage,13_global_route,$(BUILD)/12_repair_timing.odb $(SDC_FILES)))
 $(eval $(call stage,14_detail_route,$(BUILD)/13_global_route.odb $(SDC_FILES)))
+
+# Release 2.1 mends the hold margin that detailed routing takes from the SRAMs' data pins by an ECO stage on the
+# routed database, from which the final stage starts
+ifeq ($(RELEASE),2.1)
+$(eval $(call stage,14_hold_eco,$(BUILD)/14_detail_route.odb $(SDC_FILES)))
+
+$(BUILD)/15_final.odb: $(STAMPS)/15_final.sum
+	@mkdir -p $(LOGS)
+	SDC=$(SDC_FUNC) ROUTED=14_hold_eco $(PNR_RUN) $(FLOW_DIR)/15_final.tcl 2>&1 | tee $(LOGS)/15_final.log
+
+$(STAMPS)/15_final.sum: $(BUILD)/14_hold_eco.odb $(SDC_FILES) FORCE
+	$(call stamp,$(FLOW_DIR)/15_final.tcl $(FLOW_DIR)/settings.tcl $(BUILD)/14_hold_eco.odb $(SDC_FILES))
+else
 $(eval $(call stage,15_final,$(BUILD)/14_detail_route.odb $(SDC_FILES)))
+endif
 
 # Releases 1.1 and 1.4: the patch on the routed database of the release before, then the same final stage. The
 # scan chains are those of the release patched, and the synthesis of the new RTL is the reference that sign-off
@@ -645,6 +660,40 @@ chain-skew:
 	    test $$? -eq 1 && grep '^FAIL chain skew: fast_1p32V_m40C: no figure for hold ring_in' $(READBACK)/chain_skew_case.log
 	python3 scripts/chain_skew.py $(READBACK)/readback.txt --handoff $(HANDOFF) | tee $(READBACK)/chain_skew.txt
 
+# Cell area of the synthesized netlist by unit, the units of the power breakdown, with each flip-flop also at its
+# scan twin's area. Two kept bad inputs must fail first: the build's netlist without the sorter's clock gate
+# against its counts, and a cell that no unit can own.
+AREA_REPORT = python3 scripts/area_report.py --liberty $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS) --lef $(CELL_LEF)
+AREA_CASE := $(BUILD)/area_case
+AREA_TABLE := $(BUILD)/area_report.rst
+
+.PHONY: area-report area-compare
+area-report: $(BUILD)/1_synth.v
+	@mkdir -p $(AREA_CASE) $(LOGS)
+	sed '/^  sg13g2_lgcp_1 \\u_sequencer\.u_sorter\.u_clock_gate\.u_gate  ($$/,/^  );$$/d' $(BUILD)/1_synth.v \
+	    > $(AREA_CASE)/1_synth.v
+	$(AREA_REPORT) --netlist $(AREA_CASE)/1_synth.v --counts $(BUILD)/1_synth_counts.txt > $(AREA_CASE)/no_gate.txt; \
+	    test $$? -eq 1 && grep -E '^FAIL area report: the netlist differs from $(BUILD)/1_synth_counts.txt in cells \([0-9]+, counts [0-9]+, -1\), .*cell area um2 \([0-9.]+, counts [0-9.]+, -27\.2\)' \
+	    $(AREA_CASE)/no_gate.txt
+	$(AREA_REPORT) --netlist tests/cases/area_unowned_cell.v > $(AREA_CASE)/unowned_cell.txt; \
+	    test $$? -eq 1 && grep '^FAIL area report: tests/cases/area_unowned_cell.v: 1 cells in no unit, first _3_;' \
+	    $(AREA_CASE)/unowned_cell.txt
+	$(AREA_REPORT) --netlist $(BUILD)/1_synth.v --counts $(BUILD)/1_synth_counts.txt \
+	    --title "Cell area of release $(RELEASE) by unit" --source "$(BUILD)/1_synth.v" --out $(AREA_TABLE) \
+	    | tee $(LOGS)/area_report.txt
+	tail -n 1 $(LOGS)/area_report.txt | grep '^AREA PASS'
+
+# Release 2.0's synthesized netlist against release 2.1's, unit by unit
+AREA_BEFORE := build/$(DESIGN)-2.0
+area-compare: $(BUILD)/1_synth.v
+	test "$(RELEASE)" = 2.1
+	$(MAKE) RELEASE=2.0 $(AREA_BEFORE)/1_synth.v
+	$(AREA_REPORT) --netlist $(BUILD)/1_synth.v --counts $(BUILD)/1_synth_counts.txt --label 2.1 \
+	    --compare $(AREA_BEFORE)/1_synth.v --compare-counts $(AREA_BEFORE)/1_synth_counts.txt --compare-label 2.0 \
+	    --title "Cell area of release 2.1 by unit, against release 2.0" --source "$(BUILD)/1_synth.v" \
+	    --out $(BUILD)/area_2_0_against_2_1.rst | tee $(LOGS)/area_compare.txt
+	tail -n 1 $(LOGS)/area_compare.txt | grep '^AREA PASS'
+
 # Feed points of the IR check, where the SoC's TopMetal2 straps cross the block's TopMetal1 straps. The grid is
 # release 1.0's in both releases.
 ifneq ($(NEW_LAYOUT),)
@@ -667,7 +716,8 @@ RELEASE_CHECKS_1.3 := ring-bench bench-test-mode wire-junctions
 RELEASE_CHECKS_1.4 := ring-bench bench-test-mode wire-junctions cases-1.4 eco-case-1.4 spare-cone-1.4 eco-bench-1.4 \
                       eco-timing-1.4
 RELEASE_CHECKS_2.0 := ring-bench bench-test-mode wire-junctions floorplan-cases clock-lead-case chain-skew
-RELEASE_CHECKS_2.1 := ring-bench bench-test-mode wire-junctions floorplan-cases clock-lead-case chain-skew
+RELEASE_CHECKS_2.1 := ring-bench bench-test-mode wire-junctions floorplan-cases clock-lead-case chain-skew area-report \
+                      area-compare port-compare changed-mutants
 RELEASE_CHECKS := $(RELEASE_CHECKS_$(RELEASE))
 AFTER_SIGNOFF_1.1 := power-breakdown idle-power
 AFTER_SIGNOFF_1.2 := power-breakdown idle-power
@@ -939,6 +989,104 @@ bench-test-mode: $(SOURCE_MADE)
 	    | tee $(TEST_MODE_DIR)/test_mode.log
 	test "$$(tail -1 $(TEST_MODE_DIR)/test_mode.log)" = "BENCH PASS"
 
+# Release 2.1 against release 2.0 at the ports. Release 2.1's first inverse stage zeroes the bins left out
+# where release 2.0 scattered the kept ones, and it must still issue in the same cycle. Every bench run of
+# design_2_1.json and the kept-set run go through both releases' RTL with the port trace bound into the dut,
+# and every output port must agree at every edge of clk and ring_clk. Two kept bad inputs must fail
+# first: an engine that issues the first inverse stage one cycle early, which only the ports show, and one that
+# issues it without waiting for the sorter, which fires lookup_after_settling and fails the kept-set run.
+# A bench run gets no faster on more threads, so each simulation takes one and PORT_JOBS of them run at once.
+PORT_DIR := $(VERIF)/ports
+PORT_JOBS := $(THREADS)
+PORT_TRACE := tests/iru_port_trace.sv
+PORT_EARLY_CASE := tests/cases/first_inverse_one_cycle_early.patch
+PORT_UNSETTLED_CASE := tests/cases/first_inverse_unsettled.patch
+PORT_EDGES = +test=kept_edges,+cases=$(ECO_SOURCE)/tests/cases_2_1
+PORT_RUNS = $(BENCH_RUNS) $(PORT_EDGES)
+PORT_COMPARE = python3 scripts/port_compare.py
+RTL_FILES_2.0 = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_2_0.json"))["files"]))')
+PORT_EARLY_MISS := ^FAIL first difference, .*: clk edge 15962 \(fall at 51078\.400 ns\): out_valid 0 against 1
+PORT_UNSETTLED_MISS := MISMATCH chirp 0 sample 110: got 037f05a8 last 0 repaired 1 overflow 0, expected 012905a3 last 0 repaired 1 overflow 0
+
+# One bench run with the trace bound in: RTL files, the run's arguments, and the stem of its trace and log
+define port_run
+$(BENCH_SIM_RUN) $(XCHECK_MODELS) $(1) $(BENCH_FILES) $(PORT_TRACE) $(2) +period_ns=$(CLK_PERIOD) \
+    +port_trace=$(3).trace > $(3).log 2>&1
+endef
+
+define port_engine
+$(patsubst $(RTL_DIR)/iru_fft_engine.sv,$(PORT_DIR)/$(1)/iru_fft_engine.sv,$(RTL_FILES))
+endef
+
+.PHONY: port-compare
+port-compare: THREADS := 1
+port-compare: $(SOURCE_MADE)
+	test "$(RELEASE)" = 2.1
+	$(MAKE) RELEASE=2.0 source
+	diff -r $(ECO_SOURCE)/tests/cases build/$(DESIGN)-2.0/src/tests/cases
+	rm -rf $(PORT_DIR)
+	mkdir -p $(PORT_DIR)/early $(PORT_DIR)/unsettled
+	$(call port_run,$(RTL_FILES_2.0),$(subst $(comma), ,$(PORT_EDGES)),$(PORT_DIR)/kept_edges-2.0)
+	tail -n 1 $(PORT_DIR)/kept_edges-2.0.log | grep -x 'BENCH PASS'
+	cp $(RTL_DIR)/iru_fft_engine.sv $(PORT_DIR)/early/
+	patch -s -p1 -d $(PORT_DIR)/early < $(PORT_EARLY_CASE)
+	$(call port_run,$(call port_engine,early),$(subst $(comma), ,$(PORT_EDGES)),$(PORT_DIR)/early/kept_edges)
+	tail -n 1 $(PORT_DIR)/early/kept_edges.log | grep -x 'BENCH PASS'
+	$(PORT_COMPARE) $(PORT_DIR)/kept_edges-2.0.trace $(PORT_DIR)/early/kept_edges.trace > $(PORT_DIR)/early/compare.txt; \
+	    test $$? -eq 1 && grep -E '$(PORT_EARLY_MISS)' $(PORT_DIR)/early/compare.txt
+	cp $(RTL_DIR)/iru_fft_engine.sv $(PORT_DIR)/unsettled/
+	patch -s -p1 -d $(PORT_DIR)/unsettled < $(PORT_UNSETTLED_CASE)
+	$(call port_run,$(call port_engine,unsettled),$(subst $(comma), ,$(PORT_EDGES)),$(PORT_DIR)/unsettled/kept_edges); \
+	    test $$? -eq 1 && grep -m1 'u_sorter\.lookup_after_settling' $(PORT_DIR)/unsettled/kept_edges.log
+	grep -xF '$(PORT_UNSETTLED_MISS)' $(PORT_DIR)/unsettled/kept_edges.log
+	tail -n 1 $(PORT_DIR)/unsettled/kept_edges.log | grep -x 'BENCH FAIL'
+	$(PORT_COMPARE) $(PORT_DIR)/kept_edges-2.0.trace $(PORT_DIR)/unsettled/kept_edges.trace > $(PORT_DIR)/unsettled/compare.txt; \
+	    test $$? -eq 1 && grep '^FAIL first difference' $(PORT_DIR)/unsettled/compare.txt
+	for run in $(PORT_RUNS); do \
+	    name=$$(echo $$run | sed "s/,+cases=[^,]*//" | tr -d + | tr =, -_); \
+	    for release in 2.0 2.1; do \
+	        files="$(RTL_FILES)"; if [ $$release = 2.0 ]; then files="$(RTL_FILES_2.0)"; fi; \
+	        stem=$(PORT_DIR)/$$name-$$release; \
+	        { $(call port_run,$$files,$${run//$(comma)/ },$$stem); echo $$? > $$stem.status; } & \
+	        while [ $$(jobs -rp | wc -l) -ge $(PORT_JOBS) ]; do wait -n; done; \
+	    done; \
+	done; \
+	wait
+	failed=0; \
+	for run in $(PORT_RUNS); do \
+	    name=$$(echo $$run | sed "s/,+cases=[^,]*//" | tr -d + | tr =, -_); \
+	    for release in 2.0 2.1; do \
+	        stem=$(PORT_DIR)/$$name-$$release; \
+	        if [ "$$(cat $$stem.status)" != 0 ] || [ "$$(tail -n 1 $$stem.log)" != "BENCH PASS" ]; then \
+	            echo "$$name on release $$release: $$(tail -n 1 $$stem.log), exit $$(cat $$stem.status)"; failed=1; \
+	        fi; \
+	    done; \
+	    result=$$($(PORT_COMPARE) $(PORT_DIR)/$$name-2.0.trace $(PORT_DIR)/$$name-2.1.trace); \
+	    echo "$$name: $$result" | tee -a $(PORT_DIR)/compare.txt; \
+	    [[ "$$result" == PASS* ]] || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Targeted mutants of release 2.1's changed sorter and engine control, over every bench run of design_2_1.json
+# and the kept-set run.
+# The kept bad input, an equivalent mutant of the kept-set lookup, must survive and fail the check first.
+CHANGED_MUTANTS_DIR := $(VERIF)/changed_mutants
+CHANGED_MUTANTS_CASE := tests/cases/mutants_2_1_equivalent.tsv
+CHANGED_MUTANTS = python3 scripts/changed_mutants.py --simulator "$(MUTANT_SIM_RUN)" --jobs 3 \
+    --rtl $(RTL_DIR) --files $(RTL_FILES) --models $(XCHECK_MODELS) --bench $(BENCH_FILES) \
+    --runs $(BENCH_RUNS) $(PORT_EDGES) --period-ns $(CLK_PERIOD)
+
+.PHONY: changed-mutants
+changed-mutants: $(SOURCE_MADE)
+	test "$(RELEASE)" = 2.1
+	rm -rf $(CHANGED_MUTANTS_DIR)
+	mkdir -p $(CHANGED_MUTANTS_DIR)
+	$(CHANGED_MUTANTS) --mutants $(CHANGED_MUTANTS_CASE) --out $(CHANGED_MUTANTS_DIR)/case > $(CHANGED_MUTANTS_DIR)/case.log 2>&1; \
+	    test $$? -eq 1 && grep '^lookup_held_valid_ignored  *survived' $(CHANGED_MUTANTS_DIR)/case.log \
+	    && tail -1 $(CHANGED_MUTANTS_DIR)/case.log | grep '^MUTANTS FAIL 0 of 1 caught, 1 survived'
+	$(CHANGED_MUTANTS) --mutants tests/mutants_2_1.tsv --out $(CHANGED_MUTANTS_DIR)/list 2>&1 | tee $(CHANGED_MUTANTS_DIR)/list.log
+	tail -1 $(CHANGED_MUTANTS_DIR)/list.log | grep '^MUTANTS PASS'
+
 # Equivalence of the netlist after global placement with the RTL
 $(BUILD)/7_global_place.v: $(BUILD)/7_global_place.odb
 	$(PNR_NETLIST)
@@ -949,7 +1097,8 @@ equivalence-placed: $(BUILD)/7_global_place.v $(BUILD)/1_synth.v $(SOURCE_MADE)
 
 # Landing check. Every step runs in this order even after a failure, and any failure fails the whole.
 ci:
-	$(MAKE) -k ci-model ci-source ring-bench $(if $(filter 1.3 1.4 2.0 2.1,$(RELEASE)),bench-test-mode) ci-flow equivalence-placed ci-early
+	$(MAKE) -k ci-model ci-source ring-bench $(if $(filter 1.3 1.4 2.0 2.1,$(RELEASE)),bench-test-mode) \
+	    $(if $(filter 2.1,$(RELEASE)),area-report port-compare) ci-flow equivalence-placed ci-early
 
 ci-model:
 	python3 -m pytest -q model

@@ -20,6 +20,7 @@ from iru_model import (
     RING_FIELDS,
     RING_RESET,
     IruModel,
+    blank_mask,
     forward,
     join_sample,
     magnitude,
@@ -773,21 +774,168 @@ def reset_race(k_max, release):
     return run
 
 
+# Edges of the kept set. The last forward stage writes butterfly j to storage
+# positions 2j and 2j + 1, so bins 255 and 511 reach the sorter last and bins
+# 0 and 256 first. Each chirp puts its strongest bin in the last pair and the
+# bin at rank K, the strongest one left out, in the first pair. A lookup of
+# the kept set made before the sorter has settled then still finds that bin
+# among the first K. The tones' phases are quarter turns, so that a bin's
+# magnitude is its amplitude, and the floor alone sets the threshold, so that
+# only the two bursts at full-scale corners are hits.
+EDGE_PLAN = ((4, 255, 0), (4, 511, 256), (None, 511, 0), (None, 255, 256))  # K (None for K_MAX), strongest, rank K
+EDGE_TOP = 1200.0
+EDGE_SETTINGS = dict(threshold_multiple=0, threshold_floor=32000, guard=0, iterations=1)
+PAIR_PARTNER = {0: 256, 256: 0, 255: 511, 511: 255}
+
+
+def edge_chirp(rng, count, strongest, edge):
+    """The strongest tone at bin strongest, count - 1 tones below it, bin edge next, and weaker tones after."""
+    free = np.setdiff1d(np.arange(1, POINTS - 1), [255, 256])
+    middle = rng.choice(free, count + 2, replace=False)
+    levels = [(strongest, 1.0), (edge, 0.5), (PAIR_PARTNER[strongest], 0.2), (PAIR_PARTNER[edge], 0.2)]
+    levels += list(zip(middle[:count - 1].tolist(), np.linspace(0.9, 0.55, count - 1)))
+    levels += list(zip(middle[count - 1:].tolist(), (0.35, 0.3, 0.25)))
+    tones = [(float(bin_index), EDGE_TOP * level, np.pi / 2 * int(rng.integers(4))) for bin_index, level in levels]
+    signal = beat_signal(rng, tones, noise=0.0)
+    for start in rng.choice(np.arange(20, 490, 10), 2, replace=False):
+        signal[start:start + 2] = rng.choice([-1, 1], 2) * 32000 + 1j * rng.choice([-1, 1], 2) * 32000
+    return to_words(signal)
+
+
+def ranked_at_edges(chirp, count, strongest, edge):
+    """Bin strongest first and bin edge at rank count, in the last and the first pair of the last forward stage."""
+    positions = strongest_positions(*forward(*chirp.stored), count + 1)
+    first, cut = int(positions[0]), int(positions[count])
+    return first // 2 == 255 and cut // 2 == 0 and (BITREV[first], BITREV[cut]) == (strongest, edge)
+
+
+# Magnitude bit 15 of the sort key. A bin of magnitude m at or above 32768
+# ranks as m - 32768 if that bit is lost, so K weaker tones between m - 32768
+# and 32768 push it out of the kept set. The strong tone sits on an odd
+# eighth turn, where |re| + |im| is largest for its amplitude, and its
+# amplitude is stepped until its bin in the blanked chirp reaches the
+# planned magnitude. The weaker tones share what the strong tone leaves of
+# MAGNITUDE_PEAK, which keeps every sample below full scale, so neither the
+# input nor a forward stage clamps. The floor is above every tone sample and
+# below the two bursts.
+MAGNITUDE_PLAN = ((4, 34000), (None, 32768))  # K (None for K_MAX), least magnitude of the strong bin
+MAGNITUDE_PEAK = 32400.0
+MAGNITUDE_SETTINGS = dict(threshold_multiple=0, threshold_floor=60000, guard=0, iterations=1)
+KEY_BIT_15 = 1 << 15
+
+
+def magnitude_chirp(rng, count, least):
+    """A strong tone whose bin reaches magnitude least and count weaker tones, with two bursts.
+
+    Returns the words and the tones' bins, the strong one first.
+    """
+    bins = rng.choice(POINTS, count + 1, replace=False)
+    weak = (MAGNITUDE_PEAK - least / np.sqrt(2)) / count
+    tones = [(float(bin_index), weak, np.pi / 2 * int(rng.integers(4))) for bin_index in bins[1:]]
+    signal = beat_signal(rng, tones, noise=0.0)
+    strong = np.exp(1j * (2 * np.pi * bins[0] * SAMPLES / POINTS + np.pi / 4 + np.pi / 2 * int(rng.integers(4))))
+    gap = np.zeros(POINTS, dtype=bool)
+    for start in rng.choice(np.arange(20, 490, 10), 2, replace=False):
+        gap[start:start + 2] = True
+    corners = rng.choice([-1, 1], size=(2, 4)) * 32000
+    for amplitude in np.arange(least / np.sqrt(2), least / np.sqrt(2) + 600, 2.0):
+        stored = np.where(gap, 0, np.round(signal + amplitude * strong))
+        bins_re, bins_im = forward(stored.real.astype(np.int64), stored.imag.astype(np.int64))
+        if magnitude(bins_re[BITREV[bins[0]]], bins_im[BITREV[bins[0]]]) >= least:
+            signal += amplitude * strong
+            signal[gap] = corners[0] + 1j * corners[1]
+            return to_words(signal), bins.tolist()
+    raise RuntimeError(f"no amplitude takes bin {bins[0]} to {least}")
+
+
+def ranked(chirp, without_bit_15=False):
+    """Storage positions of the forward result, strongest first, and their magnitudes.
+
+    With without_bit_15, the order is that of a key whose magnitude bit 15 is stuck at zero.
+    """
+    bins_re, bins_im = forward(*chirp.stored)
+    strength = np.abs(bins_re) + np.abs(bins_im)
+    key = strength & ~KEY_BIT_15 if without_bit_15 else strength
+    return np.lexsort((BITREV, -key)), strength
+
+
+def above_bit_15(chirp, bins, least):
+    """The strong bin first, with bit 15 of its magnitude set, and every weaker tone above m - 32768 and below 32768."""
+    order, strength = ranked(chirp)
+    top = strength[BITREV[bins[0]]]
+    weaker = strength[BITREV[bins[1:]]]
+    return (BITREV[order[0]] == bins[0] and max(least, KEY_BIT_15) <= top < 2 * KEY_BIT_15
+            and np.all((weaker > top - KEY_BIT_15) & (weaker < KEY_BIT_15)))
+
+
+def left_out_without_bit_15(chirp, count, strong_bin):
+    kept = BITREV[ranked(chirp)[0][:count]]
+    kept_without = BITREV[ranked(chirp, without_bit_15=True)[0][:count]]
+    return strong_bin in kept and strong_bin not in kept_without
+
+
+def unclamped(chirp):
+    """No sample outside the gaps at full scale, and no forward stage past Q1.15."""
+    outside = ~blank_mask(np.array(chirp.hits), chirp.guard, chirp.length)
+    real, imag = np.array([split_sample(word) for word in chirp.samples]).T
+    return np.all(np.maximum(np.abs(real), np.abs(imag))[outside] < 32767) and forward_peak(chirp) <= 32767
+
+
+def kept_edges(k_max, release):
+    run = Run("kept_edges", 1212, release)
+    edges = [(k_max if count is None else count, strongest, edge) for count, strongest, edge in EDGE_PLAN]
+    for count, strongest, edge in edges:
+        run.settings(**EDGE_SETTINGS, k0=count)
+        run.send(edge_chirp(run.rng, count, strongest, edge))
+
+    # Strong bins against magnitude bit 15 of the key. They follow the edge
+    # chirps so that those chirps' records, and the findings pinned on them,
+    # stay as they are.
+    strong = []
+    for count, least in MAGNITUDE_PLAN:
+        count = k_max if count is None else count
+        run.settings(**MAGNITUDE_SETTINGS, k0=count)
+        words, bins = magnitude_chirp(run.rng, count, least)
+        run.send(words)
+        strong.append((count, bins, least))
+
+    counts = [count for count, _, _ in edges] + [count for count, _, _ in strong]
+    run.check("K of 4 and K_MAX", lambda chirps: [c.counts for c in chirps] == [[count] for count in counts])
+    run.check("two gaps of two samples, repaired",
+              lambda chirps: all(len(c.gaps) == 2 and all(final - first == 1 for first, final in c.gaps)
+                                 and c.repaired_samples == 4 and not c.flagged for c in chirps))
+    run.check("strongest bin in the last pair, rank K in the first",
+              lambda chirps: all(ranked_at_edges(c, *entry) for c, entry in zip(chirps[:len(edges)], edges)))
+    run.check("no clamp in the input or a forward stage of the strong chirps",
+              lambda chirps: all(unclamped(c) for c in chirps[len(edges):]))
+    run.check("strong bin at or above 32768, K weaker tones between m - 32768 and 32768",
+              lambda chirps: all(above_bit_15(c, bins, least)
+                                 for c, (_, bins, least) in zip(chirps[len(edges):], strong)))
+    run.check("without key bit 15 the strong bin leaves the kept set",
+              lambda chirps: all(left_out_without_bit_15(c, count, bins[0])
+                                 for c, (count, bins, _) in zip(chirps[len(edges):], strong)))
+    return run
+
+
 RUNS = [workload, backpressure, fast_input, framing, ring, reset_core, reset_ring, detector, arithmetic, settings,
         reset_race]
+
+# Runs written only when named, in a case folder of their own
+NAMED_RUNS = [kept_edges]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("runs", nargs="*", help="runs to write (all by default)")
+    parser.add_argument("runs", nargs="*",
+                        help=f"runs to write (all but {', '.join(build.__name__ for build in NAMED_RUNS)} by default)")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--release", choices=sorted(FLAG_RULES), default=DEFAULT_RELEASE,
                         help=f"release whose out_repaired rule the cases follow ({DEFAULT_RELEASE} by default)")
     arguments = parser.parse_args()
 
     k_max = read_k_max(ROOT / "rtl" / "iru.sv")
-    selected = [build for build in RUNS if not arguments.runs or build.__name__ in arguments.runs]
-    unknown = set(arguments.runs) - {build.__name__ for build in RUNS}
+    selected = [build for build in RUNS + NAMED_RUNS if build.__name__ in arguments.runs] if arguments.runs else RUNS
+    unknown = set(arguments.runs) - {build.__name__ for build in RUNS + NAMED_RUNS}
     if unknown:
         sys.exit(f"error: unknown runs {', '.join(sorted(unknown))}")
     arguments.out.mkdir(parents=True, exist_ok=True)

@@ -15,6 +15,7 @@ from iru_model import (
     join_sample,
     keep_strongest,
     magnitude,
+    repair,
     ring_pack,
     rne_sat,
     split_sample,
@@ -356,12 +357,46 @@ def test_sample_split():
 # Cases
 
 @pytest.mark.parametrize("release", ["1.3", "1.4"])
-@pytest.mark.parametrize("build", make_cases.RUNS, ids=lambda build: build.__name__)
+@pytest.mark.parametrize("build", make_cases.RUNS + make_cases.NAMED_RUNS, ids=lambda build: build.__name__)
 def test_case_runs_cover_their_rows(build, release):
     run = build(24, release)
     _, chirps = make_cases.play(run, 24)
     failed = [description for description, test in run.checks if not test(chirps)]
     assert failed == []
+
+
+@pytest.mark.parametrize("k_max", [4, 17, 24])
+def test_kept_edges_one_bin_too_many(k_max):
+    """Keeping the bin at rank K as well, as a lookup before the sorter has settled does, changes every chirp."""
+    run = make_cases.kept_edges(k_max, "1.4")
+    _, chirps = make_cases.play(run, k_max)
+    assert [description for description, test in run.checks if not test(chirps)] == []
+    for chirp in chirps:
+        gap = np.array([sample[2] == 1 for sample in chirp.output])
+        kept = np.stack(repair(*chirp.stored, gap, chirp.counts))
+        wider = np.stack(repair(*chirp.stored, gap, [count + 1 for count in chirp.counts]))
+        assert np.any(kept[:, gap] != wider[:, gap])
+
+
+@pytest.mark.parametrize("k_max", [4, 17, 24])
+def test_kept_edges_key_bit_15(k_max):
+    """A sort key without magnitude bit 15 repairs the strong chirps differently and the edge chirps alike."""
+    run = make_cases.kept_edges(k_max, "1.4")
+    _, chirps = make_cases.play(run, k_max)
+    changed = []
+    for chirp in chirps:
+        assert len(chirp.counts) == 1
+        gap = np.array([sample[2] == 1 for sample in chirp.output])
+        bins_re, bins_im = forward(*chirp.stored)
+        kept = make_cases.ranked(chirp, without_bit_15=True)[0][:chirp.counts[0]]
+        kept_re = np.zeros(POINTS, dtype=np.int64)
+        kept_im = np.zeros(POINTS, dtype=np.int64)
+        kept_re[kept] = bins_re[kept]
+        kept_im[kept] = bins_im[kept]
+        result = np.stack(inverse(kept_re, kept_im))
+        output = np.array([split_sample(sample[0]) for sample in chirp.output]).T
+        changed.append(bool(np.any(result[:, gap] != output[:, gap])))
+    assert changed == [False] * len(make_cases.EDGE_PLAN) + [True] * len(make_cases.MAGNITUDE_PLAN)
 
 
 @pytest.mark.parametrize("release, flagged", [("1.3", 0), ("1.4", 6)])
