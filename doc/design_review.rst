@@ -455,3 +455,115 @@ No RTL change was made: the derivative is release 1.4's RTL, synthesized afresh.
      - Open: the hops are wires of the 25 MHz shift and ring paths, repaired for slew and timed in
        both modes; pulling flops into the corners was not tried.
      - sign-off's ``slack`` and ``electrical`` checks in ``shift``; ``make scan-shift``
+
+Release 2.1, area recovery of the 2:1 derivative
+------------------------------------------------
+
+The plan of release 2.1 (*Viborg-IRU architecture plan*, Release 2.1 plan: area recovery of the 2:1
+derivative) was read, by reading only, against the sorter, the sorting element, the engine's sort stage,
+scatter and turnarounds, the floorplan's sizing and the release 2.0 records before the work began. That
+reading gave A1, A2 and the lesser points L4 to L6, each fixed in the plan (*Viborg-IRU design review of the
+architecture plan*, Review of the release 2.1 plan). H1 to H5 come from release 2.1's own work: its first
+layouts, its sign-off runs and its targeted mutants. H2 is a weakness that stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Without the scatter, the first inverse stage would issue in the cycle after the last forward
+       write, while element k settles only k + 2 cycles after the last pair entered. With K of 4, bin 511
+       the strongest in the last pair and bin 0 fifth, the lookup would still find bin 0 in element 3 and
+       keep five bins. Dropping the wait would also move every port 72 cycles earlier at the reset
+       settings.
+     - high
+     - The first inverse stage issues once the sorter has announced rank K - 1, K + 2 cycles after the
+       last forward write as in release 2.0 (at once for K of 0). The sorter's clock stays on and its
+       indices as they settled until the first inverse stage hands over. The lookup sits in the read
+       pipeline two cycles after issue, four cycles after element K - 1 settles. The sorter asserts that
+       no lookup comes while a counted element still has a bin coming in or holds none
+       (``lookup_after_settling``), and the engine that the first inverse stage issues only after rank
+       K - 1 (``lookup_after_kept_ranks``).
+     - the model case ``kept_edges`` (strongest bin in the last pair, bin 0 or 256 at rank K, with K of 4
+       and 17) as an extra bench of ``iru-2.1``; ``make port-compare`` (every output port against release
+       2.0's at every edge on the 12 bench runs and ``kept_edges``) and its two bad inputs, an engine one
+       cycle early, which only the ports show (``FAIL first difference``, clk edge 15962), and one without
+       the wait, which fires ``lookup_after_settling`` and mismatches on chirp 0
+   * - A2
+     - By the floorplan script's sizing, 523,000 um2 of cells give 1,800,253 um2 at 52% but 1,843,430 um2
+       at 51%, and the project's settings kept the die bound at 1,980,000 um2, so the floorplan stage and
+       its check would pass a die over 1,810,000 um2.
+     - high
+     - The die is sized at 52%. The bound of 1,810,000 um2 is in release 2.1's settings, the floorplan
+       stage stops on a larger die, and the floorplan check holds the die and the setting to it. The stage
+       reports the largest cell area whose rounded die stays within the bound (523,457 um2 with scan).
+     - floorplan check (``die area``, ``setting die_area_goal``) in ``make ci RELEASE=2.1`` and ``make
+       signoff-floorplan``; its bad input, a die 10% wider (``FAIL die area 1,810,626 um2``, ``make
+       floorplan-cases``); sign-off's ``goals`` check (``die_area_um2`` at most 1,810,000)
+   * - L4
+     - Hold delay cells could look like a lever of the area recovery.
+     - low
+     - They are not one: they come after the clock tree, so neither the synthesis figure nor the die
+       sizing counts them, and removing them would spend the fast corner's hold margin.
+     - the area report by unit from the synthesized netlist (``make area-report``), which has no delay
+       cell
+   * - L5
+     - Releases 1.3, 1.4 and 2.0 build from ``rtl/`` (1.4 and 2.0 through release 1.4's patch, whose hunk
+       lies beside the scatter), so changing ``rtl/`` would change their rebuilt layouts.
+     - medium
+     - Release 2.1's RTL is its own copy under ``rtl_2_1/`` with release 1.4's change in it, and its bench
+       copy takes only the testbench's part of the patch. Release 2.0's flow and checks are kept under
+       ``releases/2.0``.
+     - a clean rebuild of release 2.0 from its copy (final DEF byte for byte the released one); the
+       re-check of releases 1.0 to 2.0 on one clean checkout with their record checks
+   * - L6
+     - The first synthesis's sizing rule for ``K_MAX`` could be read as applying to an area recovery.
+     - low
+     - ``K_MAX`` stays 17, since it is part of the function at the ports (K above it acts as 17).
+     - sign-off's ``design`` and ``bench`` checks (iteration 4,754 cycles); ``make port-compare``
+   * - H1
+     - With ``kept_edges`` as a thirteenth run of the design's bench, sign-off's ``design`` check failed
+       (``bench/runs: 13 runs (at most 12)``).
+     - low
+     - ``kept_edges`` runs as an extra bench of ``iru-2.1`` (for coverage and mutants) and in the
+       project's own port comparison and targeted mutants, which a release run does not drop.
+     - sign-off's ``design`` check; ``make port-compare``; ``make changed-mutants``
+   * - H2
+     - With the risers ending at the core's east edge, as in release 2.0, the column east of the macro
+       rows, 136 um wide with the ring's fence in it, held no core flop beyond x 1,722 um, so the middle
+       chains ran from their pins to their stripes in one hop (up to 822 um in and 830 um out).
+     - low
+     - The risers end at the macro rows' east end, where the core flops stop, one a chain in the order of
+       their pins. The core chains now start 298 to 311 um from ``scan_in`` and end 301 to 365 um from
+       ``scan_out``, against 157 to 213 um and 172 to 312 um in release 2.0; chain 7 ends 218 um from
+       ``scan_out[7]`` (2.0: 389 um). Open: the pins stand at least 48 um east of the nearest riser.
+     - the scan chain report in the record; sign-off's ``slack`` and ``electrical`` checks in ``shift``;
+       ``make scan-shift``
+   * - H3
+     - On the routed wires the fast corner's hold into the SRAMs' data pins came out about 60 ps below the
+       repair's estimate, +0.032 ns at sign-off against release 2.0's +0.036 ns, and the butterfly's
+       product paths about 0.1 ns slower than on the global routes.
+     - medium
+     - A scripted ECO stage on the routed database (``flow/14_hold_eco.tcl``) extracts the wires,
+       repairs setup to 0.3 ns and then hold to 0.07 ns, and routes the touched nets again.
+     - the ECO stage's report and the final stage's figures; sign-off's ``slack`` check
+   * - H4
+     - The targeted mutant with bit 15 of the sort key stuck at 0 survived every run, since no case had a
+       forward bin of magnitude 32,768 or more against weaker kept bins.
+     - medium
+     - ``kept_edges`` has two more chirps with such a bin (34,000 with K of 4, 32,769 with K of 17), and
+       the model checks that a key without bit 15 changes their kept sets.
+     - ``make changed-mutants`` (27 of 27 caught) and its bad input, an equivalent mutant, which must
+       survive
+   * - H5
+     - The stage geometry registers' implicit else cannot be reached, since their clock is gated by
+       start or stage_end. With the scatter gone the branch count fell, so this one branch, which release
+       2.0 also leaves, took branch coverage from 99.8% to 99.6%.
+     - low
+     - The branch is excluded in ``iru-2.1`` with its reason.
+     - sign-off's ``coverage`` check

@@ -5,6 +5,12 @@ This document gives what is seen at the ports of ``iru`` and in its register
 ring, fully enough to verify the block from. The arithmetic of the repair is in
 *Viborg-IRU specification*.
 
+Releases 2.0 and 2.1, the 2:1 derivatives, have the same ports and behaviour.
+Release 2.1 changes the sorting chain and the engine's first inverse stage
+inside the block only: every output port carries the same value at every clock
+edge as in release 2.0 for the same inputs, which ``make port-compare
+RELEASE=2.1`` checks on every bench run.
+
 Parameter
 ---------
 

@@ -658,3 +658,28 @@ kept under ``releases/1.3``. ``runs/release_2_0.rst`` records the derivative,
 and *Viborg-IRU integration notes* (Release 2.0) gives its pins, chaining and
 figures.
 
+Release 2.1 is release 2.0 with its standard-cell area recovered, in a
+smaller 2:1 die sized the same way (1,814.40 x 907.20 um, 1,646,024 um2 at 52%
+start utilization). Its RTL is its own copy under ``rtl_2_1/``, and releases
+1.3, 1.4 and 2.0 still build from ``rtl/``. The sorting chain keeps magnitude
+and index only, 26-bit bins and 81 flip-flops an element in place of 177, so
+the kept bins' sample words are no longer carried to a scatter. The last
+forward stage writes its results into pair Q as every other stage does, and
+the first inverse stage reads them with every operand whose bin is not among
+the first ``K_t`` ranks selected from nothing, so that it enters the
+butterfly as zero. The kept set is looked up by bin position. Butterfly ``j``
+of the first inverse stage holds storage positions ``2j`` and ``2j+1``, which
+are bins ``{0, bitrev8(j)}`` and ``{1, bitrev8(j)}``, and the engine compares
+``bitrev8(j)`` with the held indices of the first ``K_t`` elements in the
+cycle before the operands are registered, beside the banks' registered data.
+The first inverse stage still issues ``K_t + 2`` cycles after the last
+forward write (at once for ``K_t = 0``), once the sorter has announced rank
+``K_t - 1``, so an iteration stays ``4,737 + K_t`` cycles (4,754 at ``K_MAX``
+= 17) and every port carries the same values in the same cycles as in release
+2.0. The sorter's clock stays on, and its indices stay as they settled, until
+the first inverse stage hands over. Ties, rounding, saturation, the gap merge,
+``K_t = 0``, ``iterations = 0``, flagged chirps, resets, test mode and
+back-pressure are unchanged. ``runs/release_2_1.rst`` records the release,
+and *Viborg-IRU integration notes* (Release 2.1) gives what changed for the
+SoC.
+

@@ -473,6 +473,42 @@ them by: sign-off's ``equiv`` and ``rtl`` hold ``scan_en`` and ``scan_mode`` at
 latches by name. Their behaviour in shift rests on the scan-shift bench in
 zero-delay simulation and on sign-off's ``shift`` timing.
 
+Release 2.1, area recovery of the 2:1 derivative
+------------------------------------------------
+
+Release 2.1 runs release 1.4's bench copy and cases on its own RTL (``rtl_2_1/``), whose sorter keeps
+magnitude and index only and whose first inverse stage zeroes every bin outside the kept set. The locked
+bench compares the outputs with the model bit for bit, but it does not compare their cycles, and no case
+of release 1.4 puts a kept bin where a late sorter would show. Release 2.1 therefore adds:
+
+* the model case ``kept_edges``, written by ``model/make_cases.py`` into a case folder of its own
+  (``build/iru-2.1/src/tests/cases_2_1``). Its first four chirps put the strongest bin of the first forward
+  pass in the last pair (bin 255 or 511) and bin 0 or 256 at rank K, with K of 4 and with K at ``K_MAX``;
+  its last two put a forward bin of magnitude 32,768 or more against K weaker bins, so that the sort key's
+  bit 15 decides the kept set. The model checks each of these itself. Sign-off takes at most 12 bench runs,
+  so the case runs as an extra bench of ``iru-2.1`` and in the two checks below;
+* ``make port-compare``, which runs every bench run and ``kept_edges`` on release 2.0's RTL and on release
+  2.1's with a monitor bound into ``iru`` (``tests/iru_port_trace.sv``), and requires every output port to
+  carry the same value at every edge of ``clk`` and ``ring_clk`` (``scripts/port_compare.py``). Two bad
+  copies of the engine must fail first: one that issues the first inverse stage one cycle early, whose data
+  stay right because the lookup comes two cycles after issue, so only the ports show it, and one that issues
+  it without waiting for the sorter, which fires the assertion below and mismatches on chirp 0;
+* the assertions ``lookup_after_settling`` in the sorter (no lookup while a counted element has a bin
+  coming in or holds none, that is before element K - 1 has settled) and ``lookup_after_kept_ranks`` in the
+  engine (the first inverse stage issues only after rank K - 1 has been announced);
+* ``make changed-mutants``, 27 targeted mutants of the changed sorter and engine control
+  (``tests/mutants_2_1.tsv``: the lookup's compare, lanes and rank count, the operands' selects, the
+  settling wait, the sorter's clear and active, the rank counter, the key and the last forward stage's
+  writes), each of which a bench run or ``kept_edges`` must catch, after an equivalent mutant of the lookup
+  has survived and failed the check. Eleven are caught by the assertions alone and the rest by mismatches;
+* ``make area-report`` and ``make area-compare``, the cell area by unit from the synthesized netlist,
+  after two bad inputs have failed (the netlist without one clock gate against its counts, and a cell that
+  no unit owns).
+
+The floorplan check and its bad inputs, the scan-shift benches, the clock tree stage's bad input, the
+hand-off read-back and the chain-skew figures are release 2.0's, run on release 2.1's layout; the wide die
+of the floorplan case is 10% wider, since a die 5% wider still meets release 2.1's bound.
+
 Interface corrected by a run
 ----------------------------
 
