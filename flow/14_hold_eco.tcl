@@ -15,13 +15,28 @@ set summary $::env(BUILD)/14_hold_eco.rpt
 tee -file $summary [list puts "before the ECO, on extracted wires"]
 report_scenes $summary
 
-set block [ord::get_db_block]
-set before [llength [$block getInsts]]
+set before [llength [[ord::get_db_block] getInsts]]
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# ring_in meets the ring_out of the instance above by a straight wire, so the delay from the pin to the ring's
+# first register sets how much later this instance's ring_clk may come than that one's. A delay cell behind
+# the pin's buffer keeps the figure at least release 2.0's in the smaller die, whose ring_clk tree is later.
+set block [ord::get_db_block]
+set port_buffer NULL
+foreach iterm [[[$block findBTerm ring_in] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set port_buffer [$iterm getInst]
+    }
+}
+if {$port_buffer eq "NULL" || ![regexp {^sg13g2_buf_} [[$port_buffer getMaster] getName]]} {
+    error "ring_in has no port buffer"
+}
+insert_buffer -net [[[$port_buffer findITerm X] getNet] getName] -buffer_cell $ring_in_delay_cell \
+    -buffer_name ring_in_delay -net_name ring_in_delayed
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

@@ -107,6 +107,7 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # release 1.4's
 set eco_setup_margin 0.3
 set eco_hold_margin 0.07
+set ring_in_delay_cell sg13g2_dlygate4sd1_1
 
 # Each flip-flop with reset has a scan twin of the same drive
 proc scan_twin {master} {
