@@ -19,7 +19,7 @@ UNITS = [
     ("sequencer", ["u_sequencer.", "u_core_reset_sync."]),
     ("ring", ["u_ring.", "u_ring_reset_sync."]),
 ]
-EXTRA_UNITS = ["clock tree", "hold delay cells", "spares", "scan lock-up latches"]
+EXTRA_UNITS = ["clock tree", "hold delay cells", "spares", "scan lock-up latches", "antenna diodes"]
 KINDS = ["clock tree", "clock gates", "flip-flops", "logic", "SRAMs"]
 CLOCK_PORTS = ["clk", "ring_clk"]
 HOLD_CELL = re.compile(r"^sg13g2_dlygate")
@@ -27,6 +27,8 @@ HOLD_NAME = re.compile(r"^hold\d+$")
 SPARE_NAME = re.compile(r"^spare_")
 # Release 2.0: the lock-up latch ahead of each scan output, with its mux and tie cell
 LOCKUP_NAME = re.compile(r"^scan_lockup_")
+# A diode that antenna repair put on a net drives nothing, so it takes no unit from the cells around it
+ANTENNA_CELL = re.compile(r"^sg13g2_antennanp")
 
 
 class Failure(Exception):
@@ -217,6 +219,8 @@ def breakdown(arguments):
             special[name] = "spares"
         elif LOCKUP_NAME.match(name):
             special[name] = "scan lock-up latches"
+        elif ANTENNA_CELL.match(instance["cell"]):
+            special[name] = "antenna diodes"
         if name in special:
             continue
         if kind in ("flop", "latch", "clock gate", "sram") or name.startswith("u_"):
