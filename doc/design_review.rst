@@ -463,8 +463,8 @@ The plan of release 2.1 (*Viborg-IRU architecture plan*, Release 2.1 plan: area 
 derivative) was read, by reading only, against the sorter, the sorting element, the engine's sort stage,
 scatter and turnarounds, the floorplan's sizing and the release 2.0 records before the work began. That
 reading gave A1, A2 and the lesser points L4 to L6, each fixed in the plan (*Viborg-IRU design review of the
-architecture plan*, Review of the release 2.1 plan). H1 to H5 come from release 2.1's own work: its first
-layouts, its sign-off runs and its targeted mutants. H2 is a weakness that stays open.
+architecture plan*, Review of the release 2.1 plan). H1 to H6 come from release 2.1's own work: its first
+layouts, its sign-off runs, its hand-off figures and its targeted mutants. H2 is a weakness that stays open.
 
 .. list-table::
    :header-rows: 1
@@ -561,6 +561,14 @@ layouts, its sign-off runs and its targeted mutants. H2 is a weakness that stays
      - ``make changed-mutants`` (27 of 27 caught) and its bad input, an equivalent mutant, which must
        survive
    * - H5
+     - In the smaller die the ``ring_clk`` tree reaches the ring's registers later (0.408 ns mean at the fast
+       corner against 0.384 ns), and ``ring_out`` to the next ``ring_in`` tolerated 0.435 ns of skew at the
+       fast corner, below release 2.0's 0.481 ns.
+     - medium
+     - The ECO stage puts a delay cell (``ring_in_delay``, ``sg13g2_dlygate4sd1_1``) behind ``ring_in``'s
+       pin buffer: 0.517 ns. ``ring_in``'s setup keeps over 38 ns of its 40 ns period at the slow corner.
+     - ``make chain-skew RELEASE=2.1`` and its bad input, a read-back without ``ring_in``'s fast hold line
+   * - H6
      - The stage geometry registers' implicit else cannot be reached, since their clock is gated by
        start or stage_end. With the scatter gone the branch count fell, so this one branch, which release
        2.0 also leaves, took branch coverage from 99.8% to 99.6%.

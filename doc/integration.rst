@@ -604,3 +604,106 @@ metal fill figures above hold in kind; release 2.0's GDS densities were not meas
 
 The block was signed off without fill, with a setup margin of +0.394 ns at the slow corner and a hold
 margin of +0.036 ns at the fast one.
+
+Release 2.1: area recovery of the 2:1 derivative
+------------------------------------------------
+
+Release 2.1 replaces release 2.0 in the column SoC's next tape-out. It has release 2.0's ports, function,
+clocks, modes, port budgets, pin plan by edge and order, chaining, lock-up latches, orientation rules and
+views; the sorter and the engine's first inverse stage changed inside the block only, and every output
+port carries the same value at every clock edge as in release 2.0 for the same inputs. What the SoC sees
+change is the outline, the pin coordinates and some figures. The figures below are release 2.1's, from its
+recorded sign-off on a clean checkout of commit 6fc7f52 and the read-back of its views in the same run
+(*Release 2.1: area recovery of the 2:1 derivative*).
+
+Outline and pins. The die is 1,814.40 um wide and 907.20 um tall (1,646,024 um2, release 2.0: 1,973.28 by
+986.58 um), 3,780 tracks by 2,160, so a copy keeps its pins on the SoC's tracks when its origin stands on a
+multiple of 0.48 um in x and 0.42 um in y. Pin shapes, layers and the order on each edge are release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Release 2.1
+     - Release 2.0
+   * - ``in_data[31:16]``, ``in_valid``, ``in_ready``, ``in_last``, ``clk``, ``rst_n``, ``in_data[15:0]``
+     - west
+     - y 423.36 to 483.84 um, ``clk`` at 451.92 um
+     - y 463.26 to 523.74 um, ``clk`` at 491.82 um
+   * - ``out_*``
+     - east
+     - the same heights as the west group
+     - the same heights as the west group
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_shift``, ``ring_update``, ``scan_en``, ``scan_mode``
+     - north
+     - x 1,690.56 to 1,700.16 um
+     - x 1,690.56 to 1,700.16 um
+   * - ``ring_in``, ``scan_in[7]``, ``scan_in[0]`` to ``scan_in[6]``
+     - north
+     - 1,704.00 um, 1,705.92 um, then 1,716.48 to 1,797.60 um, 13.44 um apart
+     - 1,704.00 um, 1,705.92 um, then 1,727.52 to 1,944.96 um, about 36.5 um apart
+   * - ``ring_out``, ``scan_out[7]``, ``scan_out[0]`` to ``scan_out[6]``
+     - south
+     - each at the x of its input
+     - each at the x of its input
+
+Chaining a column. The skew that each chained pair tolerates between two instances' clock pins, from the
+hand-off models with the wire between them left at zero (``make chain-skew RELEASE=2.1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Mode
+     - Later, fast corner (ns)
+     - Earlier, slow corner (ns)
+   * - ``ring_out`` to ``ring_in``, ``ring_clk`` at 25 MHz
+     - ``func`` and ``shift``
+     - 0.517 (2.0: 0.481)
+     - 38.214 (2.0: 38.273)
+   * - ``scan_out[i]`` to ``scan_in[i]``, 25 MHz shift
+     - ``shift``
+     - 20.392, the worst of the eight chains (2.0: 20.345)
+     - 18.341 (2.0: 18.439)
+
+``ring_in`` passes a delay cell (``sg13g2_dlygate4sd1_1``, named ``ring_in_delay`` and a number) behind its pin buffer, so
+that the first figure stays at least release 2.0's although release 2.1's ``ring_clk`` tree reaches its
+registers later.
+
+Clocks. The tree starts at the west ``clk`` pin as in release 2.0; the SRAMs' branch leads the registers'
+mean arrival by 0.456 ns at the slow corner (2.0: 0.503 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, mean at the registers (ns)
+     - ``ring_clk``, mean at the registers (ns)
+   * - slow_1p08V_125C
+     - 1.443 (2.0: 1.533)
+     - 0.955 (0.911)
+   * - typ_1p20V_25C
+     - 0.930 (0.972)
+     - 0.603 (0.573)
+   * - fast_1p32V_m40C
+     - 0.631 (0.649)
+     - 0.408 (0.384)
+
+The port budgets count from the mean arrival, so the SoC balances its tree against these figures.
+
+Scan. Chains 0 to 6 hold 544 or 545 flops each (2.0: 783 or 784) and chain 7 the 131 ``ring_clk`` flops,
+3,942 scan flops in all (2.0: 5,614). A full scan load takes 545 shifts.
+
+Spare cells. 35 groups, 280 cells and 4,382 um2 in all (2.0: 52 groups, 416 cells), on a lattice of 11
+columns and 5 lines, 163.1 um by 176.9 um apart, wherever a group falls clear of the SRAMs' halos and pin
+channels; ``build/iru-2.1/9_spare_cells.rpt`` gives each group's lower left corner. None is in use.
+
+Power and IR. The grid is release 2.0's in kind for the new outline, and the IR analysis assumes the same SoC
+straps, whose crossings with the block's TopMetal1 straps are 216 for each net (2.0: 260;
+``signoff/iru_2_1.power.toml``). The block draws 23.03 mW under the sustained workload at the typical
+corner with ``clk`` at 6.400 ns (2.0: 23.93 mW) and 2.88 mW idle (2.0: 3.02 mW), and the static drop is
+0.087% on the worse rail (2.0: 0.075%).
+
+The block was signed off without fill, with a setup margin of +0.252 ns at the slow corner and a hold
+margin of +0.118 ns at the fast one (2.0: +0.394 ns and +0.036 ns).

@@ -505,6 +505,12 @@ of release 1.4 puts a kept bin where a late sorter would show. Release 2.1 there
   after two bad inputs have failed (the netlist without one clock gate against its counts, and a cell that
   no unit owns).
 
+In the recorded sign-off on a clean checkout of commit 5ac7062 the twelve runs pass with ``chirp_cycles``
+24,294 and ``iteration_cycles`` 4,754, on the RTL and in gate simulation of the synthesized and final
+netlists. By the design's bench alone, coverage is 100% of lines and 99.8% of branches, with the stage
+registers' unreachable else left out (*Viborg-IRU design review*, H6), and 29 of 30 mutants and 19 of 20 in
+control logic are caught, as in release 2.0.
+
 The floorplan check and its bad inputs, the scan-shift benches, the clock tree stage's bad input, the
 hand-off read-back and the chain-skew figures are release 2.0's, run on release 2.1's layout; the wide die
 of the floorplan case is 10% wider, since a die 5% wider still meets release 2.1's bound.

@@ -63,3 +63,15 @@ release_1_1_check_2_0,162f59d,signoff,0.609,0.000,0.079,0,0,662154,"make signoff
 release_1_2_check_2_0,162f59d,signoff,0.453,0.000,0.060,0,0,646777,"make signoff RELEASE=1.2 on the same checkout: SIGNOFF PASS iru-1.2 with 31 checks; lock, frozen and record 17 of 17 passed"
 release_1_3_check_2_0,162f59d,signoff,0.302,0.000,0.069,0,0,653518,"make signoff RELEASE=1.3 on the same checkout, from releases/1.3: SIGNOFF PASS iru-1.3 with 31 checks; lock, frozen and record 17 of 17 passed; final DEF equal to the released one"
 release_1_4_check_2_0,162f59d,signoff,0.302,0.000,0.069,0,0,653518,"make signoff RELEASE=1.4 on the same checkout, from releases/1.3: SIGNOFF PASS iru-1.4 with 31 checks; lock, frozen 15 of 15 and record 17 of 17 passed; final DEF equal to the released one; release 1.4's own release checks passed"
+release_2_0_rebuild_2_1,e106569,15_final,,,,,,,"make RELEASE=2.0 THREADS=7 build/iru-2.0/15_final.odb on a clean checkout with release 2.0 building from releases/2.0/flow: final DEF byte for byte the released one (sha256 d8514740cb02...)"
+release_2_1_trial_signoff_a,uncommitted,signoff,0.326,0.000,0.032,0,0,489090,"first 2.1 layout (the flow of 600131e): scan risers at the core's east edge, chain end hops up to 830 um; every sign-off check passed but record (no row yet); 22.93 mW; hold below release 2.0's +0.036 ns"
+release_2_1_trial_signoff_b,uncommitted,signoff,0.193,0.000,0.118,1,0,495170,"risers at the macro rows' east end (hops 298 to 365 um) and a hold-only ECO stage: design failed on kept_edges as a 13th bench run (at most 12), and record; 23.02 mW"
+release_2_1_trial_signoff_c,uncommitted,signoff,0.252,0.000,0.118,1,0,495253,"the ECO stage repairs setup before hold (the flow of 640ca1b): every sign-off check passed but record; 23.03 mW; ring_out to ring_in tolerated 0.435 ns of skew at the fast corner (2.0: 0.481)"
+release_2_1_record_first,6fc7f52,signoff --record,0.252,0.000,0.118,1,0,495268,"make signoff RELEASE=2.1 SIGNOFF_FLAGS=--record on a clean checkout with an empty HOME: SIGNOFF PASS iru-2.1 with 29 checks; the power breakdown stopped on an antenna diode on out_ready, fixed in 5ac7062, so the record run was repeated"
+release_1_0_check_2_1,600131e,signoff,0.609,0.000,0.079,0,0,662154,"make signoff RELEASE=1.0 on a clean checkout before release 2.1, with an empty HOME: SIGNOFF PASS iru-1.0 with 30 checks; lock and record 17 of 17 passed; final DEF equal to the hash recorded at release 1.4's re-check"
+release_1_1_check_2_1,600131e,signoff,0.609,0.000,0.079,0,0,662154,"make signoff RELEASE=1.1 on the same checkout: SIGNOFF PASS iru-1.1 with 31 checks; lock, frozen and record 17 of 17 passed; final DEF equal to the recorded hash"
+release_1_2_check_2_1,600131e,signoff,0.453,0.000,0.060,0,0,646777,"make signoff RELEASE=1.2 on the same checkout: SIGNOFF PASS iru-1.2 with 31 checks; lock, frozen and record 17 of 17 passed; final DEF equal to the recorded hash"
+release_1_3_check_2_1,600131e,signoff,0.302,0.000,0.069,0,0,653518,"make signoff RELEASE=1.3 on the same checkout: SIGNOFF PASS iru-1.3 with 31 checks; lock, frozen and record 17 of 17 passed; final DEF equal to the released one"
+release_1_4_check_2_1,600131e,signoff,0.302,0.000,0.069,0,0,653518,"make signoff RELEASE=1.4 on the same checkout: SIGNOFF PASS iru-1.4 with 31 checks; lock, frozen 15 of 15 and record 17 of 17 passed; final DEF equal to the released one"
+release_2_0_check_2_1,600131e,signoff,0.394,0.000,0.036,0,0,655995,"make signoff RELEASE=2.0 on the same checkout, from releases/2.0/flow: SIGNOFF PASS iru-2.0 with 30 checks; lock and record 17 of 17 passed; final DEF equal to the released one"
+release_2_1_record,5ac7062,signoff --record,0.252,0.000,0.118,1,0,495268,"make signoff RELEASE=2.1 SIGNOFF_FLAGS=--record on a clean checkout with an empty HOME: SIGNOFF PASS iru-2.1 with 29 checks; lock and both goals (1,646,024 um2, 23.03 mW) passed; 2.88 mW idle; every project check passed; final DEF sha256 e99c609d6b7a..., as in the first record run"

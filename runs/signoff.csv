@@ -89,3 +89,18 @@ iru-2.0,setup_slack_ns,0.39362
 iru-2.0,synth_cells,31750
 iru-2.0,timed_endpoints,23952
 iru-2.0,wire_length_um,2.12849e+06
+iru-2.1,bench_chirp_cycles,24294
+iru-2.1,bench_iteration_cycles,4754
+iru-2.1,cell_area_um2,495268
+iru-2.1,core_area_um2,1.58704e+06
+iru-2.1,die_area_um2,1.64602e+06
+iru-2.1,excepted_endpoints,986
+iru-2.1,exceptions,12
+iru-2.1,hold_slack_ns,0.117812
+iru-2.1,max_delays_ns,6.4
+iru-2.1,period_ns,6.4
+iru-2.1,power_mw,23.0255
+iru-2.1,setup_slack_ns,0.251942
+iru-2.1,synth_cells,24714
+iru-2.1,timed_endpoints,17266
+iru-2.1,wire_length_um,1.6188e+06
