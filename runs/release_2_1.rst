@@ -491,8 +491,22 @@ the targeted mutants, the power breakdown with its bad input, idle power (2.88 m
 Release run
 ~~~~~~~~~~~
 
-``make signoff RELEASE=2.1 SIGNOFF_FLAGS=--release`` on a clean checkout of the release commit is recorded
-here once it has run.
+Commit 533a553 holds these records and is release 2.1 (tag ``v2.1``). ``make signoff RELEASE=2.1
+SIGNOFF_FLAGS=--release`` on a clean checkout of it, with an empty ``HOME`` and seven threads, rebuilt the
+layout (final DEF byte for byte the record run's, sha256 e99c609d6b7a…), ran the project's own checks and
+the sign-off command::
+
+    SIGNOFF PASS iru-2.1: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  lock         2 of 2 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  record       17 of 17 items passed
+
+Nothing was open. Power 23.03 mW against the goal of 25.0, die 1,646,024 um2 against 1,810,000, setup
++0.252 ns, hold +0.118 ns, IR 0.087%, DRC 0 and LVS clean, as in the record run. At the release only the
+design's bench counts: coverage 100% of lines and 99.8% of branches, 29 of 30 mutants and 19 of 20 in
+control logic, the survivors the ring's reset bypass in test mode, which the test-mode testbench catches
+outside a release, and a read enable during a chirp-buffer write. Every project check of the run passed,
+idle power 2.88 mW among them.
 
 Re-check of releases 1.0 to 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
