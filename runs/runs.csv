@@ -76,3 +76,4 @@ release_1_4_check_2_1,600131e,signoff,0.302,0.000,0.069,0,0,653518,"make signoff
 release_2_0_check_2_1,600131e,signoff,0.394,0.000,0.036,0,0,655995,"make signoff RELEASE=2.0 on the same checkout, from releases/2.0/flow: SIGNOFF PASS iru-2.0 with 30 checks; lock and record 17 of 17 passed; final DEF equal to the released one"
 release_2_1_record,5ac7062,signoff --record,0.252,0.000,0.118,1,0,495268,"make signoff RELEASE=2.1 SIGNOFF_FLAGS=--record on a clean checkout with an empty HOME: SIGNOFF PASS iru-2.1 with 29 checks; lock and both goals (1,646,024 um2, 23.03 mW) passed; 2.88 mW idle; every project check passed; final DEF sha256 e99c609d6b7a..., as in the first record run"
 release_2_1,533a553,signoff --release,0.252,0.000,0.118,1,0,495268,"make signoff RELEASE=2.1 SIGNOFF_FLAGS=--release on a clean checkout of release 2.1 with an empty HOME: SIGNOFF PASS iru-2.1 with 30 checks and nothing open; lock, both goals and record 17 of 17 passed; every project check passed; final DEF equal to the record run's"
+landing_check_2_1,94e01c3,.ci/run,,,,,,,"the landing check on a clean clone with an empty HOME: 4 of 4 steps passed in 11 min 32 s (make ci 235 s, make ci RELEASE=2.0 211 s, make ci RELEASE=2.1 244 s, eight threads)"
