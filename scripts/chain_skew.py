@@ -44,6 +44,9 @@ def main():
     parser.add_argument("readback", type=Path, help="the read-back's result, readback.txt")
     parser.add_argument("--handoff", type=Path, required=True, help="folder of the hand-off views")
     parser.add_argument("--corners", nargs="+", default=["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"])
+    parser.add_argument("--modes", nargs="+", choices=["func", "shift"], default=["func", "shift"])
+    parser.add_argument("--ring-only", action="store_true",
+                        help="only ring_out to ring_in, for a strip whose scan chains the SoC does not join")
     arguments = parser.parse_args()
 
     try:
@@ -53,12 +56,13 @@ def main():
             if match:
                 figures[match.group(1), match.group(2), match.group(3)] = (match.group(4), float(match.group(5)))
         rows = []
-        for mode in ("func", "shift"):
+        pairs = PAIRS[:1] if arguments.ring_only else PAIRS
+        for mode in arguments.modes:
             for corner in arguments.corners:
                 key = corner if mode == "func" else f"shift_{corner}"
                 tag = "" if mode == "func" else "shift_"
                 edge_of = edges(arguments.handoff / f"iru_{tag}{corner}.lib")
-                for output, data_input in PAIRS:
+                for output, data_input in pairs:
                     need = [(key, "clock to output min", output), (key, "clock to output max", output),
                             (key, "hold", data_input), (key, "setup", data_input)]
                     missing = [" ".join(item[1:]) for item in need if item not in figures]
