@@ -16,8 +16,11 @@ THREADS := 4
 # testbench are a patched copy under its build. Release 2.0, the 2:1 derivative of release 1.4, is a new layout
 # from a patched copy of rtl/ with the flow under releases/2.0 and the constraints under constraints/. Release
 # 2.1, release 2.0 with its standard-cell area recovered, is a new layout from its own RTL under rtl_2_1/ with
-# flow/ and constraints/.
+# flow/ and constraints/. Release 1.5, the four-channel product with release 2.1's area recovery, is a new 4:1
+# layout from rtl_2_1/ with the flow and constraints under releases/1.5, signed off at 156.25 MHz and, with
+# GRADE=142, the same layout at 142 MHz.
 RELEASE ?= 1.4
+GRADE ?=
 BASE_BUILD := build/$(DESIGN)-1.0
 ifeq ($(RELEASE),1.0)
 BUILD := $(BASE_BUILD)
@@ -75,16 +78,154 @@ SDC_DIR := constraints
 SIGNOFF_CONFIG := signoff/iru_2_1.toml
 POWER_CONFIG := signoff/iru_2_1.power.toml
 FINAL := 15_final
+else ifeq ($(RELEASE),1.5)
+BUILD := build/$(DESIGN)-1.5
+DESIGN_JSON := $(if $(GRADE),design_1_5_142.json,design_1_5.json)
+FLOW_DIR := releases/1.5/flow
+SDC_DIR := releases/1.5/constraints
+SIGNOFF_CONFIG := $(if $(GRADE),signoff/iru_1_5_142.toml,signoff/iru_1_5.toml)
+POWER_CONFIG := signoff/iru_1_5.power.toml
+FINAL := 15_final
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 2.0 or 2.1)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 2.0, 2.1 or 1.5)
 endif
-# Releases with a new layout of their own. Releases 1.2 and 1.3 are each held to the final layout of the
-# release before it; releases 2.0 and 2.1, the 2:1 derivative, have outlines and pins of their own.
-NEW_LAYOUT := $(filter 1.2 1.3 2.0 2.1,$(RELEASE))
+ifneq ($(GRADE),)
+ifneq ($(RELEASE)-$(GRADE),1.5-142)
+$(error GRADE=142 signs off release 1.5's layout at 142 MHz, and no other release has a second grade)
+endif
+endif
+
+# Lists keyed by release. Every release must have its entry in each, even an empty one, so that a release left
+# out of a list stops make here rather than running without the list's checks.
+#
+# A new layout of its own, whose final DEF gives the IR check's feed points. Releases 1.2 and 1.3 are each held
+# to the final layout of the release before it; releases 2.0 and 2.1, the 2:1 derivative, and release 1.5 have
+# outlines and pins of their own.
+NEW_LAYOUT_1.0 := no
+NEW_LAYOUT_1.1 := no
+NEW_LAYOUT_1.2 := yes
+NEW_LAYOUT_1.3 := yes
+NEW_LAYOUT_1.4 := no
+NEW_LAYOUT_2.0 := yes
+NEW_LAYOUT_2.1 := yes
+NEW_LAYOUT_1.5 := yes
+# The copy of the sources under the build: none, rtl/ with release 1.4's patch, or the release's own RTL with the
+# testbench's part of the patch
+SOURCE_COPY_1.0 := none
+SOURCE_COPY_1.1 := none
+SOURCE_COPY_1.2 := none
+SOURCE_COPY_1.3 := none
+SOURCE_COPY_1.4 := patched
+SOURCE_COPY_2.0 := patched
+SOURCE_COPY_2.1 := own
+SOURCE_COPY_1.5 := own
+# The ECO stage on the routed database ahead of the final stage
+HOLD_ECO_1.0 := no
+HOLD_ECO_1.1 := no
+HOLD_ECO_1.2 := no
+HOLD_ECO_1.3 := no
+HOLD_ECO_1.4 := no
+HOLD_ECO_2.0 := no
+HOLD_ECO_2.1 := yes
+HOLD_ECO_1.5 := yes
+# Scan outputs through lock-up latches, and timing models of the shift mode, for the column SoC
+COLUMN_1.0 := no
+COLUMN_1.1 := no
+COLUMN_1.2 := no
+COLUMN_1.3 := no
+COLUMN_1.4 := no
+COLUMN_2.0 := yes
+COLUMN_2.1 := yes
+COLUMN_1.5 := no
+# The floorplan check's bad inputs made from the release's own placed database, rather than the kept one of
+# the 4:1 strip of releases 1.0 to 1.4
+FLOORPLAN_CASES_1.0 := no
+FLOORPLAN_CASES_1.1 := no
+FLOORPLAN_CASES_1.2 := no
+FLOORPLAN_CASES_1.3 := no
+FLOORPLAN_CASES_1.4 := no
+FLOORPLAN_CASES_2.0 := yes
+FLOORPLAN_CASES_2.1 := yes
+FLOORPLAN_CASES_1.5 := yes
+# The landing check's steps beyond those of every release
+CI_CHECKS_1.0 :=
+CI_CHECKS_1.1 :=
+CI_CHECKS_1.2 :=
+CI_CHECKS_1.3 := bench-test-mode
+CI_CHECKS_1.4 := bench-test-mode
+CI_CHECKS_2.0 := bench-test-mode
+CI_CHECKS_2.1 := bench-test-mode area-report port-compare
+CI_CHECKS_1.5 := bench-test-mode area-report port-compare
+# The project's checks that a sign-off runs beyond those of every release, and after the sign-off run
+RELEASE_CHECKS_1.0 :=
+RELEASE_CHECKS_1.1 := ring-bench eco-case spare-cone eco-bench
+RELEASE_CHECKS_1.2 := ring-bench
+RELEASE_CHECKS_1.3 := ring-bench bench-test-mode wire-junctions
+RELEASE_CHECKS_1.4 := ring-bench bench-test-mode wire-junctions cases-1.4 eco-case-1.4 spare-cone-1.4 eco-bench-1.4 \
+                      eco-timing-1.4
+RELEASE_CHECKS_2.0 := ring-bench bench-test-mode wire-junctions floorplan-cases clock-lead-case chain-skew
+RELEASE_CHECKS_2.1 := ring-bench bench-test-mode wire-junctions floorplan-cases clock-lead-case chain-skew area-report \
+                      area-compare port-compare changed-mutants
+RELEASE_CHECKS_1.5 := ring-bench bench-test-mode wire-junctions cases-1.4 floorplan-cases clock-lead-case chain-skew \
+                      area-report area-compare port-compare sorter-loop
+AFTER_SIGNOFF_1.0 :=
+AFTER_SIGNOFF_1.1 := power-breakdown idle-power
+AFTER_SIGNOFF_1.2 := power-breakdown idle-power
+AFTER_SIGNOFF_1.3 := power-breakdown idle-power
+AFTER_SIGNOFF_1.4 := power-breakdown idle-power
+AFTER_SIGNOFF_2.0 := power-breakdown idle-power path-classes
+AFTER_SIGNOFF_2.1 := power-breakdown idle-power path-classes
+AFTER_SIGNOFF_1.5 := power-breakdown idle-power path-classes
+# Idle power: the same layout and workload run, with the power window on the run's idle tail
+IDLE_CONFIG_1.0 :=
+IDLE_CONFIG_1.1 := signoff/iru_1_1_idle.toml
+IDLE_CONFIG_1.2 := signoff/iru_1_2_idle.toml
+IDLE_CONFIG_1.3 := signoff/iru_idle.toml
+IDLE_CONFIG_1.4 := signoff/iru_1_4_idle.toml
+IDLE_CONFIG_2.0 := signoff/iru_2_0_idle.toml
+IDLE_CONFIG_2.1 := signoff/iru_2_1_idle.toml
+IDLE_CONFIG_1.5 := $(if $(GRADE),signoff/iru_1_5_142_idle.toml,signoff/iru_1_5_idle.toml)
+# The layout that sign-off holds the release to, built first. Release 1.2 is held to release 1.1's final layout
+# and release 1.3 to release 1.2's.
+FROZEN_START_1.0 :=
+FROZEN_START_1.1 :=
+FROZEN_START_1.2 := frozen-start-1.1
+FROZEN_START_1.3 := frozen-start-1.2
+FROZEN_START_1.4 := base-layout
+FROZEN_START_2.0 :=
+FROZEN_START_2.1 :=
+FROZEN_START_1.5 :=
+# The pairs that the SoC chains from one instance to the next, for the chain-skew figure: the ring alone on the
+# 4:1 strip, the ring and every scan chain in both modes on the 2:1 derivative
+CHAIN_SKEW_1.0 := --modes func --ring-only
+CHAIN_SKEW_1.1 := --modes func --ring-only
+CHAIN_SKEW_1.2 := --modes func --ring-only
+CHAIN_SKEW_1.3 := --modes func --ring-only
+CHAIN_SKEW_1.4 := --modes func --ring-only
+CHAIN_SKEW_2.0 :=
+CHAIN_SKEW_2.1 :=
+CHAIN_SKEW_1.5 := --modes func --ring-only
+
+# The kept bad input of this check: make release-lists-case leaves one release out of one list
+ifneq ($(UNLIST),)
+$(eval undefine $(UNLIST)_$(RELEASE))
+endif
+RELEASE_KEYS := NEW_LAYOUT SOURCE_COPY HOLD_ECO COLUMN FLOORPLAN_CASES CI_CHECKS RELEASE_CHECKS AFTER_SIGNOFF \
+                IDLE_CONFIG FROZEN_START CHAIN_SKEW
+$(foreach key,$(RELEASE_KEYS),$(if $(filter undefined,$(origin $(key)_$(RELEASE))),\
+    $(error release $(RELEASE) has no entry in the Makefile's list $(key)_*)))
+
+NEW_LAYOUT := $(filter yes,$(NEW_LAYOUT_$(RELEASE)))
 STAMPS := $(BUILD)/stamps
-LOGS := $(BUILD)/logs
-SUFFIX := $(if $(filter 1.3,$(RELEASE)),,-$(RELEASE))
+SUFFIX := $(if $(filter 1.3,$(RELEASE)),,-$(RELEASE)$(if $(GRADE),-$(GRADE)))
 VERIF := build/verif$(SUFFIX)
+# Reports of the project's checks within the build: the 142 MHz sign-off of release 1.5 keeps its own, and its
+# logs, beside the 156.25 MHz one's
+CHECK_OUT := $(BUILD)$(if $(GRADE),/grade_$(GRADE))
+LOGS := $(CHECK_OUT)/logs
+ifneq ($(GRADE),)
+$(shell mkdir -p $(LOGS))
+endif
 
 # Each metal-only change keeps the floorplan and scan chains of the release that it patches
 ECO_BASE_RELEASE := $(if $(filter 1.4,$(RELEASE)),1.3,1.0)
@@ -98,11 +239,11 @@ include tools/tools.mk
 # the same way under its own build folder.
 # Release 2.1's RTL under rtl_2_1/ holds release 1.4's change already, so its copy takes only the testbench's part
 # of the patch, and adds the cases of release 2.1 in a folder of their own.
-ECO_SOURCE := $(if $(filter 2.0 2.1,$(RELEASE)),$(BUILD),build/$(DESIGN)-1.4)/src
+ECO_SOURCE := $(if $(filter 2.0 2.1 1.5,$(RELEASE)),$(BUILD),build/$(DESIGN)-1.4)/src
 ECO_SOURCE_PATCH := eco/release_1_4.patch
-SOURCE_MADE := $(if $(filter 1.4 2.0 2.1,$(RELEASE)),$(ECO_SOURCE)/made)
+SOURCE_MADE := $(if $(filter-out none,$(SOURCE_COPY_$(RELEASE))),$(ECO_SOURCE)/made)
 
-ifeq ($(RELEASE),2.1)
+ifeq ($(SOURCE_COPY_$(RELEASE)),own)
 $(ECO_SOURCE)/made: $(STAMPS)/source.sum
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests
@@ -113,7 +254,7 @@ $(ECO_SOURCE)/made: $(STAMPS)/source.sum
 	touch $@
 
 $(STAMPS)/source.sum: FORCE
-	$(call stamp,$(ECO_SOURCE_PATCH) $(wildcard rtl_2_1/*.sv) tb/iru_tb.sv $(wildcard model/*.py))
+	$(call stamp,$(ECO_SOURCE_PATCH) $(RTL_FILES) tb/iru_tb.sv $(wildcard model/*.py))
 else
 $(ECO_SOURCE)/made: $(STAMPS)/source.sum
 	rm -rf $(ECO_SOURCE)
@@ -152,10 +293,12 @@ MACRO_FAST_LIBS := $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p3
 CELL_TYP_LIB := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MACRO_TYP_LIBS := $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib)
 
-# Constraints
+# Constraints. The layout is built and handed off with the release's own; a second grade signs off the same
+# layout against its own functional constraints.
 SDC_FUNC := $(SDC_DIR)/iru_func.sdc
 SDC_SHIFT := $(SDC_DIR)/iru_shift.sdc
 SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc)
+GRADE_SDC_FUNC := $(if $(GRADE),releases/1.5/constraints_$(GRADE)/iru_func.sdc,$(SDC_FUNC))
 
 # Scan flops come in after the floorplan, and delay cells only for hold repair
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* \
@@ -212,9 +355,9 @@ $(eval $(call stage,12_repair_timing,$(BUILD)/11_clock_tree.odb $(SDC_FILES)))
 $(eval $(call stage,13_global_route,$(BUILD)/12_repair_timing.odb $(SDC_FILES)))
 $(eval $(call stage,14_detail_route,$(BUILD)/13_global_route.odb $(SDC_FILES)))
 
-# Release 2.1 mends the hold margin that detailed routing takes from the SRAMs' data pins by an ECO stage on the
-# routed database, from which the final stage starts
-ifeq ($(RELEASE),2.1)
+# Releases 2.1 and 1.5 mend the hold margin that detailed routing takes from the SRAMs' data pins by an ECO stage
+# on the routed database, from which the final stage starts
+ifeq ($(HOLD_ECO_$(RELEASE)),yes)
 $(eval $(call stage,14_hold_eco,$(BUILD)/14_detail_route.odb $(SDC_FILES)))
 
 $(BUILD)/15_final.odb: $(STAMPS)/15_final.sum
@@ -234,7 +377,7 @@ ECO_PATCH := $(if $(filter 1.4,$(RELEASE)),eco/release_1_4.eco,eco/release_1_1.e
 
 .PHONY: base-layout
 base-layout:
-	$(MAKE) RELEASE=$(ECO_BASE_RELEASE) $(ECO_BASE_BUILD)/15_final.odb
+	$(MAKE) GRADE= RELEASE=$(ECO_BASE_RELEASE) $(ECO_BASE_BUILD)/15_final.odb
 
 ifeq ($(RELEASE),1.4)
 # From release 1.4 on the ECO stage has three steps: the patch on the base database, the touched nets routed
@@ -429,6 +572,12 @@ $(BUILD)/17_eco_final.odb: $(STAMPS)/17_eco_final.sum
 $(STAMPS)/17_eco_final.sum: $(BUILD)/16_eco.odb $(SDC_FILES) FORCE
 	$(call stamp,$(FLOW_DIR)/15_final.tcl $(FLOW_DIR)/settings.tcl $(BUILD)/16_eco.odb $(SDC_FILES))
 
+# Release 1.5's pin plan: release 1.4's order of the pins on each edge, from its pins
+.PHONY: pin-plan
+pin-plan:
+	python3 scripts/pin_plan.py releases/1.3/flow/pins_release_1_1.tcl --die 2812.32 703.08 --release 1.4 \
+	    --out releases/1.5/flow/pin_plan.tcl
+
 # Release 1.1's pins for release 1.2, which keeps them, and release 1.3 after it
 .PHONY: kept-pins
 kept-pins: frozen-start-1.1
@@ -490,19 +639,20 @@ doc/iru_layout.png: $(BUILD)/$(FINAL).odb $(FLOW_DIR)/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(FINAL).def IMAGE=$@ IMAGE_WIDTH=1200 \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW_DIR)/image.tcl 2>&1 | tee $(LOGS)/image_doc.log
 
-# Release 2.0's and 2.1's pictures for their records, small enough to commit (the README's stays release 1.4's)
-runs/release_2_0_layout.png runs/release_2_1_layout.png: runs/release_%_layout.png: $(BUILD)/$(FINAL).odb $(FLOW_DIR)/image.tcl
+# Pictures for the records, small enough to commit
+runs/release_2_0_layout.png runs/release_2_1_layout.png runs/release_1_5_layout.png: runs/release_%_layout.png: \
+    $(BUILD)/$(FINAL).odb $(FLOW_DIR)/image.tcl
 	test "$(subst .,_,$(RELEASE))" = $*
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(FINAL).def IMAGE=$@ IMAGE_WIDTH=1200 \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW_DIR)/image.tcl 2>&1 | tee $(LOGS)/image_record.log
 
 # Scan shift through every chain of the final netlist, then on a copy with one flop of chain 3 bypassed,
 # which must fail
-SCAN_DIR := $(BUILD)/scan_shift
+SCAN_DIR := $(CHECK_OUT)/scan_shift
 SCAN_MODELS := $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(foreach macro,$(MACROS),$(SRAM_VIEWS)/verilog/$(macro).v) \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
-LOCKUP := $(filter 2.0 2.1,$(RELEASE))
+LOCKUP := $(filter yes,$(COLUMN_$(RELEASE)))
 SCAN_SHIFT = python3 scripts/scan_shift.py $(if $(LOCKUP),--lockup) --chains $(LAYOUT_BASE)/scan_chains.txt \
     --netlist $(BUILD)/$(FINAL).v \
     --cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v --models $(SCAN_MODELS)
@@ -534,7 +684,7 @@ scan-shift-case-lockup: $(BUILD)/$(FINAL).odb
 # cell, which the model would otherwise count into every arc. The SoC reads each mode's constraints
 # alone, so none of them may source another file.
 HANDOFF := build/handoff$(SUFFIX)
-MODEL_SDC := $(BUILD)/model_sdc
+MODEL_SDC := $(CHECK_OUT)/model_sdc
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CORNER_LIBS_slow_1p08V_125C := $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
 CORNER_LIBS_typ_1p20V_25C := $(CELL_TYP_LIB) $(MACRO_TYP_LIBS)
@@ -548,7 +698,7 @@ endef
 
 # Releases 2.0 and 2.1 hand off the shift mode's timing models too, so that the SoC can time the scan pins that
 # it chains from one instance of a column to the next
-SHIFT_MODELS := $(filter 2.0 2.1,$(RELEASE))
+SHIFT_MODELS := $(filter yes,$(COLUMN_$(RELEASE)))
 
 define handoff_shift_model
 FINAL=$(FINAL) HANDOFF=$(HANDOFF) CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" MODEL_SDC=$(MODEL_SDC)/$(SDC_SHIFT) \
@@ -630,6 +780,15 @@ python3 scripts/def_case.py $(HANDOFF)/$(DESIGN).lef --move-lef-pin out_valid -5
 endef
 READBACK_CASE_FINDINGS := 'FAIL  pins on their edges: 97 of 98, misplaced out_valid' \
     'FAIL  chained pins at equal x: 8 of 9, apart scan_out[3]'
+else ifeq ($(RELEASE),1.5)
+# Release 1.5's bad abstract is made from its own outline: out_valid 5 um off the south edge, and an obstruction
+# on TopMetal2
+READBACK_CASE_LEF := $(READBACK)/case/pin_off_edge.lef
+define readback_case_lef
+python3 scripts/def_case.py $(HANDOFF)/$(DESIGN).lef --move-lef-pin out_valid 0 5 --add-obstruction TopMetal2 \
+    --out $(READBACK_CASE_LEF)
+endef
+READBACK_CASE_FINDINGS := 'FAIL  pins on their edges: 97 of 98, misplaced out_valid'
 else
 READBACK_CASE_FINDINGS := 'FAIL  pins on their edges: 97 of 98, misplaced out_valid'
 endif
@@ -656,16 +815,18 @@ handoff-readback:
 .PHONY: chain-skew
 chain-skew:
 	grep -v '^pass  fast_1p32V_m40C  hold                 ring_in ' $(READBACK)/readback.txt > $(READBACK)/chain_skew_case.txt
-	python3 scripts/chain_skew.py $(READBACK)/chain_skew_case.txt --handoff $(HANDOFF) > $(READBACK)/chain_skew_case.log; \
+	python3 scripts/chain_skew.py $(CHAIN_SKEW_$(RELEASE)) $(READBACK)/chain_skew_case.txt --handoff $(HANDOFF) \
+	    > $(READBACK)/chain_skew_case.log; \
 	    test $$? -eq 1 && grep '^FAIL chain skew: fast_1p32V_m40C: no figure for hold ring_in' $(READBACK)/chain_skew_case.log
-	python3 scripts/chain_skew.py $(READBACK)/readback.txt --handoff $(HANDOFF) | tee $(READBACK)/chain_skew.txt
+	python3 scripts/chain_skew.py $(CHAIN_SKEW_$(RELEASE)) $(READBACK)/readback.txt --handoff $(HANDOFF) \
+	    | tee $(READBACK)/chain_skew.txt
 
 # Cell area of the synthesized netlist by unit, the units of the power breakdown, with each flip-flop also at its
 # scan twin's area. Two kept bad inputs must fail first: the build's netlist without the sorter's clock gate
 # against its counts, and a cell that no unit can own.
 AREA_REPORT = python3 scripts/area_report.py --liberty $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS) --lef $(CELL_LEF)
-AREA_CASE := $(BUILD)/area_case
-AREA_TABLE := $(BUILD)/area_report.rst
+AREA_CASE := $(CHECK_OUT)/area_case
+AREA_TABLE := $(CHECK_OUT)/area_report.rst
 
 .PHONY: area-report area-compare
 area-report: $(BUILD)/1_synth.v
@@ -683,15 +844,19 @@ area-report: $(BUILD)/1_synth.v
 	    | tee $(LOGS)/area_report.txt
 	tail -n 1 $(LOGS)/area_report.txt | grep '^AREA PASS'
 
-# Release 2.0's synthesized netlist against release 2.1's, unit by unit
-AREA_BEFORE := build/$(DESIGN)-2.0
+# The synthesized netlist of the release whose area was recovered against this one's, unit by unit: release 2.0
+# for release 2.1, release 1.4 for release 1.5
+AREA_BEFORE_RELEASE := $(if $(filter 2.1,$(RELEASE)),2.0,$(if $(filter 1.5,$(RELEASE)),1.4))
+AREA_BEFORE := build/$(DESIGN)-$(AREA_BEFORE_RELEASE)
 area-compare: $(BUILD)/1_synth.v
-	test "$(RELEASE)" = 2.1
-	$(MAKE) RELEASE=2.0 $(AREA_BEFORE)/1_synth.v
-	$(AREA_REPORT) --netlist $(BUILD)/1_synth.v --counts $(BUILD)/1_synth_counts.txt --label 2.1 \
-	    --compare $(AREA_BEFORE)/1_synth.v --compare-counts $(AREA_BEFORE)/1_synth_counts.txt --compare-label 2.0 \
-	    --title "Cell area of release 2.1 by unit, against release 2.0" --source "$(BUILD)/1_synth.v" \
-	    --out $(BUILD)/area_2_0_against_2_1.rst | tee $(LOGS)/area_compare.txt
+	test -n "$(AREA_BEFORE_RELEASE)"
+	$(MAKE) GRADE= RELEASE=$(AREA_BEFORE_RELEASE) $(AREA_BEFORE)/1_synth.v
+	$(AREA_REPORT) --netlist $(BUILD)/1_synth.v --counts $(BUILD)/1_synth_counts.txt --label $(RELEASE) \
+	    --compare $(AREA_BEFORE)/1_synth.v --compare-counts $(AREA_BEFORE)/1_synth_counts.txt \
+	    --compare-label $(AREA_BEFORE_RELEASE) \
+	    --title "Cell area of release $(RELEASE) by unit, against release $(AREA_BEFORE_RELEASE)" \
+	    --source "$(BUILD)/1_synth.v" --out $(CHECK_OUT)/area_$(subst .,_,$(AREA_BEFORE_RELEASE))_against_$(subst .,_,$(RELEASE)).rst \
+	    | tee $(LOGS)/area_compare.txt
 	tail -n 1 $(LOGS)/area_compare.txt | grep '^AREA PASS'
 
 # Feed points of the IR check, where the SoC's TopMetal2 straps cross the block's TopMetal1 straps. The grid is
@@ -710,21 +875,7 @@ SIGNOFF_OUT := build/backend/signoff$(SUFFIX)
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-floorplan signoff-run
-RELEASE_CHECKS_1.1 := ring-bench eco-case spare-cone eco-bench
-RELEASE_CHECKS_1.2 := ring-bench
-RELEASE_CHECKS_1.3 := ring-bench bench-test-mode wire-junctions
-RELEASE_CHECKS_1.4 := ring-bench bench-test-mode wire-junctions cases-1.4 eco-case-1.4 spare-cone-1.4 eco-bench-1.4 \
-                      eco-timing-1.4
-RELEASE_CHECKS_2.0 := ring-bench bench-test-mode wire-junctions floorplan-cases clock-lead-case chain-skew
-RELEASE_CHECKS_2.1 := ring-bench bench-test-mode wire-junctions floorplan-cases clock-lead-case chain-skew area-report \
-                      area-compare port-compare changed-mutants
 RELEASE_CHECKS := $(RELEASE_CHECKS_$(RELEASE))
-AFTER_SIGNOFF_1.1 := power-breakdown idle-power
-AFTER_SIGNOFF_1.2 := power-breakdown idle-power
-AFTER_SIGNOFF_1.3 := power-breakdown idle-power
-AFTER_SIGNOFF_1.4 := power-breakdown idle-power
-AFTER_SIGNOFF_2.0 := power-breakdown idle-power path-classes
-AFTER_SIGNOFF_2.1 := power-breakdown idle-power path-classes
 AFTER_SIGNOFF := $(AFTER_SIGNOFF_$(RELEASE))
 
 signoff:
@@ -736,16 +887,12 @@ signoff-floorplan: $(BUILD)/$(FINAL).odb
 	    --settings $(FLOW_DIR)/settings.tcl --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
 # The LVS extractor crashes at start-up without a HOME, so a run without one gets a folder under build/
-# Release 1.2 is held to release 1.1's final layout and release 1.3 to release 1.2's, which is built first
-FROZEN_START_1.2 := frozen-start-1.1
-FROZEN_START_1.3 := frozen-start-1.2
-FROZEN_START_1.4 := base-layout
 .PHONY: frozen-start-1.1 frozen-start-1.2
 frozen-start-1.1:
-	$(MAKE) RELEASE=1.1 build/$(DESIGN)-1.1/17_eco_final.odb
+	$(MAKE) GRADE= RELEASE=1.1 build/$(DESIGN)-1.1/17_eco_final.odb
 
 frozen-start-1.2:
-	$(MAKE) RELEASE=1.2 build/$(DESIGN)-1.2/15_final.odb
+	$(MAKE) GRADE= RELEASE=1.2 build/$(DESIGN)-1.2/15_final.odb
 
 signoff-run: route $(POWER_CONFIG) $(FROZEN_START_$(RELEASE)) $(SOURCE_MADE)
 	mkdir -p build/home
@@ -755,7 +902,7 @@ signoff-run: route $(POWER_CONFIG) $(FROZEN_START_$(RELEASE)) $(SOURCE_MADE)
 # Release 2.0's clock tree stage stops where the SRAM branch's lead ends outside its plan by more than the
 # tolerance in either direction. The kept bad input is a plan of 0.9 ns, which the branch rooted beside the west
 # clk pin cannot reach: the stage must stop and write no database.
-CLOCK_LEAD_CASE := $(BUILD)/clock_lead_case
+CLOCK_LEAD_CASE := $(CHECK_OUT)/clock_lead_case
 
 .PHONY: clock-lead-case
 clock-lead-case: $(BUILD)/10_scan_chains.odb
@@ -791,17 +938,12 @@ power-breakdown:
 CLOCK_REPORT_TCL := $(firstword $(wildcard $(FLOW_DIR)/clock_tree_report.tcl) flow/clock_tree_report.tcl)
 .PHONY: clock-report
 clock-report: $(BUILD)/$(FINAL).odb
-	BUILD=$(BUILD) FINAL=$(FINAL) REPORT=$(BUILD)/$(FINAL)_clock_tree.rpt $(PNR_RUN) $(CLOCK_REPORT_TCL) \
+	mkdir -p $(CHECK_OUT)
+	BUILD=$(BUILD) FINAL=$(FINAL) REPORT=$(CHECK_OUT)/$(FINAL)_clock_tree.rpt $(PNR_RUN) $(CLOCK_REPORT_TCL) \
 	    > $(LOGS)/clock_tree_report.log 2>&1 || { tail -5 $(LOGS)/clock_tree_report.log; false; }
-	cat $(BUILD)/$(FINAL)_clock_tree.rpt
+	cat $(CHECK_OUT)/$(FINAL)_clock_tree.rpt
 
-# Idle power: the same layout and workload run, with the power window on the run's idle tail
-IDLE_CONFIG_1.1 := signoff/iru_1_1_idle.toml
-IDLE_CONFIG_1.2 := signoff/iru_1_2_idle.toml
-IDLE_CONFIG_1.3 := signoff/iru_idle.toml
-IDLE_CONFIG_1.4 := signoff/iru_1_4_idle.toml
-IDLE_CONFIG_2.0 := signoff/iru_2_0_idle.toml
-IDLE_CONFIG_2.1 := signoff/iru_2_1_idle.toml
+# Idle power of the release's sign-off configuration, from its list above
 IDLE_OUT := build/backend/idle$(SUFFIX)
 
 .PHONY: idle-power
@@ -814,22 +956,25 @@ idle-power: route $(POWER_CONFIG) $(SOURCE_MADE)
 	$(MAKE) power-breakdown POWER_RUN=$(IDLE_OUT)
 
 # Setup endpoints of func at the slow corner by path class, failing and near ones counted: after detailed placement with
-# ideal clocks and estimated wires, and on the routed layout with the slow parasitics of a sign-off run. The
-# kept bad input, a table with a line cut short, must fail first.
+# ideal clocks and estimated wires, and on the routed layout with the slow parasitics of a sign-off run. A metal-only
+# release is placed as the release that it patches. The kept bad input, a table with a line cut short, must fail
+# first.
 NEAR_NS ?= 0.5
 PATH_RUN ?= $(SIGNOFF_OUT)
 PATH_CLASSES = python3 scripts/path_classes.py --near $(NEAR_NS)
 
 .PHONY: path-classes
-path-classes: $(BUILD)/9_detail_place.odb $(BUILD)/$(FINAL).odb
+path-classes: $(LAYOUT_BASE)/9_detail_place.odb $(BUILD)/$(FINAL).odb
 	$(PATH_CLASSES) --title case tests/cases/endpoints_cut_short.tsv > $(LOGS)/path_classes_case.txt; \
 	    test $$? -eq 1 && grep "FAIL path classes: .*:3: cannot read" $(LOGS)/path_classes_case.txt
-	STAGE=9_detail_place SDC=$(SDC_FUNC) SLACK_BOUND=1000 REPORT=$(BUILD)/endpoints_placed.tsv \
+	mkdir -p $(CHECK_OUT)
+	BUILD=$(LAYOUT_BASE) STAGE=9_detail_place SDC=$(GRADE_SDC_FUNC) SLACK_BOUND=1000 REPORT=$(CHECK_OUT)/endpoints_placed.tsv \
 	    $(PNR_RUN) $(FLOW_DIR)/endpoint_report.tcl > $(LOGS)/endpoints_placed.log 2>&1
-	STAGE=$(FINAL) SPEF=$(PATH_RUN)/parasitics/slow_1p08V_125C.spef SDC=$(SDC_FUNC) SLACK_BOUND=1000 \
-	    REPORT=$(BUILD)/endpoints_routed.tsv $(PNR_RUN) $(FLOW_DIR)/endpoint_report.tcl > $(LOGS)/endpoints_routed.log 2>&1
-	$(PATH_CLASSES) --title "Placed, ideal clocks" $(BUILD)/endpoints_placed.tsv | tee $(BUILD)/path_classes_placed.rst
-	$(PATH_CLASSES) --title "Routed, sign-off parasitics" $(BUILD)/endpoints_routed.tsv | tee $(BUILD)/path_classes_routed.rst
+	STAGE=$(FINAL) SPEF=$(PATH_RUN)/parasitics/slow_1p08V_125C.spef SDC=$(GRADE_SDC_FUNC) SLACK_BOUND=1000 \
+	    REPORT=$(CHECK_OUT)/endpoints_routed.tsv $(PNR_RUN) $(FLOW_DIR)/endpoint_report.tcl > $(LOGS)/endpoints_routed.log 2>&1
+	$(PATH_CLASSES) --title "Placed, ideal clocks" $(CHECK_OUT)/endpoints_placed.tsv | tee $(CHECK_OUT)/path_classes_placed.rst
+	$(PATH_CLASSES) --title "Routed, sign-off parasitics" $(CHECK_OUT)/endpoints_routed.tsv \
+	    | tee $(CHECK_OUT)/path_classes_routed.rst
 
 # No routed net of the final layout has a point where four wire segments and a via meet on one layer, which
 # sign-off's extraction has split. The kept bad input is such a net.
@@ -839,13 +984,42 @@ wire-junctions: $(BUILD)/$(FINAL).odb
 	    test $$? -eq 1 && cat $(LOGS)/wire_junctions_case.txt
 	python3 $(FLOW_DIR)/checks/wire_junctions.py --fail $(BUILD)/$(FINAL).def
 
+# The sorter's decision loop after detailed placement: the elements' placed spread against the macro rows, the
+# worst loop paths with their cell and wire delay, and how far each held-bin net reaches. The kept bad input, a
+# DEF without a sorter cell, must fail first.
+SORTER_DIR := $(CHECK_OUT)/sorter_loop
+
+.PHONY: sorter-loop
+sorter-loop: $(BUILD)/9_detail_place.odb
+	rm -rf $(SORTER_DIR)
+	mkdir -p $(SORTER_DIR)
+	python3 scripts/sorter_spread.py tests/cases/sorter_spread_no_sorter.def > $(SORTER_DIR)/case.txt; \
+	    test $$? -eq 1 && grep '^FAIL sorter spread:' $(SORTER_DIR)/case.txt
+	python3 scripts/sorter_spread.py $(BUILD)/9_detail_place.def | tee $(SORTER_DIR)/spread.txt
+	STAGE_DB=$(BUILD)/9_detail_place.odb SDC=$(SDC_FUNC) REPORT_PATHS=$(SORTER_DIR)/paths.tsv \
+	    REPORT_WORST=$(SORTER_DIR)/worst.rpt REPORT_POINTS=$(SORTER_DIR)/worst_points.tsv \
+	    REPORT_NETS=$(SORTER_DIR)/held_nets.tsv $(PNR_RUN) scripts/sorter_loop.tcl > $(SORTER_DIR)/sorter_loop.log 2>&1 \
+	    || { tail -5 $(SORTER_DIR)/sorter_loop.log; false; }
+	head -n 4 $(SORTER_DIR)/paths.tsv
+	awk -F'\t' 'NR > 1 { nets++; if ($$6 > far) far = $$6; if ($$6 > 150) long++ } \
+	    END { if (!nets) exit 1; printf "held-bin nets %d, farthest load %.1f um, %d beyond 150 um\n", nets, far, long }' \
+	    $(SORTER_DIR)/held_nets.tsv
+
+# The release lists' kept bad input: release 1.5 left out of the list of checks after sign-off, which must stop
+# make before any step runs
+.PHONY: release-lists-case
+release-lists-case:
+	@mkdir -p build
+	$(MAKE) -n RELEASE=1.5 UNLIST=AFTER_SIGNOFF signoff > build/release_lists_case.txt 2>&1; test $$? -ne 0
+	grep -F "release 1.5 has no entry in the Makefile's list AFTER_SIGNOFF_*" build/release_lists_case.txt
+
 # Each check must reject its kept bad input, with a finding rather than a crash. Release 2.0's floorplan check
 # has its own, made from the run's placed database.
-check-cases: $(if $(filter 2.0 2.1,$(RELEASE)),floorplan-cases)
+check-cases: $(if $(filter yes,$(FLOORPLAN_CASES_$(RELEASE))),floorplan-cases)
 	@mkdir -p $(LOGS)
 	python3 $(FLOW_DIR)/checks/sdc_exceptions.py tests/cases/sorter_exception.sdc > $(LOGS)/case_sorter_exception.log; \
 	    test $$? -eq 1 && tail -1 $(LOGS)/case_sorter_exception.log
-	$(if $(filter 2.0 2.1,$(RELEASE)),,python3 $(FLOW_DIR)/checks/floorplan.py --start tests/cases/floorplan_flipped_bank.def --legal \
+	$(if $(filter yes,$(FLOORPLAN_CASES_$(RELEASE))),,python3 $(FLOW_DIR)/checks/floorplan.py --start tests/cases/floorplan_flipped_bank.def --legal \
 	    --placed tests/cases/floorplan_flipped_bank.def --settings $(FLOW_DIR)/settings.tcl --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	    > $(LOGS)/case_floorplan_flipped_bank.log; test $$? -eq 1 && tail -1 $(LOGS)/case_floorplan_flipped_bank.log)
 
@@ -860,7 +1034,9 @@ FLOORPLAN_WIDE_AREA_2.0 := 2,044,139
 FLOORPLAN_WIDE_2.1 := 1.10
 FLOORPLAN_WIDE_OUTLINE_2.1 = 1995.84 x 907.20 um$(comma) 2.200:1
 FLOORPLAN_WIDE_AREA_2.1 := 1,810,626
-FLOORPLAN_CASES := $(BUILD)/floorplan_cases
+FLOORPLAN_WIDE_OUTLINE_1.5 = 2698.92 x 642.60 um$(comma) 4.200:1
+FLOORPLAN_WIDE_AREA_1.5 := 1,734,326
+FLOORPLAN_CASES := $(CHECK_OUT)/floorplan_cases
 comma := ,
 FLOORPLAN_CASE = python3 $(FLOW_DIR)/checks/floorplan.py --start $(BUILD)/6_scan.def --settings $(FLOW_DIR)/settings.tcl \
     --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --placed
@@ -873,6 +1049,18 @@ grep -E '$(3)' $(FLOORPLAN_CASES)/$(1).txt
 endef
 
 .PHONY: floorplan-cases
+ifeq ($(RELEASE),1.5)
+# Release 1.5's own, on the 4:1 plan: a die widened by 5%, over the bound, in_valid moved 5 um off the north edge,
+# in_data[0] moved three pins east (pin order) and work bank 2 turned to W
+floorplan-cases: $(BUILD)/7_global_place.odb
+	rm -rf $(FLOORPLAN_CASES)
+	mkdir -p $(FLOORPLAN_CASES)
+	$(call floorplan_case,wide,--scale-die 1.05,^FAIL  outline +$(FLOORPLAN_WIDE_OUTLINE_1.5))
+	grep -E '^FAIL  die area +$(FLOORPLAN_WIDE_AREA_1.5) um2' $(FLOORPLAN_CASES)/wide.txt
+	$(call floorplan_case,pin_off_edge,--move-pin in_valid 0 -5,^FAIL  north pins +37 pins$(comma) misplaced: in_valid at)
+	$(call floorplan_case,pin_order,--move-pin in_data[0] 3.36 0,^FAIL  north pin order +in_data\[10\] where the plan has in_data\[0\])
+	$(call floorplan_case,bank_turned,--orient u_work_bank2.u_macro W,^FAIL  u_work_bank2.u_macro orientation +W \(wanted FS\))
+else
 floorplan-cases: $(BUILD)/7_global_place.odb
 	rm -rf $(FLOORPLAN_CASES)
 	mkdir -p $(FLOORPLAN_CASES)
@@ -881,6 +1069,7 @@ floorplan-cases: $(BUILD)/7_global_place.odb
 	$(call floorplan_case,pin_off_edge,--move-pin in_valid 5 0,^FAIL  west pins +37 pins$(comma) misplaced: in_valid at 5\.4)
 	$(call floorplan_case,chain_apart,--move-pin scan_out[3] 0.48 0,^FAIL  chained pins at equal x +9 pairs$(comma) apart: scan_out\[3\] at x)
 	$(call floorplan_case,bank_turned,--orient u_work_bank2.u_macro W,^FAIL  macro orientations N or FS +u_work_bank2.u_macro W)
+endif
 
 clean-flow:
 	rm -rf $(BUILD)/[2-9]_* $(STAMPS)/[2-9]_* $(BUILD)/iru_placed.png
@@ -989,10 +1178,11 @@ bench-test-mode: $(SOURCE_MADE)
 	    | tee $(TEST_MODE_DIR)/test_mode.log
 	test "$$(tail -1 $(TEST_MODE_DIR)/test_mode.log)" = "BENCH PASS"
 
-# Release 2.1 against release 2.0 at the ports. Release 2.1's first inverse stage zeroes the bins left out
-# where release 2.0 scattered the kept ones, and it must still issue in the same cycle. Every bench run of
-# design_2_1.json and the kept-set run go through both releases' RTL with the port trace bound into the dut,
-# and every output port must agree at every edge of clk and ring_clk. Two kept bad inputs must fail
+# Release 2.1 against release 2.0 at the ports, and release 1.5 against release 1.4, both from rtl_2_1/ against
+# rtl/ with release 1.4's patch. Release 2.1's first inverse stage zeroes the bins left out where release 2.0
+# scattered the kept ones, and it must still issue in the same cycle. Every bench run of the release's design
+# description and the kept-set run go through both releases' RTL with the port trace bound into the dut, and
+# every output port must agree at every edge of clk and ring_clk. Two kept bad inputs must fail
 # first: an engine that issues the first inverse stage one cycle early, which only the ports show, and one that
 # issues it without waiting for the sorter, which fires lookup_after_settling and fails the kept-set run.
 # A bench run gets no faster on more threads, so each simulation takes one and PORT_JOBS of them run at once.
@@ -1004,8 +1194,11 @@ PORT_UNSETTLED_CASE := tests/cases/first_inverse_unsettled.patch
 PORT_EDGES = +test=kept_edges,+cases=$(ECO_SOURCE)/tests/cases_2_1
 PORT_RUNS = $(BENCH_RUNS) $(PORT_EDGES)
 PORT_COMPARE = python3 scripts/port_compare.py
-RTL_FILES_2.0 = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_2_0.json"))["files"]))')
-PORT_EARLY_MISS := ^FAIL first difference, .*: clk edge 15962 \(fall at 51078\.400 ns\): out_valid 0 against 1
+RTL_FILES_BEFORE = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PORT_BEFORE_JSON)"))["files"]))')
+PORT_BEFORE := $(if $(filter 2.1,$(RELEASE)),2.0,$(if $(filter 1.5,$(RELEASE)),1.4))
+PORT_BEFORE_JSON := $(if $(filter 2.1,$(RELEASE)),design_2_0.json,eco/release_1_4.json)
+PORT_EARLY_EDGE := $(if $(GRADE),15894,15962)
+PORT_EARLY_MISS := ^FAIL first difference, .*: clk edge $(PORT_EARLY_EDGE) \(fall at [0-9.]+ ns\): out_valid 0 against 1
 PORT_UNSETTLED_MISS := MISMATCH chirp 0 sample 110: got 037f05a8 last 0 repaired 1 overflow 0, expected 012905a3 last 0 repaired 1 overflow 0
 
 # One bench run with the trace bound in: RTL files, the run's arguments, and the stem of its trace and log
@@ -1021,18 +1214,18 @@ endef
 .PHONY: port-compare
 port-compare: THREADS := 1
 port-compare: $(SOURCE_MADE)
-	test "$(RELEASE)" = 2.1
-	$(MAKE) RELEASE=2.0 source
-	diff -r $(ECO_SOURCE)/tests/cases build/$(DESIGN)-2.0/src/tests/cases
+	test -n "$(PORT_BEFORE)"
+	$(MAKE) GRADE= RELEASE=$(PORT_BEFORE) source
+	diff -r $(ECO_SOURCE)/tests/cases build/$(DESIGN)-$(PORT_BEFORE)/src/tests/cases
 	rm -rf $(PORT_DIR)
 	mkdir -p $(PORT_DIR)/early $(PORT_DIR)/unsettled
-	$(call port_run,$(RTL_FILES_2.0),$(subst $(comma), ,$(PORT_EDGES)),$(PORT_DIR)/kept_edges-2.0)
-	tail -n 1 $(PORT_DIR)/kept_edges-2.0.log | grep -x 'BENCH PASS'
+	$(call port_run,$(RTL_FILES_BEFORE),$(subst $(comma), ,$(PORT_EDGES)),$(PORT_DIR)/kept_edges-$(PORT_BEFORE))
+	tail -n 1 $(PORT_DIR)/kept_edges-$(PORT_BEFORE).log | grep -x 'BENCH PASS'
 	cp $(RTL_DIR)/iru_fft_engine.sv $(PORT_DIR)/early/
 	patch -s -p1 -d $(PORT_DIR)/early < $(PORT_EARLY_CASE)
 	$(call port_run,$(call port_engine,early),$(subst $(comma), ,$(PORT_EDGES)),$(PORT_DIR)/early/kept_edges)
 	tail -n 1 $(PORT_DIR)/early/kept_edges.log | grep -x 'BENCH PASS'
-	$(PORT_COMPARE) $(PORT_DIR)/kept_edges-2.0.trace $(PORT_DIR)/early/kept_edges.trace > $(PORT_DIR)/early/compare.txt; \
+	$(PORT_COMPARE) $(PORT_DIR)/kept_edges-$(PORT_BEFORE).trace $(PORT_DIR)/early/kept_edges.trace > $(PORT_DIR)/early/compare.txt; \
 	    test $$? -eq 1 && grep -E '$(PORT_EARLY_MISS)' $(PORT_DIR)/early/compare.txt
 	cp $(RTL_DIR)/iru_fft_engine.sv $(PORT_DIR)/unsettled/
 	patch -s -p1 -d $(PORT_DIR)/unsettled < $(PORT_UNSETTLED_CASE)
@@ -1040,12 +1233,12 @@ port-compare: $(SOURCE_MADE)
 	    test $$? -eq 1 && grep -m1 'u_sorter\.lookup_after_settling' $(PORT_DIR)/unsettled/kept_edges.log
 	grep -xF '$(PORT_UNSETTLED_MISS)' $(PORT_DIR)/unsettled/kept_edges.log
 	tail -n 1 $(PORT_DIR)/unsettled/kept_edges.log | grep -x 'BENCH FAIL'
-	$(PORT_COMPARE) $(PORT_DIR)/kept_edges-2.0.trace $(PORT_DIR)/unsettled/kept_edges.trace > $(PORT_DIR)/unsettled/compare.txt; \
+	$(PORT_COMPARE) $(PORT_DIR)/kept_edges-$(PORT_BEFORE).trace $(PORT_DIR)/unsettled/kept_edges.trace > $(PORT_DIR)/unsettled/compare.txt; \
 	    test $$? -eq 1 && grep '^FAIL first difference' $(PORT_DIR)/unsettled/compare.txt
 	for run in $(PORT_RUNS); do \
 	    name=$$(echo $$run | sed "s/,+cases=[^,]*//" | tr -d + | tr =, -_); \
-	    for release in 2.0 2.1; do \
-	        files="$(RTL_FILES)"; if [ $$release = 2.0 ]; then files="$(RTL_FILES_2.0)"; fi; \
+	    for release in $(PORT_BEFORE) $(RELEASE); do \
+	        files="$(RTL_FILES)"; if [ $$release = $(PORT_BEFORE) ]; then files="$(RTL_FILES_BEFORE)"; fi; \
 	        stem=$(PORT_DIR)/$$name-$$release; \
 	        { $(call port_run,$$files,$${run//$(comma)/ },$$stem); echo $$? > $$stem.status; } & \
 	        while [ $$(jobs -rp | wc -l) -ge $(PORT_JOBS) ]; do wait -n; done; \
@@ -1055,13 +1248,13 @@ port-compare: $(SOURCE_MADE)
 	failed=0; \
 	for run in $(PORT_RUNS); do \
 	    name=$$(echo $$run | sed "s/,+cases=[^,]*//" | tr -d + | tr =, -_); \
-	    for release in 2.0 2.1; do \
+	    for release in $(PORT_BEFORE) $(RELEASE); do \
 	        stem=$(PORT_DIR)/$$name-$$release; \
 	        if [ "$$(cat $$stem.status)" != 0 ] || [ "$$(tail -n 1 $$stem.log)" != "BENCH PASS" ]; then \
 	            echo "$$name on release $$release: $$(tail -n 1 $$stem.log), exit $$(cat $$stem.status)"; failed=1; \
 	        fi; \
 	    done; \
-	    result=$$($(PORT_COMPARE) $(PORT_DIR)/$$name-2.0.trace $(PORT_DIR)/$$name-2.1.trace); \
+	    result=$$($(PORT_COMPARE) $(PORT_DIR)/$$name-$(PORT_BEFORE).trace $(PORT_DIR)/$$name-$(RELEASE).trace); \
 	    echo "$$name: $$result" | tee -a $(PORT_DIR)/compare.txt; \
 	    [[ "$$result" == PASS* ]] || failed=1; \
 	done; \
@@ -1097,8 +1290,7 @@ equivalence-placed: $(BUILD)/7_global_place.v $(BUILD)/1_synth.v $(SOURCE_MADE)
 
 # Landing check. Every step runs in this order even after a failure, and any failure fails the whole.
 ci:
-	$(MAKE) -k ci-model ci-source ring-bench $(if $(filter 1.3 1.4 2.0 2.1,$(RELEASE)),bench-test-mode) \
-	    $(if $(filter 2.1,$(RELEASE)),area-report port-compare) ci-flow equivalence-placed ci-early
+	$(MAKE) -k ci-model ci-source release-lists-case ring-bench $(CI_CHECKS_$(RELEASE)) ci-flow equivalence-placed ci-early
 
 ci-model:
 	python3 -m pytest -q model
