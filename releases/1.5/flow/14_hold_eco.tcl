@@ -22,21 +22,32 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # ring_in meets the ring_out of the instance ahead by a wire of the SoC's, so the delay from the pin to the ring's
-# first register sets how much later this instance's ring_clk may come than that one's. Where the settings name a
-# delay cell, it goes behind the pin's buffer.
+# first register sets how much later this instance's ring_clk may come than that one's. The settings' delay cells
+# go behind the pin's buffer, one after the other.
 set block [ord::get_db_block]
-if {[info exists ring_in_delay_cell]} {
-    set port_buffer NULL
-    foreach iterm [[[$block findBTerm ring_in] getNet] getITerms] {
+set driver NULL
+foreach iterm [[[$block findBTerm ring_in] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set driver [$iterm getInst]
+    }
+}
+if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+    error "ring_in has no port buffer"
+}
+foreach cell $ring_in_delay_cells {
+    insert_buffer -net [[[$driver findITerm X] getNet] getName] -buffer_cell $cell -buffer_name ring_in_delay \
+        -net_name ring_in_delayed
+    set net [[$driver findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-            set port_buffer [$iterm getInst]
+            lappend loads [$iterm getInst]
         }
     }
-    if {$port_buffer eq "NULL" || ![regexp {^sg13g2_buf_} [[$port_buffer getMaster] getName]]} {
-        error "ring_in has no port buffer"
+    if {[llength $loads] != 1} {
+        error "ring_in's delay cell $cell left [llength $loads] loads on [$net getName]"
     }
-    insert_buffer -net [[[$port_buffer findITerm X] getNet] getName] -buffer_cell $ring_in_delay_cell \
-        -buffer_name ring_in_delay -net_name ring_in_delayed
+    set driver [lindex $loads 0]
 }
 set_dont_use $hold_cells
 detailed_placement

@@ -81,9 +81,12 @@ set antenna_margin 30
 # Detailed routing
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# ECO on the routed database, on extracted wires: setup first, then hold to about release 1.4's margin
+# ECO on the routed database, on extracted wires: setup first, then hold to about release 1.4's margin. Two delay
+# cells behind ring_in's pin buffer keep the skew that ring_out to the next ring_in tolerates at the fast corner at
+# least release 1.4's 0.696 ns: without them the smaller die gave 0.443 ns.
 set eco_setup_margin 0.3
 set eco_hold_margin 0.07
+set ring_in_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
 
 # Each flip-flop with reset has a scan twin of the same drive
 proc scan_twin {master} {
