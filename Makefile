@@ -19,7 +19,7 @@ THREADS := 4
 # flow/ and constraints/. Release 1.5, the four-channel product with release 2.1's area recovery, is a new 4:1
 # layout from rtl_2_1/ with the flow and constraints under releases/1.5, signed off at 156.25 MHz and, with
 # GRADE=142, the same layout at 142 MHz.
-RELEASE ?= 1.4
+RELEASE ?= 1.5
 GRADE ?=
 BASE_BUILD := build/$(DESIGN)-1.0
 ifeq ($(RELEASE),1.0)
@@ -996,7 +996,7 @@ sorter-loop: $(BUILD)/9_detail_place.odb
 	python3 scripts/sorter_spread.py tests/cases/sorter_spread_no_sorter.def > $(SORTER_DIR)/case.txt; \
 	    test $$? -eq 1 && grep '^FAIL sorter spread:' $(SORTER_DIR)/case.txt
 	python3 scripts/sorter_spread.py $(BUILD)/9_detail_place.def | tee $(SORTER_DIR)/spread.txt
-	STAGE_DB=$(BUILD)/9_detail_place.odb SDC=$(SDC_FUNC) REPORT_PATHS=$(SORTER_DIR)/paths.tsv \
+	STAGE_DB=$(BUILD)/9_detail_place.odb SDC=$(GRADE_SDC_FUNC) REPORT_PATHS=$(SORTER_DIR)/paths.tsv \
 	    REPORT_WORST=$(SORTER_DIR)/worst.rpt REPORT_POINTS=$(SORTER_DIR)/worst_points.tsv \
 	    REPORT_NETS=$(SORTER_DIR)/held_nets.tsv $(PNR_RUN) scripts/sorter_loop.tcl > $(SORTER_DIR)/sorter_loop.log 2>&1 \
 	    || { tail -5 $(SORTER_DIR)/sorter_loop.log; false; }
@@ -1004,6 +1004,24 @@ sorter-loop: $(BUILD)/9_detail_place.odb
 	awk -F'\t' 'NR > 1 { nets++; if ($$6 > far) far = $$6; if ($$6 > 150) long++ } \
 	    END { if (!nets) exit 1; printf "held-bin nets %d, farthest load %.1f um, %d beyond 150 um\n", nets, far, long }' \
 	    $(SORTER_DIR)/held_nets.tsv
+
+# The parts of a sorter loop's slack: the loop timed again with every held-index load beyond 150 um moved onto
+# its register (in memory only), and the loop with pin loads alone, placed and as synthesized. The index sits in
+# bits 8:0 of release 2.1's and 1.5's bins and in bits 40:32 of the earlier releases' 58-bit bins.
+SORTER_INDEX_LOW := $(if $(filter 2.1 1.5,$(RELEASE)),0,32)
+
+.PHONY: sorter-causes
+sorter-causes: $(BUILD)/9_detail_place.odb $(BUILD)/1_synth.v
+	mkdir -p $(SORTER_DIR)
+	STAGE_DB=$(BUILD)/9_detail_place.odb INDEX_LOW=$(SORTER_INDEX_LOW) SDC=$(GRADE_SDC_FUNC) $(PNR_RUN) \
+	    scripts/sorter_what_if.tcl > $(SORTER_DIR)/what_if.log 2>&1 || { tail -5 $(SORTER_DIR)/what_if.log; false; }
+	grep -E '^(before|after): worst loop slack|^moved' $(SORTER_DIR)/what_if.log
+	STAGE_DB=$(BUILD)/9_detail_place.odb SDC=$(GRADE_SDC_FUNC) $(PNR_RUN) scripts/sorter_no_wires.tcl \
+	    > $(SORTER_DIR)/no_wires.log 2>&1 || { tail -5 $(SORTER_DIR)/no_wires.log; false; }
+	grep -m 1 '^pair' $(SORTER_DIR)/no_wires.log
+	NETLIST=$(BUILD)/1_synth.v SDC=$(GRADE_SDC_FUNC) $(PNR_RUN) scripts/sorter_synth_no_wires.tcl \
+	    > $(SORTER_DIR)/synth_no_wires.log 2>&1 || { tail -5 $(SORTER_DIR)/synth_no_wires.log; false; }
+	grep -m 1 '^pair' $(SORTER_DIR)/synth_no_wires.log
 
 # The release lists' kept bad input: release 1.5 left out of the list of checks after sign-off, which must stop
 # make before any step runs
