@@ -276,3 +276,15 @@ for release 1.0, the DRC of a release of over 10,000 cells ran the kit's main ru
 kit's extra rules were not run: this is a release of over 10,000 cells``). The extra rules ran with
 no marker in the recorded run on the same layout. The project's own checks passed as in the recorded
 run, each after its kept bad input had failed.
+
+Status at release
+-----------------
+
+Release 1.1 (commit a9a7750, tag ``v1.1``) was replaced by release 1.2, a new layout on its die and pins.
+Its RTL is frozen at commit b764fb1. Its layout is release 1.0's, with 37,628 cells placed, and its own
+synthesis (31,562 cells) is the reference of the equivalence check only. The configuration above is now
+``signoff/iru_1_1.toml`` (``iru-1.1``): ``make signoff RELEASE=1.1`` builds release 1.0's layout, patches
+it with ``eco/release_1_1.eco`` into ``build/iru-1.1/`` and signs it off. Equivalence of the routed netlist
+with the RTL is a full proof except for 82 of 18,426 compare points in the butterfly's registered
+products, which rest on 20,000 random cycles, as in release 1.0. Release 1.1 used one tie output and no
+spare logic cell.

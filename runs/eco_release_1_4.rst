@@ -445,3 +445,31 @@ rules only (``note: the kit's extra rules were not run: this is a release of ove
 extra rules ran with no marker in the record run on the same layout. Every project check of the run
 passed, the four-state bench's twelve runs included, each after its kept bad input had failed.
 
+
+Status at release
+-----------------
+
+Release 1.4 (commit 4440e6f, tag ``v1.4``) was the four-channel SoC's product at 156.25 MHz until release
+1.5, which replaces it. ``make signoff`` built it by default until then. Its hand-off views are written to
+``build/handoff-1.4/`` and read back in ``build/handoff_readback-1.4/``, and its timing models cover
+``func`` only, while those of releases 2.0 and 2.1 cover ``shift`` too.
+
+Figures of the recorded run on 388a7e0 that the block's summary carried and this record does not give
+above: every port budget met, with the sample ports' registers within 0.067 ns of the mean arrival,
+``ring_clk`` timed in both modes with its crossings through the listed synchronizers, the workload's
+energy 40.4 uJ, 5,614 scan flops on eight chains and 35 clock gates, no signal wire above Metal5 and
+nothing on TopMetal2, and no timing exception naming the sorter (a project check), whose decision loop
+meets by +0.638 ns in release 1.3's layout. That layout is 2,812.32 x 703.08 um (1,977,286 um2) on
+release 1.2's die and pins, 51.7% full at the start and 54.6% routed, with ``K_MAX = 17``, 32,003 cells
+synthesized (30,851 without buffers), 598,525 um2 with scan, and 37,747 cells placed, 408 of them spare
+cells. The workload holds eight chirps in a row with none dropped and no input sample held off
+(``FIGURE iteration_cycles`` 4,754, ``FIGURE chirp_cycles`` 24,294).
+
+Open at the release:
+
+* Four spare logic cells are in use (``spare_32_inv``, ``spare_32_nor``, ``spare_14_nand``,
+  ``spare_14_mux``), and ``spare_32_tie0_out`` now drives a functional pin, the nor2's second input,
+  which a later change must leave low. 47 groups stay whole (*Viborg-IRU integration notes*,
+  section "Spare cells").
+* Release 1.4 leaves the same two mutants as release 1.3 uncaught, and its change was judged in
+  zero-delay simulation and by static timing only (What was not run, above).

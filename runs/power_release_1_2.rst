@@ -295,3 +295,22 @@ Not checked
   same.
 * The power figures of the trial layouts above come from ``signoff run ... --only power`` on builds
   of the working tree, not from a recorded run.
+
+Status at release
+-----------------
+
+Release 1.2 (commit 4f930d3, tag ``v1.2``) was the 142 MHz grade of the four-channel SoC's product until
+release 1.5, whose 142 MHz sign-off ``iru-1.5-142`` replaces it. Its RTL is frozen at commit 7cf8552. ``make
+signoff RELEASE=1.2`` builds it from its copy under ``releases/1.2`` into ``build/iru-1.2/`` and signs it
+off with ``signoff/iru_1_2.toml`` (``iru-1.2``), held to release 1.1's layout. ``make kept-pins`` writes
+release 1.1's pins as ``pins_release_1_1.tcl``, which the floorplans of releases 1.2 and 1.3 keep in their
+flow copies.
+
+Figures of the recorded run on 7cf8552 that the block's summary carried and the tables above give in
+another form or not at all: the workload's energy 41.2 uJ (41,235 nJ), the sample and ring ports within
+their budgets with the port registers within 0.052 ns of the mean arrival, ``ring_clk`` timed in both
+modes with its crossings through the listed synchronizers, 5,614 scan flops and 32 clock gates, no
+signal wire above Metal5 and nothing on TopMetal2, DRC with 0 markers on the main and extra rules and LVS
+clean. Equivalence of the routed netlist with the RTL is a full proof except for 81 of 18,060 compare
+points in the butterfly's registered products, which rest on 20,000 random cycles, as in release 1.3. All
+of release 1.2's spare cells are free.

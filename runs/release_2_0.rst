@@ -391,3 +391,14 @@ What was not run
   releases.
 * Equivalence between release 2.0's and release 1.4's netlists was not run; each is proved against the
   same RTL by sign-off.
+
+Status at release
+-----------------
+
+Release 2.1 replaces release 2.0 in the column SoC's next tape-out (*Viborg-IRU integration notes*,
+section "Release 2.1: area recovery of the 2:1 derivative"). Figures of the recorded run on aac08e6 that
+the block's summary carried and this record does not give above: the sample ports on the west and east
+edges and the ring ports on the north and south edges within their budgets, ``ring_clk`` timed in both
+modes with its crossings through the listed synchronizers, 5,614 scan flops on the eight chains, no
+signal wire above Metal5 and nothing on TopMetal2, 37,833 cells placed with 416 spare cells, no timing
+exception naming the sorter, and the iteration at 4,754 and the chirp at 24,294 cycles, as in release 1.4.

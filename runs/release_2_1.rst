@@ -571,3 +571,14 @@ What was not run
 * The coverage exclusion's text (``end else if (stage_end) begin``) matches two lines of the engine that
   read alike, so it leaves out three points: the unreachable else and both arms of the pass control's
   line of the same text, which every run reaches.
+
+Status at release
+-----------------
+
+Release 2.1 is signed off and released (commit 533a553, tag ``v2.1``) and replaces release 2.0 in the
+column SoC's next tape-out. Figures of the recorded run on 5ac7062 that the block's summary carried and
+this record gives only in part: 3,942 scan flops on eight chains, each leaving through a lock-up latch,
+and 35 clock gates, 30,139 cells placed with 280 spare cells, ``ring_clk`` timed in both modes with its
+crossings through the listed synchronizers, no signal wire above Metal5 and nothing on TopMetal2, and no
+timing exception naming the sorter, whose decision loop meets by +0.453 ns. Every port of release 2.1
+leaves in the same cycle as in release 2.0.

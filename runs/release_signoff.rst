@@ -153,3 +153,14 @@ The project's own checks in the same run passed as before: the read-back of the 
 ``SCAN FAIL: 38 bits out of place`` on the chain one flop short), the four-state reset check and the
 four-state bench (all twelve runs ``BENCH PASS`` after their kept bad input failed), and the
 floorplan check (``40 checks, 0 failed``).
+
+Status at release
+-----------------
+
+Release 1.0 (commit 1e815c7, tag ``v1.0``) was replaced by release 1.1, which keeps its routed layout. Its
+RTL is frozen at commit 8151635. The sign-off name ``iru`` of the runs above is now ``iru-1.0``: ``make
+signoff RELEASE=1.0`` signs release 1.0 off alone with ``signoff/iru_1_0.toml``, whose bench takes
+``+release=1.0``. Equivalence of the routed netlist with the RTL is a full proof except for 82 of 18,426
+compare points in the butterfly's registered products, which rest on 20,000 random cycles, as in release
+1.1. Because of the LVS extractor's crash above, ``make signoff`` now gives the sign-off command
+``build/home`` when ``HOME`` is unset or empty.

@@ -695,3 +695,24 @@ count, so coverage is 100% of lines and 99.6% of branches, and 28 of 30 and 19 o
 caught, by the locked testbench alone. DRC ran the main rules only, as it does at a release of over
 10,000 cells; the extra rules ran clean in the recorded run on the same layout. The project's checks
 passed in the same run.
+
+Status at release
+-----------------
+
+Release 1.3 (commit 9254b76, tag ``v1.3``) was replaced by release 1.4, its routed layout with a metal-only
+change. Its RTL is frozen at commit 3968691, and release 1.4's RTL is that RTL with
+``eco/release_1_4.patch``. ``make signoff RELEASE=1.3`` builds it from ``rtl/`` and ``releases/1.3`` into
+``build/iru/`` and signs it off with ``signoff/iru_156mhz.toml`` (``iru-1.3``), which includes the locked
+limits of the 156.25 MHz grade, holds the pins, pin order, ports and outline to release 1.2's final layout
+in its ``[frozen]`` section and bounds ``power_mw`` at 25.0 mW.
+
+Open at the release:
+
+* Against release 1.2, the clock reaches the registers 0.18 ns earlier at the slow corner, 0.10 ns at the
+  typical and 0.06 ns at the fast corner, and release 1.2's arrived 0.12 ns later than release 1.1's. The
+  pins and outline stay, so the SoC must balance its clock tree against each release's insertion delay
+  (*Viborg-IRU integration notes*).
+* With the test-mode testbench two mutants survive (the sorter's lane-0 valid bit and a read enable during
+  a chirp-buffer write), and three with the locked testbench alone, which binds at a release.
+* The shortest period (about 6.10 ns, from the project's timer), the wire-junction rule and the runs at
+  6.39 ns stay open as described above. All of release 1.3's spare cells are free.
