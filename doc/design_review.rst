@@ -575,3 +575,146 @@ layouts, its sign-off runs, its hand-off figures and its targeted mutants. H2 is
      - low
      - The branch is excluded in ``iru-2.1`` with its reason.
      - sign-off's ``coverage`` check
+
+Release 1.5, area recovery of the four-channel product
+------------------------------------------------------
+
+The plan of release 1.5 (*Viborg-IRU architecture plan*, Release 1.5 plan: area recovery of the four-channel
+product) was read, by reading only, against the 4:1 flow of releases 1.3 and 1.4, the Makefile's release
+machinery and the constraints that releases 2.0 and 2.1 share before the work began. That reading gave P1 to P3 and the lesser points L7 to L9, each fixed in the plan (*Viborg-IRU design
+review of the architecture plan*, Review of the release 1.5 plan). Q1 to Q4 come from release 1.5's own work:
+its coverage, its second grade, its port comparison and its first layout's ring skew. Q1 is a weakness that stays open, and so is the part of
+L8 that no fix was applied to. No RTL change was made: release 1.5 builds from release 2.1's RTL as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The 4:1 flow of releases 1.3 and 1.4 keeps release 1.1's die (2,812.32 x 703.08 um) and pins, and its
+       floorplan stage takes the kept die. Release 1.5's netlist would get release 1.4's die of 1,977,286 um2,
+       over the bound, at about 43.5% start utilization. The pin script would place the north pins at y
+       702.72 um on a 642.60 um die, and the ring and scan pins at x 2,811.96 um on a 2,570.40 um die. That
+       flow also has no die bound, no ECO stage on the routed database and no stop on a short SRAM clock
+       lead, and any edit to it changes the stages of releases 1.3 and 1.4.
+     - high
+     - Release 1.5 has its own flow under ``releases/1.5/flow``, begun from release 1.3's without the kept
+       die and the kept pins. Its settings hold ``die_area_goal`` at 1,700,000 um2, and the floorplan stage
+       sizes the die at 52% of release 1.5's netlist with scan, stops on a die over the goal and reports the
+       largest cell area whose rounded die stays within it. The pin plan is generated from release 1.4's pins
+       (``make pin-plan``) and keeps each edge's order. The north and south groups start one halo east of
+       their macro rows at release 1.4's pitch of 0.96 um, the east pins keep release 1.4's heights scaled to
+       the new die height, and the pin stage stops on a pin that has no place or lies off its edge. From
+       release 2.1's flow come the SRAM clock lead held to its plan of 0.5 ns within 0.05 ns in both
+       directions, the ECO stage on the routed database and the rerouting of wire junctions. Release 1.4's
+       metal-only ECO scripts are not carried, and ``releases/1.3`` is not changed.
+     - floorplan check (``die area``, ``setting die_area_goal``, pin order on each edge) in ``make ci`` and
+       ``make signoff-floorplan``; its four bad inputs (``make floorplan-cases``): a die 5% wider (``FAIL
+       outline 2698.92 x 642.60 um, 4.200:1`` and ``FAIL die area 1,734,326 um2``), ``in_valid`` 5 um below
+       the north edge (``FAIL north pins``), ``in_data[0]`` moved 3.36 um east (``FAIL north pin order``,
+       ``in_data[10]`` where the plan has ``in_data[0]``) and work bank 2 turned to W (``FAIL`` on
+       ``u_work_bank2.u_macro``, W where FS is wanted); ``make clock-lead-case``; sign-off's ``goals`` check
+       (``die_area_um2`` at most 1,700,000); the clean rebuild of releases 1.3 and 1.4 on a clean checkout of
+       35a536f, with both final DEFs byte for byte the released ones
+   * - P2
+     - The Makefile's lists keyed by release go empty without a word for a release that has no entry.
+       ``make signoff RELEASE=1.5`` would run none of release 1.4's ring, test-mode, wire-junction or case
+       checks and no power breakdown, and its IR feed points would come from release 1.0's layout. With the
+       default moved to 1.5, the landing check would lose the test-mode testbench.
+     - high
+     - Every list keyed by release (``NEW_LAYOUT``, ``SOURCE_COPY``, ``HOLD_ECO``, ``COLUMN``,
+       ``FLOORPLAN_CASES``, ``CI_CHECKS``, ``RELEASE_CHECKS``, ``AFTER_SIGNOFF``, ``IDLE_CONFIG``,
+       ``FROZEN_START``, ``CHAIN_SKEW``) has an entry for every release from 1.0 to 2.1 and for 1.5, and a
+       release missing from one stops make with ``release X has no entry in the Makefile's list KEY_*``.
+       Release 1.5's feed points come from its own final DEF (``signoff/iru_1_5.power.toml``). The landing
+       check runs ``make ci`` for 1.5, the default, and for 1.4, 2.0 and 2.1.
+     - ``make release-lists-case`` in ``make ci`` (``make -n RELEASE=1.5 UNLIST=AFTER_SIGNOFF signoff`` must
+       stop with that message); sign-off's ``ir`` check of ``iru-1.5``; ``make signoff RELEASE=1.5`` with
+       its release checks
+   * - P3
+     - Moving release 2.1's constraints into a folder of its own would take release 2.0's away: release 2.0
+       builds from ``constraints/``, and ``signoff/iru.common.toml``, which ``iru-2.0`` and ``iru-2.1``
+       include, names ``constraints/iru_func.sdc`` and ``constraints/iru_shift.sdc``.
+     - medium
+     - Nothing moves. Release 1.5 has its own folder with its own copies of the constraints
+       (``releases/1.5/constraints`` at 156.25 MHz, ``releases/1.5/constraints_142`` at 142 MHz).
+     - the re-check of releases 1.0 to 2.1 on one clean checkout of 35a536f
+   * - L7
+     - Release 1.4 had no figure for the skew that ``ring_out`` to the next ``ring_in`` tolerates, so release
+       1.5's figure had nothing to be held against.
+     - medium
+     - The figure was measured first from release 1.4's released models, read back from its hand-off in the
+       re-check: the next instance's ``ring_clk`` may be later by at most 0.696 ns at the fast corner (1.126
+       typical, 1.916 slow) and earlier by at most 39.041 ns (38.446 typical, 37.414 slow). For 1.4 and 1.5
+       the figure takes ``ring_out`` to ``ring_in`` in ``func`` only, since the four-channel SoC chains the
+       rings but not the scan chains.
+     - ``make chain-skew RELEASE=1.5`` (0.758 ns at the fast corner in the record run on a clean checkout of bd85898) and its bad input, a read-back without the fast
+       corner's hold line of ``ring_in``
+   * - L8
+     - The plan took release 2.1's loss of sorter loop slack (+0.403 ns against release 2.0's +0.856 ns
+       after detailed placement, slow corner, ideal clocks) to come from the chain lying in the band beside
+       the engine. As stated that does not hold: release 2.1's elements stand closer together (mean register
+       spread 62 um against 103 um) and their neighbour wires cost the same (0.66 against 0.68 ns). Of the
+       0.453 ns, 0.246 ns is the kept-set lookup, whose compares the placer puts between each element and the
+       engine, so that the far end of the chain drives loads up to 435 um away (97 fF). Another 0.224 ns is in
+       the netlist, where synthesis built release 2.1's compare as a ripple of 18 ``a221oi`` cells.
+     - low
+     - No fix. In release 1.5's 4:1 die the chain folds east through the macro-free end (99.2% of the
+       elements' registers east of the macro rows), the farthest held-bin load is 239 um (61.7 fF at most),
+       and the worst loop slack after placement is +0.672 ns (release 1.4: +0.812 ns). The loop does not bind,
+       and no timing exception names the sorter. Open: the rest of the gap to release 1.4 is the synthesized
+       compare.
+     - ``make sorter-loop`` and its bad input, a DEF with no sorter cell; the loop figures in release 1.5's
+       run record
+   * - L9
+     - The integration notes had no section for release 1.5, whose pin coordinates, die and chain skew
+       differ from release 1.4's.
+     - low
+     - A section on release 1.5 gives what changed for the SoC.
+     - *Viborg-IRU integration notes*, Release 1.5
+   * - Q1
+     - Release 2.1's exclusion text ``end else if (stage_end) begin`` matches lines 184 and 248 of
+       ``iru_fft_engine.sv``, which read the same, and leaves out three points, two of them reached.
+       Sign-off's exclusion matches the text of a line, and it reports the unreachable arm (the implicit else
+       of the stage geometry registers' update) under line 248, the line of its if. Texts that name the line
+       (``iru_fft_engine.sv:248``, ``:248``) or the kind (``else``, a tab and the text) matched no point. An
+       explicit empty else with a comment of its own, tried in a scratch copy of the RTL, was still reported
+       at line 248 and added an uncovered line, so it was dropped.
+     - low
+     - Release 1.5 has no exclusion and leaves out no point. Open: the target of one point left out is not
+       met. It would need line 248's text to differ from line 184's in an RTL copy of release 1.5's own,
+       which would leave out both arms of line 248, and that was not done.
+     - sign-off's ``coverage`` check, which lists the arm as the one unreached branch point
+       (100% of lines and 99.8% of branches, 504 of 505 with the arm at line 248 unreached, and 99.6%
+       of branches by the design's own bench alone, in the record run on a clean checkout of bd85898)
+   * - Q2
+     - The 142 MHz grade signs off release 1.5's layout as it is, so its runs use release 1.5's build folder,
+       and its check reports, logs, verification, hand-off and sign-off run would land on those of the
+       156.25 MHz grade.
+     - low
+     - ``GRADE=142``, which make takes with ``RELEASE=1.5`` only, reads the layout from ``build/iru-1.5`` and
+       keeps its reports and logs in ``build/iru-1.5/grade_142``, its verification in
+       ``build/verif-1.5-142``, its hand-off in ``build/handoff-1.5-142`` and its sign-off run in
+       ``build/backend/signoff-1.5-142``, so both grades' sign-offs can run side by side on one build.
+     - ``make signoff RELEASE=1.5 GRADE=142`` on release 1.5's build (``SIGNOFF PASS iru-1.5-142``, 29 checks passed, in the record run on a clean checkout of bd85898)
+   * - Q3
+     - The first difference of ``make port-compare``'s early-engine bad input moves with the clock: it comes
+       at ``clk`` edge 15962 at 6.400 ns and at 15894 at 7.042 ns, so one expected edge would fail the check
+       at the other grade.
+     - low
+     - The expected edge is set per grade.
+     - ``make port-compare RELEASE=1.5`` with and without ``GRADE=142``
+   * - Q4
+     - On release 1.5's first layout ``ring_out`` to the next ``ring_in`` tolerated 0.443 ns of skew at the
+       fast corner (1.158 ns slow), against release 1.4's 0.696 ns, so four chained rings would have had less
+       room for the SoC's ``ring_clk`` tree than with release 1.4.
+     - medium
+     - The ECO stage puts two delay cells (``sg13g2_dlygate4sd3_1``, then ``sg13g2_dlygate4sd1_1``) behind
+       ``ring_in``'s pin buffer, named in the settings as ``ring_in_delay_cells``; the stage stops if a cell
+       does not end up alone behind the one before it.
+     - ``make chain-skew RELEASE=1.5`` (0.758 ns at the fast corner in the record run on a clean checkout of bd85898)

@@ -707,3 +707,157 @@ corner with ``clk`` at 6.400 ns (2.0: 23.93 mW) and 2.88 mW idle (2.0: 3.02 mW),
 
 The block was signed off without fill, with a setup margin of +0.252 ns at the slow corner and a hold
 margin of +0.118 ns at the fast one (2.0: +0.394 ns and +0.036 ns).
+
+Release 1.5: the four-channel product with release 2.1's area recovery
+----------------------------------------------------------------------
+
+Release 1.5 replaces release 1.4 in the four-channel SoC at 156.25 MHz, and release 1.2 at 142 MHz. It
+has release 1.4's ports, function, clocks, modes, port budgets, pin plan by edge and order, ring chaining,
+orientation rules and scan ports. The sorter and the engine's first inverse stage changed inside the block
+only, as in release 2.1, and every output port carries the same value at every clock edge as in release
+1.4 for the same inputs, at both clock periods. One routed layout serves both grades with the same views:
+it is signed off as ``iru-1.5`` against the 156.25 MHz constraints and as ``iru-1.5-142`` against the
+142 MHz constraints (``releases/1.5/constraints_142``). The sections above still describe release 1.4.
+``make handoff RELEASE=1.5`` writes release 1.5's views the same way into ``build/handoff-1.5/``, and
+with ``GRADE=142`` into ``build/handoff-1.5-142/``, byte for byte the same files, whose constraints are the
+156.25 MHz ones (``clk`` at 6.400 ns). What the SoC sees change is the outline, the pin coordinates and
+some figures. The figures below are release 1.5's, from its record runs on a clean checkout of commit
+bd85898 and the read-back of its views in the same runs (*Release 1.5: area recovery of the four-channel
+product*).
+
+Outline and pins. The die is 2,570.40 um wide and 642.60 um tall (1,651,739 um2; release 1.4: 2,812.32
+by 703.08 um), 5,355 tracks by 1,530, so a copy keeps its pins on the SoC's tracks when its origin stands
+on a multiple of 0.48 um in x and 0.42 um in y. Pin shapes (0.2 um by 0.72 um), layers (Metal2 on the
+north and south edges, Metal3 on the east edge) and the order on each edge are release 1.4's. The pins'
+centres, from the final DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Release 1.5
+     - Release 1.4
+   * - ``in_data[*]``, ``in_last``, ``in_ready``, ``in_valid`` (35 pins in release 1.4's order,
+       ``in_data[0]`` first and ``in_valid`` last)
+     - north
+     - x 1,619.52 to 1,652.16 um, 0.96 um apart
+     - x 1,620.00 to 1,652.64 um, 0.96 um apart
+   * - ``clk``, ``rst_n``
+     - north
+     - x 1,706.88 and 1,773.12 um
+     - x 1,707.36 and 1,773.60 um
+   * - ``out_*`` (37 pins)
+     - south
+     - x 1,757.28 to 1,791.84 um, 0.96 um apart
+     - the same
+   * - ``scan_in[0]`` to ``scan_in[5]``
+     - east
+     - y 2.10, 2.52, 3.36, 4.20, 5.04, 5.88 um
+     - y 2.10 to 6.30 um, 0.84 um apart
+   * - ``scan_out[7]``, ``[3]``, ``[5]``, ``[4]``, ``[0]``, ``[2]``, ``[6]``, ``[1]``
+     - east
+     - y 313.74, 315.84, 319.20, 319.62, 321.30, 322.14, 325.92, 329.70 um
+     - y 343.14, 345.66, 349.02, 349.86, 351.54, 352.38, 356.58, 360.78 um
+   * - ``ring_in``, ``scan_en``
+     - east
+     - y 410.34 and 449.40 um
+     - y 448.98 and 491.82 um
+   * - ``ring_shift``, ``ring_update``, ``ring_clk``, ``ring_out``, ``ring_rst_n``, ``scan_mode``
+     - east
+     - y 498.54, 514.92, 517.02, 526.26, 533.82, 544.74 um
+     - y 545.58, 563.22, 565.74, 575.82, 584.22, 595.98 um
+   * - ``scan_in[6]``, ``scan_in[7]``
+     - east
+     - y 640.08 and 640.50 um
+     - y 700.14 and 700.98 um
+
+The east pins are at release 1.4's heights scaled to the lower die, each on a 0.42 um track. East pins
+stand at x 2,570.04 um (release 1.4: 2,811.96 um), the north pins at y 642.24 um and the south pins at
+y 0.36 um. No pin sits above a macro.
+
+Spare cells. 40 groups, 320 cells and 5,007.7 um2 in all (release 1.4: 51 groups, 408 cells), the same
+group of cells and ties as above, on a lattice of 15 columns 170.0 um apart and 4 lines 155.0 um apart,
+wherever a group falls clear of the SRAMs' halos and pin channels. ``build/iru-1.5/9_spare_cells.rpt``
+gives each group's lower left corner. None is in use, and every tie net drives spare pins only, so
+release 1.4's notes on groups 14 and 32 do not apply.
+
+Clocks. The tree starts at the north ``clk`` pin as in release 1.4, and the SRAMs' branch leads the
+registers' mean arrival by 0.451 ns at the slow corner (release 1.3's layout, which release 1.4 keeps:
+0.497 ns). Sign-off's mean
+arrival at the registers is the same at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, mean at the registers (ns)
+     - ``ring_clk``, mean at the registers (ns)
+   * - slow_1p08V_125C
+     - 1.414 (release 1.4: 1.444, release 1.2: 1.620)
+     - 0.854 (1.214)
+   * - typ_1p20V_25C
+     - 0.896 (0.919, 1.021)
+     - 0.539 (0.790)
+   * - fast_1p32V_m40C
+     - 0.603 (0.620, 0.679)
+     - 0.363 (0.544)
+
+The port budgets count from the mean arrival, so an SoC that moves from release 1.4 or 1.2 balances its
+tree again against these figures. ``clk`` reaches the registers 0.030 ns earlier than in release 1.4 at
+the slow corner, and ``ring_clk`` 0.360 ns earlier.
+
+Register ring. The four copies are chained ``ring_out`` to ``ring_in`` as before. From the hand-off models
+(``make chain-skew RELEASE=1.5``, with the wire between copies left at zero), the next copy's ``ring_clk``
+pin may be later or earlier than this copy's by at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Mode
+     - Later, fast corner (ns)
+     - Earlier, slow corner (ns)
+   * - ``ring_out`` to ``ring_in``, ``ring_clk`` at 25 MHz
+     - ``func``
+     - 0.758 (release 1.4: 0.696)
+     - 37.539 (release 1.4: 37.414)
+
+Release 1.4's figures come from the read-back of its released models on a clean checkout of commit
+600131e. ``ring_in`` passes two delay cells
+behind its pin buffer, ``sg13g2_dlygate4sd3_1`` and then ``sg13g2_dlygate4sd1_1`` (named
+``ring_in_delay`` and a number), so that the first figure stays at least release 1.4's. Without them the
+first layout of release 1.5 tolerated 0.443 ns. The SoC must keep the skew between adjacent copies'
+``ring_clk`` pins within the first figure at the fast corner, less its wire and its own margins.
+
+Scan. Chains 0 to 6 hold 544 or 545 flops each (release 1.4: 783 or 784) and chain 7 the 131 ``ring_clk``
+flops, 3,942 scan flops in all (release 1.4: 5,614). A full scan load takes 545 shifts. There are no
+lock-up latches, as in release 1.4.
+
+Power and IR. The grid is release 1.4's in kind for the new outline, and the IR analysis assumes the same
+SoC straps. Their crossings with the block's 34 TopMetal1 straps are 238 for VDD and 204 for VSS (release
+1.4: 259 each; ``signoff/iru_1_5.power.toml``), since the lower die holds seven VDD straps of the SoC and
+six VSS straps. Under the sustained workload at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Workload (mW)
+     - Idle (mW)
+     - Static drop, worse rail
+   * - 156.25 MHz, ``clk`` at 6.400 ns
+     - 23.31 (release 1.4: 23.98)
+     - 3.00 (3.04)
+     - 0.071% (0.069%)
+   * - 142 MHz, ``clk`` at 7.042 ns
+     - 21.20 (release 1.2: 22.26)
+     - 2.73 (3.02)
+     - 0.065% (0.060%)
+
+Four copies draw 93.3 mW at 156.25 MHz, within the SoC's budget of 100 mW. The metal fill notes above
+hold in kind, and release 1.5's GDS densities were not measured.
+
+The block was signed off without fill. At 156.25 MHz the setup margin is +0.310 ns at the slow corner and
+the hold margin +0.110 ns at the fast one (release 1.4: +0.302 ns and +0.069 ns). At 142 MHz they are
++0.952 ns and +0.110 ns (release 1.2: +0.453 ns and +0.060 ns).

@@ -11,6 +11,15 @@ inside the block only: every output port carries the same value at every clock
 edge as in release 2.0 for the same inputs, which ``make port-compare
 RELEASE=2.1`` checks on every bench run.
 
+Release 1.5, the four-channel product, has release 1.4's ports, register map
+and timing at the ports, and release 1.2's port timing in its 142 MHz grade.
+It carries release 2.1's sorting chain and first inverse stage inside the
+block, and every output port carries the same value at every edge of ``clk``
+and ``ring_clk`` as release 1.4's RTL does for the same inputs. ``make
+port-compare RELEASE=1.5`` checks this on every bench run and on
+``kept_edges``. Only the pin coordinates change (*Viborg-IRU integration
+notes*, Release 1.5).
+
 Parameter
 ---------
 
@@ -42,7 +51,8 @@ Ports
      - 1
      -
      - north
-     - core clock, 156.25 MHz (142 MHz in release 1.2)
+     - core clock, 156.25 MHz (142 MHz in release 1.2 and in release 1.5's
+       142 MHz grade)
    * - ``rst_n``
      - in
      - 1

@@ -19,7 +19,8 @@ The block is one flat hard macro named ``iru`` in IHP SG13G2, with about
 31,000 cells and six SRAM macros. Release 1.3 runs ``clk`` at 156.25 MHz on
 the footprint of release 1.2, which stays the 142 MHz grade, and release 1.4
 is release 1.3's layout with the flag rule of Read-out and flags changed in
-metal. What is seen at the ports and the
+metal. Release 1.5 replaces both grades on the four-channel SoC with one
+smaller layout, signed off at each clock. What is seen at the ports and the
 register ring is specified in the interface document (*Viborg-IRU interface*).
 This document holds the arithmetic, the internal organization, the budgets and
 the physical plan.
@@ -37,7 +38,7 @@ Clocks, resets and modes
    * - ``clk``
      - ``clk``
      - 6.400 ns (156.25 MHz), 40 ns in ``shift``; 7.042 ns (142 MHz) in
-       release 1.2
+       release 1.2 and in release 1.5's 142 MHz grade
      - everything but the register ring
    * - ``ring_clk``
      - ``ring_clk``
@@ -519,7 +520,11 @@ Outline
   2,810 by 700 um. The floorplan script derives the real figure from the
   netlist: at ``K_MAX = 17`` the cells take 598,000 um2 once every flip-flop
   is a scan flip-flop, the core is 2,792 by 680 um at 51.7% starting
-  utilization, and the die is 2,812 by 703 um.
+  utilization, and the die is 2,812 by 703 um. Release 1.5 sizes the same
+  strip from its netlist of release 2.1's RTL: in its record run 442,692 um2 of
+  cells with scan give a core of 2,550.24 by 619.92 um at 52.31% starting
+  utilization and a die of 2,570.40 by 642.60 um (1,651,739 um2), within its
+  bound of 1,700,000 um2.
 
 Macros
   The chirp buffers sit in a row along the north edge from the west end,
@@ -683,3 +688,15 @@ back-pressure are unchanged. ``runs/release_2_1.rst`` records the release,
 and *Viborg-IRU integration notes* (Release 2.1) gives what changed for the
 SoC.
 
+Release 1.5 is the four-channel SoC's product, in place of releases 1.4 and
+1.2. It is release 1.4's function, ports and pin plan with release 2.1's
+sorter and first inverse stage, built from ``rtl_2_1/`` as it is, in a 4:1 die
+of 2,570.40 x 642.60 um sized at 52% start utilization. Each edge keeps
+release 1.4's pins in release 1.4's order, and the east pins keep their
+heights scaled to the new die height. The same routed layout is signed off at
+156.25 MHz as ``iru-1.5`` and, unchanged, at 142 MHz as ``iru-1.5-142``.
+Nothing changed at the ports against release 1.4: data, flags, cycle counts,
+modes, port budgets and scan ports are release 1.4's. Its flow and both
+grades' constraints are under ``releases/1.5``, and nothing that releases 1.0
+to 2.1 build from has changed. *Viborg-IRU integration notes* (Release 1.5)
+gives the pin coordinates and what changed for the SoC.

@@ -515,6 +515,101 @@ The floorplan check and its bad inputs, the scan-shift benches, the clock tree s
 hand-off read-back and the chain-skew figures are release 2.0's, run on release 2.1's layout; the wide die
 of the floorplan case is 10% wider, since a die 5% wider still meets release 2.1's bound.
 
+Release 1.5, area recovery of the four-channel product
+------------------------------------------------------
+
+Release 1.5 builds from release 2.1's RTL (``rtl_2_1/``) and runs release 1.4's bench copy and cases on it:
+the locked testbench with release 1.4's patch, copied to ``build/iru-1.5/src/tb``, and the cases that
+``model/make_cases.py --release 1.4`` writes into ``build/iru-1.5/src/tests/cases``. Release 2.1's
+``kept_edges`` case is written into ``build/iru-1.5/src/tests/cases_2_1`` and runs as an extra bench of both
+``iru-1.5`` and ``iru-1.5-142``, beside the test-mode testbench. Since release 1.5 reads release 1.4's cases,
+it also carries release 1.4's case rule, ``make cases-1.4``.
+
+Release 1.5 replaces release 1.4 on the four-channel SoC, so its ports are compared with release 1.4's and
+not with release 2.1's. ``make port-compare RELEASE=1.5`` first checks that both releases' case folders are
+the same, then runs every bench run and ``kept_edges`` on release 1.4's RTL with its patch and on release
+1.5's, and requires every output port to carry the same value at every edge of ``clk`` and ``ring_clk``. Its
+two bad engines are release 2.1's. The engine one cycle early must fail with its first difference at ``clk``
+edge 15962 at 6.400 ns and at edge 15894 at 7.042 ns (*Viborg-IRU design review*, Q3), and the engine that
+does not wait for the sorter must fire ``lookup_after_settling`` and mismatch on chirp 0. With ``GRADE=142``
+the comparison runs at 7.042 ns.
+
+The 142 MHz grade
+~~~~~~~~~~~~~~~~~
+
+``iru-1.5-142`` signs off release 1.5's routed layout unchanged against ``design_1_5_142.json``, which is
+``design_1_5.json`` with ``clk`` at 7.042 ns. All twelve runs take 7.042 ns, as in release 1.2. ``ring`` and
+``reset_race`` need no ``+period_ns=6.39`` entry there, because 40 ns against 7.042 ns already sweeps every
+phase (`Release 1.3 at 6.400 ns`_). The grade's verification is kept in ``build/verif-1.5-142``, apart
+from the 156.25 MHz grade's.
+
+Results
+~~~~~~~
+
+Release 1.5's figures come from its recorded sign-off on a clean checkout of bd85898, the 142 MHz grade's
+from ``GRADE=142`` on a clean checkout of bd85898, and release 1.4's from its recorded sign-off on
+388a7e0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``iru-1.5``
+     - ``iru-1.5-142``
+     - release 1.4
+   * - ``clk``
+     - 6.400 ns (``ring`` and ``reset_race`` 6.390 ns)
+     - 7.042 ns
+     - 6.400 ns (``ring`` and ``reset_race`` 6.390 ns)
+   * - ``chirp_cycles``, ``iteration_cycles``
+     - 24,294, 4,754
+     - 24,294, 4,754
+     - 24,294, 4,754
+   * - line and branch coverage
+     - 100%, 99.8% (504 of 505, no exclusion)
+     - 100%, 99.8% (504 of 505, no exclusion)
+     - 100%, 99.8%
+   * - mutants caught, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+Release 1.5 has no coverage exclusion. Release 2.1's exclusion text matches two lines of the engine that read
+the same and leaves out three points, two of them reached, and no other text picks out the unreachable arm
+alone (*Viborg-IRU design review*, Q1). Coverage therefore lists that arm, the implicit else of the stage
+geometry registers' update, as the one unreached branch point. The limit is 90% of branches.
+
+Release 1.5's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beyond release 1.4's checks, release 1.5 runs the following on its own layout and Makefile, each after its
+bad input has failed:
+
+* the floorplan check with release 1.5's plan (outline, die area at most 1,700,000 um2, the setting
+  ``die_area_goal``, the pin plan and the pin order on each edge), on four bad inputs made from the run's own
+  placed DEF: a die 5% wider, ``in_valid`` 5 um below the north edge, ``in_data[0]`` moved 3.36 um east and
+  work bank 2 turned to W (``make floorplan-cases``);
+* the clock tree stage's stop on an SRAM branch lead outside its plan, on a plan of 0.9 ns (``make
+  clock-lead-case``);
+* the hand-off read-back, on a bad abstract made from release 1.5's own, with ``out_valid`` 5 um off the
+  south edge and an obstruction on TopMetal2 (``make handoff-readback``);
+* the skew that ``ring_out`` to the next ``ring_in`` tolerates, in ``func`` only, on a read-back without the
+  fast corner's hold line of ``ring_in`` (``make chain-skew``);
+* the cell area by unit from the synthesized netlist, with release 2.1's two bad inputs (``make
+  area-report``), and its comparison with release 1.4's synthesized netlist (``make area-compare``);
+* the sorter loop's figures from the placed database, on a DEF with no sorter cell (``make sorter-loop``);
+* the Makefile's lists keyed by release, with release 1.5 left out of one (``make release-lists-case``).
+
+Not run
+~~~~~~~
+
+Release 1.4's ``eco-case-1.4``, ``spare-cone-1.4``, ``eco-bench-1.4`` and ``eco-timing-1.4`` check its
+metal-only change on release 1.3's routed layout. Release 1.5 is a new layout with that change already in its
+RTL, so they are not run for it. Release 2.1's targeted mutants (``make changed-mutants``) are not run either,
+since release 1.5's RTL is release 2.1's as it is. ``kept_edges`` runs on the RTL only: it is not
+gate-simulated, and like the test-mode testbench it counts for coverage and mutants in a recorded run but does
+not bind at a release, where the locked bench alone binds.
+
 Interface corrected by a run
 ----------------------------
 
