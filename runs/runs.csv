@@ -77,3 +77,7 @@ release_2_0_check_2_1,600131e,signoff,0.394,0.000,0.036,0,0,655995,"make signoff
 release_2_1_record,5ac7062,signoff --record,0.252,0.000,0.118,1,0,495268,"make signoff RELEASE=2.1 SIGNOFF_FLAGS=--record on a clean checkout with an empty HOME: SIGNOFF PASS iru-2.1 with 29 checks; lock and both goals (1,646,024 um2, 23.03 mW) passed; 2.88 mW idle; every project check passed; final DEF sha256 e99c609d6b7a..., as in the first record run"
 release_2_1,533a553,signoff --release,0.252,0.000,0.118,1,0,495268,"make signoff RELEASE=2.1 SIGNOFF_FLAGS=--release on a clean checkout of release 2.1 with an empty HOME: SIGNOFF PASS iru-2.1 with 30 checks and nothing open; lock, both goals and record 17 of 17 passed; every project check passed; final DEF equal to the record run's"
 landing_check_2_1,94e01c3,.ci/run,,,,,,,"the landing check on a clean clone with an empty HOME: 4 of 4 steps passed in 11 min 32 s (make ci 235 s, make ci RELEASE=2.0 211 s, make ci RELEASE=2.1 244 s, eight threads)"
+release_1_5_first_layout,uncommitted,signoff,0.310,0.000,0.110,0,0,490674,"make signoff RELEASE=1.5 on the working tree of 35a536f, before ring_in's delay cells: SIGNOFF FAIL iru-1.5 with 29 checks passed and only record failed (no recorded rows yet); ring_out to ring_in tolerated 0.443 ns at the fast corner against release 1.4's 0.696 ns"
+release_1_5_142_first_layout,uncommitted,signoff,0.952,0.000,0.110,0,0,490674,"make signoff RELEASE=1.5 GRADE=142 on the same tree: SIGNOFF FAIL iru-1.5-142 with 29 checks passed and only record failed; six project checks failed for want of their log folder, which the Makefile now makes"
+release_1_5_record,bd85898,signoff --record,0.310,0.000,0.110,0,0,490704,"make signoff RELEASE=1.5 THREADS=6 SIGNOFF_FLAGS=--record on a clean checkout with an empty HOME: SIGNOFF PASS iru-1.5 with 29 checks; lock and both goals (1,651,739 um2, 23.31 mW) passed; 3.00 mW idle; ring skew 0.758 ns at the fast corner; every project check passed; final DEF sha256 da095eea27f4..."
+release_1_5_142_record,bd85898,signoff --record,0.952,0.000,0.110,0,0,490704,"make signoff RELEASE=1.5 GRADE=142 THREADS=6 SIGNOFF_FLAGS=--record on the same checkout and layout: SIGNOFF PASS iru-1.5-142 with 29 checks; lock and both goals (1,651,739 um2, 21.20 mW) passed; 2.73 mW idle; every project check passed"

@@ -74,6 +74,36 @@ iru-1.4,setup_slack_ns,0.302454
 iru-1.4,synth_cells,31750
 iru-1.4,timed_endpoints,23936
 iru-1.4,wire_length_um,2.06989e+06
+iru-1.5,bench_chirp_cycles,24294
+iru-1.5,bench_iteration_cycles,4754
+iru-1.5,cell_area_um2,490704
+iru-1.5,core_area_um2,1.58094e+06
+iru-1.5,die_area_um2,1.65174e+06
+iru-1.5,excepted_endpoints,986
+iru-1.5,exceptions,12
+iru-1.5,hold_slack_ns,0.1103
+iru-1.5,max_delays_ns,6.4
+iru-1.5,period_ns,6.4
+iru-1.5,power_mw,23.3139
+iru-1.5,setup_slack_ns,0.310028
+iru-1.5,synth_cells,24714
+iru-1.5,timed_endpoints,17250
+iru-1.5,wire_length_um,1.57174e+06
+iru-1.5-142,bench_chirp_cycles,24294
+iru-1.5-142,bench_iteration_cycles,4754
+iru-1.5-142,cell_area_um2,490704
+iru-1.5-142,core_area_um2,1.58094e+06
+iru-1.5-142,die_area_um2,1.65174e+06
+iru-1.5-142,excepted_endpoints,986
+iru-1.5-142,exceptions,12
+iru-1.5-142,hold_slack_ns,0.1103
+iru-1.5-142,max_delays_ns,7
+iru-1.5-142,period_ns,7.042
+iru-1.5-142,power_mw,21.2029
+iru-1.5-142,setup_slack_ns,0.952029
+iru-1.5-142,synth_cells,24714
+iru-1.5-142,timed_endpoints,17250
+iru-1.5-142,wire_length_um,1.57174e+06
 iru-2.0,bench_chirp_cycles,24294
 iru-2.0,bench_iteration_cycles,4754
 iru-2.0,cell_area_um2,655995
