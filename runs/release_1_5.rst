@@ -914,7 +914,21 @@ What was not run or is open
 Release run
 -----------
 
-@REL:release@
+``make signoff RELEASE=1.5 THREADS=6 SIGNOFF_FLAGS=--release`` and the same with ``GRADE=142``, on one
+clean checkout of the release commit ee40586 with an empty ``HOME``, rebuilt the layout and ran every
+project check and the sign-off command with the release bars:
+
+.. code-block:: text
+
+    SIGNOFF PASS iru-1.5: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS iru-1.5-142: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Both report nothing open. ``lock`` (``0 of 19 locked files are missing or changed``), ``goals`` (5 of 5,
+among them ``die_area_um2`` at most 1,700,000 and ``power_mw`` at most 25.0 and 24.0) and ``record`` (17
+of 17 against the record runs' rows) passed in each, and no project check failed: every ``FAIL`` line of
+the two logs is a kept bad input's. The final DEF is byte for byte the record runs' (sha256
+da095eea27f4...), and the 142 MHz grade's sorter loop report now times against its own constraints (worst
+loop slack +1.314 ns after placement). The release commit is tagged ``v1.5``.
 
 Re-check of releases 1.0 to 2.1
 -------------------------------

@@ -81,3 +81,6 @@ release_1_5_first_layout,uncommitted,signoff,0.310,0.000,0.110,0,0,490674,"make 
 release_1_5_142_first_layout,uncommitted,signoff,0.952,0.000,0.110,0,0,490674,"make signoff RELEASE=1.5 GRADE=142 on the same tree: SIGNOFF FAIL iru-1.5-142 with 29 checks passed and only record failed; six project checks failed for want of their log folder, which the Makefile now makes"
 release_1_5_record,bd85898,signoff --record,0.310,0.000,0.110,0,0,490704,"make signoff RELEASE=1.5 THREADS=6 SIGNOFF_FLAGS=--record on a clean checkout with an empty HOME: SIGNOFF PASS iru-1.5 with 29 checks; lock and both goals (1,651,739 um2, 23.31 mW) passed; 3.00 mW idle; ring skew 0.758 ns at the fast corner; every project check passed; final DEF sha256 da095eea27f4..."
 release_1_5_142_record,bd85898,signoff --record,0.952,0.000,0.110,0,0,490704,"make signoff RELEASE=1.5 GRADE=142 THREADS=6 SIGNOFF_FLAGS=--record on the same checkout and layout: SIGNOFF PASS iru-1.5-142 with 29 checks; lock and both goals (1,651,739 um2, 21.20 mW) passed; 2.73 mW idle; every project check passed"
+release_1_5,ee40586,signoff --release,0.310,0.000,0.110,0,0,490704,"make signoff RELEASE=1.5 THREADS=6 SIGNOFF_FLAGS=--release on a clean checkout of release 1.5 with an empty HOME: SIGNOFF PASS iru-1.5 with 30 checks and nothing open; lock (19 files), both goals and record 17 of 17 passed; every project check passed; final DEF equal to the record run's"
+release_1_5_142,ee40586,signoff --release,0.952,0.000,0.110,0,0,490704,"make signoff RELEASE=1.5 GRADE=142 THREADS=6 SIGNOFF_FLAGS=--release on the same checkout and layout: SIGNOFF PASS iru-1.5-142 with 30 checks and nothing open; lock, both goals and record 17 of 17 passed; every project check passed"
+landing_check_1_5,ee40586,.ci/run,,,,,,,"the landing check on a clean clone with an empty HOME: 5 of 5 steps passed in 15 min 9 s (make ci 241 s for release 1.5, RELEASE=1.4 178 s, RELEASE=2.0 233 s, RELEASE=2.1 257 s, eight threads, beside other runs)"
