@@ -933,4 +933,38 @@ loop slack +1.314 ns after placement). The release commit is tagged ``v1.5``.
 Re-check of releases 1.0 to 2.1
 -------------------------------
 
-@RECHECK@
+Before the release, ``make signoff RELEASE=x THREADS=7`` ran for every earlier release on one clean
+checkout of 35a536f with an empty ``HOME``, the layouts of 1.0 to 1.4 built first in that order. Each gave
+``SIGNOFF PASS`` with its ``lock`` and ``record`` checks (17 of 17), and no project check failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Verdict
+     - Final DEF (sha256)
+   * - 2.1
+     - ``SIGNOFF PASS iru-2.1: 30 passed``
+     - e99c609d6b7a..., the released one
+   * - 2.0
+     - ``SIGNOFF PASS iru-2.0: 30 passed``
+     - d8514740cb02..., the released one
+   * - 1.4
+     - ``SIGNOFF PASS iru-1.4: 31 passed``, ``frozen`` 15 of 15
+     - 63599e4fee91..., the released one
+   * - 1.3
+     - ``SIGNOFF PASS iru-1.3: 31 passed``, ``frozen`` 4 of 4
+     - 051645645829..., the released one
+   * - 1.2
+     - ``SIGNOFF PASS iru-1.2: 31 passed``, ``frozen`` 4 of 4
+     - 92ca68957107..., the recorded hash
+   * - 1.1
+     - ``SIGNOFF PASS iru-1.1: 31 passed``, ``frozen`` 15 of 15
+     - f3e37bc3eb4d..., the recorded hash
+   * - 1.0
+     - ``SIGNOFF PASS iru-1.0: 30 passed``
+     - cf8b8bfc2910..., the recorded hash
+
+On the same checkout ``make chain-skew RELEASE=1.4`` gave release 1.4's baseline again from its hand-off
+models (0.696 ns later at the fast corner, 37.414 ns earlier at the slow one), and ``make sorter-loop``
+with ``RELEASE=2.0`` and ``RELEASE=2.1`` gave the loop figures of the sorter section.
