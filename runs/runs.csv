@@ -85,3 +85,4 @@ release_1_5,ee40586,signoff --release,0.310,0.000,0.110,0,0,490704,"make signoff
 release_1_5_142,ee40586,signoff --release,0.952,0.000,0.110,0,0,490704,"make signoff RELEASE=1.5 GRADE=142 THREADS=6 SIGNOFF_FLAGS=--release on the same checkout and layout: SIGNOFF PASS iru-1.5-142 with 30 checks and nothing open; lock, both goals and record 17 of 17 passed; every project check passed"
 landing_check_1_5,ee40586,.ci/run,,,,,,,"the landing check on a clean clone with an empty HOME: 5 of 5 steps passed in 15 min 9 s (make ci 241 s for release 1.5, RELEASE=1.4 178 s, RELEASE=2.0 233 s, RELEASE=2.1 257 s, eight threads, beside other runs)"
 release_recheck_1_5,35a536f,signoff,,,,,,,"make signoff RELEASE=x THREADS=7 for 2.1, 2.0, 1.4, 1.3, 1.2, 1.1 and 1.0 on one clean checkout with an empty HOME: SIGNOFF PASS each (30, 30, 31, 31, 31, 31 and 30 checks) with lock and record 17 of 17; final DEFs of 1.3, 1.4, 2.0 and 2.1 equal to the released ones, 1.0 to 1.2 at their recorded hashes; every project check passed"
+landing_check_1_5_final,fde3867,.ci/run,,,,,,,"the landing check on a clean clone with an empty HOME: 5 of 5 steps passed in 13 min 26 s (make ci 231 s for release 1.5, RELEASE=1.4 164 s, RELEASE=2.0 176 s, RELEASE=2.1 234 s, eight threads); the next commit changes only the run table"
