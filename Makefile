@@ -18,7 +18,9 @@ THREADS := 4
 # 2.1, release 2.0 with its standard-cell area recovered, is a new layout from its own RTL under rtl_2_1/ with
 # flow/ and constraints/. Release 1.5, the four-channel product with release 2.1's area recovery, is a new 4:1
 # layout from rtl_2_1/ with the flow and constraints under releases/1.5, signed off at 156.25 MHz and, with
-# GRADE=142, the same layout at 142 MHz.
+# GRADE=142, the same layout at 142 MHz. Release 3.0, the long-chirp derivative with 1,024-sample chirps on
+# 512-word SRAMs at 142 MHz, is a new 4:1 layout from rtl_3_0/ with its own testbench copies under tb_3_0/, its
+# cases under tests/cases_3_0/ and the flow and constraints under releases/3.0.
 RELEASE ?= 1.5
 GRADE ?=
 BASE_BUILD := build/$(DESIGN)-1.0
@@ -86,8 +88,16 @@ SDC_DIR := releases/1.5/constraints
 SIGNOFF_CONFIG := $(if $(GRADE),signoff/iru_1_5_142.toml,signoff/iru_1_5.toml)
 POWER_CONFIG := signoff/iru_1_5.power.toml
 FINAL := 15_final
+else ifeq ($(RELEASE),3.0)
+BUILD := build/$(DESIGN)-3.0
+DESIGN_JSON := design_3_0.json
+FLOW_DIR := releases/3.0/flow
+SDC_DIR := releases/3.0/constraints
+SIGNOFF_CONFIG := signoff/iru_3_0.toml
+POWER_CONFIG := signoff/iru_3_0.power.toml
+FINAL := 15_final
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 2.0, 2.1 or 1.5)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 2.0, 2.1, 1.5 or 3.0)
 endif
 ifneq ($(GRADE),)
 ifneq ($(RELEASE)-$(GRADE),1.5-142)
@@ -109,6 +119,7 @@ NEW_LAYOUT_1.4 := no
 NEW_LAYOUT_2.0 := yes
 NEW_LAYOUT_2.1 := yes
 NEW_LAYOUT_1.5 := yes
+NEW_LAYOUT_3.0 := yes
 # The copy of the sources under the build: none, rtl/ with release 1.4's patch, or the release's own RTL with the
 # testbench's part of the patch
 SOURCE_COPY_1.0 := none
@@ -119,6 +130,7 @@ SOURCE_COPY_1.4 := patched
 SOURCE_COPY_2.0 := patched
 SOURCE_COPY_2.1 := own
 SOURCE_COPY_1.5 := own
+SOURCE_COPY_3.0 := none
 # The ECO stage on the routed database ahead of the final stage
 HOLD_ECO_1.0 := no
 HOLD_ECO_1.1 := no
@@ -128,6 +140,7 @@ HOLD_ECO_1.4 := no
 HOLD_ECO_2.0 := no
 HOLD_ECO_2.1 := yes
 HOLD_ECO_1.5 := yes
+HOLD_ECO_3.0 := yes
 # Scan outputs through lock-up latches, and timing models of the shift mode, for the column SoC
 COLUMN_1.0 := no
 COLUMN_1.1 := no
@@ -137,6 +150,7 @@ COLUMN_1.4 := no
 COLUMN_2.0 := yes
 COLUMN_2.1 := yes
 COLUMN_1.5 := no
+COLUMN_3.0 := no
 # The floorplan check's bad inputs made from the release's own placed database, rather than the kept one of
 # the 4:1 strip of releases 1.0 to 1.4
 FLOORPLAN_CASES_1.0 := no
@@ -147,6 +161,7 @@ FLOORPLAN_CASES_1.4 := no
 FLOORPLAN_CASES_2.0 := yes
 FLOORPLAN_CASES_2.1 := yes
 FLOORPLAN_CASES_1.5 := yes
+FLOORPLAN_CASES_3.0 := yes
 # The landing check's steps beyond those of every release
 CI_CHECKS_1.0 :=
 CI_CHECKS_1.1 :=
@@ -156,6 +171,7 @@ CI_CHECKS_1.4 := bench-test-mode
 CI_CHECKS_2.0 := bench-test-mode
 CI_CHECKS_2.1 := bench-test-mode area-report port-compare
 CI_CHECKS_1.5 := bench-test-mode area-report port-compare
+CI_CHECKS_3.0 := bench-test-mode area-report
 # The project's checks that a sign-off runs beyond those of every release, and after the sign-off run
 RELEASE_CHECKS_1.0 :=
 RELEASE_CHECKS_1.1 := ring-bench eco-case spare-cone eco-bench
@@ -168,6 +184,8 @@ RELEASE_CHECKS_2.1 := ring-bench bench-test-mode wire-junctions floorplan-cases 
                       area-compare port-compare changed-mutants
 RELEASE_CHECKS_1.5 := ring-bench bench-test-mode wire-junctions cases-1.4 floorplan-cases clock-lead-case chain-skew \
                       area-report area-compare port-compare sorter-loop
+RELEASE_CHECKS_3.0 := ring-bench bench-test-mode wire-junctions floorplan-cases clock-lead-case chain-skew \
+                      area-report area-compare sorter-loop model-512 cases-3.0
 AFTER_SIGNOFF_1.0 :=
 AFTER_SIGNOFF_1.1 := power-breakdown idle-power
 AFTER_SIGNOFF_1.2 := power-breakdown idle-power
@@ -176,6 +194,7 @@ AFTER_SIGNOFF_1.4 := power-breakdown idle-power
 AFTER_SIGNOFF_2.0 := power-breakdown idle-power path-classes
 AFTER_SIGNOFF_2.1 := power-breakdown idle-power path-classes
 AFTER_SIGNOFF_1.5 := power-breakdown idle-power path-classes
+AFTER_SIGNOFF_3.0 := power-breakdown idle-power path-classes
 # Idle power: the same layout and workload run, with the power window on the run's idle tail
 IDLE_CONFIG_1.0 :=
 IDLE_CONFIG_1.1 := signoff/iru_1_1_idle.toml
@@ -185,6 +204,7 @@ IDLE_CONFIG_1.4 := signoff/iru_1_4_idle.toml
 IDLE_CONFIG_2.0 := signoff/iru_2_0_idle.toml
 IDLE_CONFIG_2.1 := signoff/iru_2_1_idle.toml
 IDLE_CONFIG_1.5 := $(if $(GRADE),signoff/iru_1_5_142_idle.toml,signoff/iru_1_5_idle.toml)
+IDLE_CONFIG_3.0 := signoff/iru_3_0_idle.toml
 # The layout that sign-off holds the release to, built first. Release 1.2 is held to release 1.1's final layout
 # and release 1.3 to release 1.2's.
 FROZEN_START_1.0 :=
@@ -195,6 +215,7 @@ FROZEN_START_1.4 := base-layout
 FROZEN_START_2.0 :=
 FROZEN_START_2.1 :=
 FROZEN_START_1.5 :=
+FROZEN_START_3.0 :=
 # The pairs that the SoC chains from one instance to the next, for the chain-skew figure: the ring alone on the
 # 4:1 strip, the ring and every scan chain in both modes on the 2:1 derivative
 CHAIN_SKEW_1.0 := --modes func --ring-only
@@ -205,6 +226,7 @@ CHAIN_SKEW_1.4 := --modes func --ring-only
 CHAIN_SKEW_2.0 :=
 CHAIN_SKEW_2.1 :=
 CHAIN_SKEW_1.5 := --modes func --ring-only
+CHAIN_SKEW_3.0 := --modes func --ring-only
 
 # The kept bad input of this check: make release-lists-case leaves one release out of one list
 ifneq ($(UNLIST),)
@@ -272,7 +294,9 @@ endif
 .PHONY: source
 source: $(SOURCE_MADE)
 
-# Sources of the release
+# Sources of the release. Release 3.0's testbenches are 1,024-sample copies under tb_3_0/; the register
+# ring's testbench knows no chirp length and is shared.
+TB_DIR := $(if $(filter 3.0,$(RELEASE)),tb_3_0,tb)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 RTL_DIR := $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
 
@@ -285,7 +309,8 @@ SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 CELL_SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+MACROS := $(if $(filter 3.0,$(RELEASE)),RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
+    RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
 MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
 CELL_FAST_LIB := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -343,7 +368,9 @@ endef
 
 $(eval $(call stage,2_floorplan,$(BUILD)/1_synth.v))
 $(eval $(call stage,3_macros,$(BUILD)/2_floorplan.odb))
-$(eval $(call stage,4_pins,$(BUILD)/3_macros.odb $(wildcard $(FLOW_DIR)/pins_*.tcl)))
+# Release 3.0 places its pins by release 1.5's plan
+STAGE_PIN_PLAN := $(if $(filter 3.0,$(RELEASE)),releases/1.5/flow/pin_plan.tcl)
+$(eval $(call stage,4_pins,$(BUILD)/3_macros.odb $(wildcard $(FLOW_DIR)/pins_*.tcl) $(STAGE_PIN_PLAN)))
 $(eval $(call stage,5_grid,$(BUILD)/4_pins.odb))
 $(eval $(call stage,6_scan,$(BUILD)/5_grid.odb))
 $(eval $(call stage,7_global_place,$(BUILD)/6_scan.odb $(SDC_FILES)))
@@ -640,7 +667,8 @@ doc/iru_layout.png: $(BUILD)/$(FINAL).odb $(FLOW_DIR)/image.tcl
 	    openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW_DIR)/image.tcl 2>&1 | tee $(LOGS)/image_doc.log
 
 # Pictures for the records, small enough to commit
-runs/release_2_0_layout.png runs/release_2_1_layout.png runs/release_1_5_layout.png: runs/release_%_layout.png: \
+runs/release_2_0_layout.png runs/release_2_1_layout.png runs/release_1_5_layout.png runs/release_3_0_layout.png: \
+    runs/release_%_layout.png: \
     $(BUILD)/$(FINAL).odb $(FLOW_DIR)/image.tcl
 	test "$(subst .,_,$(RELEASE))" = $*
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(FINAL).def IMAGE=$@ IMAGE_WIDTH=1200 \
@@ -780,9 +808,9 @@ python3 scripts/def_case.py $(HANDOFF)/$(DESIGN).lef --move-lef-pin out_valid -5
 endef
 READBACK_CASE_FINDINGS := 'FAIL  pins on their edges: 97 of 98, misplaced out_valid' \
     'FAIL  chained pins at equal x: 8 of 9, apart scan_out[3]'
-else ifeq ($(RELEASE),1.5)
-# Release 1.5's bad abstract is made from its own outline: out_valid 5 um off the south edge, and an obstruction
-# on TopMetal2
+else ifneq ($(filter 1.5 3.0,$(RELEASE)),)
+# The bad abstract of releases 1.5 and 3.0 is made from their own outline: out_valid 5 um off the south edge, and
+# an obstruction on TopMetal2
 READBACK_CASE_LEF := $(READBACK)/case/pin_off_edge.lef
 define readback_case_lef
 python3 scripts/def_case.py $(HANDOFF)/$(DESIGN).lef --move-lef-pin out_valid 0 5 --add-obstruction TopMetal2 \
@@ -846,7 +874,7 @@ area-report: $(BUILD)/1_synth.v
 
 # The synthesized netlist of the release whose area was recovered against this one's, unit by unit: release 2.0
 # for release 2.1, release 1.4 for release 1.5
-AREA_BEFORE_RELEASE := $(if $(filter 2.1,$(RELEASE)),2.0,$(if $(filter 1.5,$(RELEASE)),1.4))
+AREA_BEFORE_RELEASE := $(if $(filter 2.1,$(RELEASE)),2.0,$(if $(filter 1.5,$(RELEASE)),1.4,$(if $(filter 3.0,$(RELEASE)),1.5)))
 AREA_BEFORE := build/$(DESIGN)-$(AREA_BEFORE_RELEASE)
 area-compare: $(BUILD)/1_synth.v
 	test -n "$(AREA_BEFORE_RELEASE)"
@@ -1008,7 +1036,7 @@ sorter-loop: $(BUILD)/9_detail_place.odb
 # The parts of a sorter loop's slack: the loop timed again with every held-index load beyond 150 um moved onto
 # its register (in memory only), and the loop with pin loads alone, placed and as synthesized. The index sits in
 # bits 8:0 of release 2.1's and 1.5's bins and in bits 40:32 of the earlier releases' 58-bit bins.
-SORTER_INDEX_LOW := $(if $(filter 2.1 1.5,$(RELEASE)),0,32)
+SORTER_INDEX_LOW := $(if $(filter 2.1 1.5 3.0,$(RELEASE)),0,32)
 
 .PHONY: sorter-causes
 sorter-causes: $(BUILD)/9_detail_place.odb $(BUILD)/1_synth.v
@@ -1022,6 +1050,46 @@ sorter-causes: $(BUILD)/9_detail_place.odb $(BUILD)/1_synth.v
 	NETLIST=$(BUILD)/1_synth.v SDC=$(GRADE_SDC_FUNC) $(PNR_RUN) scripts/sorter_synth_no_wires.tcl \
 	    > $(SORTER_DIR)/synth_no_wires.log 2>&1 || { tail -5 $(SORTER_DIR)/synth_no_wires.log; false; }
 	grep -m 1 '^pair' $(SORTER_DIR)/synth_no_wires.log
+
+# The model at 512 points against the released releases' cases and twiddle ROM: the case files of release 1.3's and
+# 1.4's rule, release 2.1's kept-set run and the ROM, regenerated by the default commands, must match the sums in
+# tests/model_512.sha256 byte for byte. Those sums were made by make model-512-manifest from the model of release
+# 1.5 (tag v1.5), before it took the chirp length. The kept bad input is release 1.4's workload written at 1,024
+# points in place of 512, which must fail on that file alone.
+MODEL_512 := build/model_512
+MODEL_512_SUMS := tests/model_512.sha256
+
+define model_512_outputs
+rm -rf $(1)
+mkdir -p $(1)
+python3 model/make_cases.py --release 1.3 --out $(1)/cases_1_3 > $(1)/cases_1_3.log
+python3 model/make_cases.py --release 1.4 --out $(1)/cases_1_4 > $(1)/cases_1_4.log
+python3 model/make_cases.py --release 1.4 --out $(1)/cases_2_1 kept_edges > $(1)/cases_2_1.log
+python3 model/twiddle.py $(1)/iru_twiddle_rom.sv
+endef
+
+.PHONY: model-512 model-512-manifest
+model-512:
+	$(call model_512_outputs,$(MODEL_512)/outputs)
+	for file in tests/cases/*.txt; do cmp $$file $(MODEL_512)/outputs/cases_1_3/$$(basename $$file) || exit 1; done
+	for file in rtl/iru_twiddle_rom.sv rtl_2_1/iru_twiddle_rom.sv; do cmp $$file $(MODEL_512)/outputs/iru_twiddle_rom.sv || exit 1; done
+	mkdir -p $(MODEL_512)/case/cases_1_4
+	cp -r $(MODEL_512)/outputs/. $(MODEL_512)/case/
+	python3 model/make_cases.py --release 1.4 --points 1024 --out $(MODEL_512)/case/cases_1_4 workload \
+	    > $(MODEL_512)/case/workload_1024.log
+	cd $(MODEL_512)/case && grep -v '^#' $(CURDIR)/$(MODEL_512_SUMS) | sha256sum -c --strict --quiet > ../case.txt 2>&1; \
+	    test $$? -ne 0
+	grep -x 'cases_1_4/workload.txt: FAILED' $(MODEL_512)/case.txt
+	test "$$(grep -c FAILED $(MODEL_512)/case.txt)" = 1
+	cd $(MODEL_512)/outputs && grep -v '^#' $(CURDIR)/$(MODEL_512_SUMS) | sha256sum -c --strict | tee ../sums.txt
+	test "$$(grep -c ': OK$$' $(MODEL_512)/sums.txt)" = "$$(grep -vc '^#' $(MODEL_512_SUMS))"
+	test "$$(find $(MODEL_512)/outputs -type f ! -name '*.log' | wc -l)" = "$$(grep -vc '^#' $(MODEL_512_SUMS))"
+
+model-512-manifest:
+	$(call model_512_outputs,$(MODEL_512)/manifest)
+	{ echo "# Generated by make model-512-manifest from the model of release 1.5 (tag v1.5). Do not edit."; \
+	  cd $(MODEL_512)/manifest && find . -type f ! -name '*.log' | sed 's#^\./##' | LC_ALL=C sort | xargs sha256sum; } \
+	    > $(MODEL_512_SUMS)
 
 # The release lists' kept bad input: release 1.5 left out of the list of checks after sign-off, which must stop
 # make before any step runs
@@ -1112,9 +1180,9 @@ xcheck: $(SOURCE_MADE)
 	cp $(RTL_DIR)/iru_output.sv $(XCHECK_DIR)/case/
 	patch -s -p1 -d $(XCHECK_DIR)/case < $(XCHECK_CASE)
 	$(XCHECK_RUN) $(XCHECK_MODELS) $(patsubst $(RTL_DIR)/iru_output.sv,$(XCHECK_DIR)/case/iru_output.sv,$(RTL_FILES)) \
-	    tb/iru_xcheck_tb.sv > $(XCHECK_DIR)/case.log 2>&1; \
+	    $(TB_DIR)/iru_xcheck_tb.sv > $(XCHECK_DIR)/case.log 2>&1; \
 	    test $$? -eq 1 && grep -q 'out_valid is x' $(XCHECK_DIR)/case.log && grep '^XCHECK FAIL' $(XCHECK_DIR)/case.log
-	$(XCHECK_RUN) $(XCHECK_MODELS) $(RTL_FILES) tb/iru_xcheck_tb.sv 2>&1 | tee $(XCHECK_DIR)/xcheck.log
+	$(XCHECK_RUN) $(XCHECK_MODELS) $(RTL_FILES) $(TB_DIR)/iru_xcheck_tb.sv 2>&1 | tee $(XCHECK_DIR)/xcheck.log
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
 # Every bench run of design.json in four-state simulation, where an X that reaches a checked output fails.
@@ -1190,9 +1258,9 @@ bench-test-mode: $(SOURCE_MADE)
 	patch -s -p1 -d $(TEST_MODE_DIR)/case < $(TEST_MODE_CASE)
 	$(TEST_MODE_SIM_RUN) $(XCHECK_MODELS) \
 	    $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(TEST_MODE_PATCHED)),$(TEST_MODE_DIR)/case/rtl/$(notdir $(file)),$(file))) \
-	    tb/iru_test_mode_tb.sv +period_ns=$(CLK_PERIOD) > $(TEST_MODE_DIR)/case.log 2>&1; \
+	    $(TB_DIR)/iru_test_mode_tb.sv +period_ns=$(CLK_PERIOD) > $(TEST_MODE_DIR)/case.log 2>&1; \
 	    test $$? -eq 1 && grep -m1 '^FAIL.*ring read-back' $(TEST_MODE_DIR)/case.log && grep -qx 'BENCH FAIL' $(TEST_MODE_DIR)/case.log
-	$(TEST_MODE_SIM_RUN) $(XCHECK_MODELS) $(RTL_FILES) tb/iru_test_mode_tb.sv +period_ns=$(CLK_PERIOD) 2>&1 \
+	$(TEST_MODE_SIM_RUN) $(XCHECK_MODELS) $(RTL_FILES) $(TB_DIR)/iru_test_mode_tb.sv +period_ns=$(CLK_PERIOD) 2>&1 \
 	    | tee $(TEST_MODE_DIR)/test_mode.log
 	test "$$(tail -1 $(TEST_MODE_DIR)/test_mode.log)" = "BENCH PASS"
 
