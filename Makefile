@@ -171,7 +171,7 @@ CI_CHECKS_1.4 := bench-test-mode
 CI_CHECKS_2.0 := bench-test-mode
 CI_CHECKS_2.1 := bench-test-mode area-report port-compare
 CI_CHECKS_1.5 := bench-test-mode area-report port-compare
-CI_CHECKS_3.0 := bench-test-mode area-report
+CI_CHECKS_3.0 := bench-test-mode area-report model-512 cases-3.0
 # The project's checks that a sign-off runs beyond those of every release, and after the sign-off run
 RELEASE_CHECKS_1.0 :=
 RELEASE_CHECKS_1.1 := ring-bench eco-case spare-cone eco-bench
@@ -1091,6 +1091,29 @@ model-512-manifest:
 	  cd $(MODEL_512)/manifest && find . -type f ! -name '*.log' | sed 's#^\./##' | LC_ALL=C sort | xargs sha256sum; } \
 	    > $(MODEL_512_SUMS)
 
+# Release 3.0's cases, regenerated from the model at 1,024 points, must equal the committed ones in tests/cases_3_0
+# byte for byte. The kept bad input is the kept-set run written at 512 points in place of 1,024, which must fail on
+# that file alone.
+CASES_3_0 := $(VERIF)/cases_3_0
+
+define cases_3_0_outputs
+rm -rf $(1)
+mkdir -p $(1)
+python3 model/make_cases.py --release 1.4 --points 1024 --out $(1) > $(1).log
+python3 model/make_cases.py --release 1.4 --points 1024 --out $(1) kept_edges >> $(1).log
+endef
+
+.PHONY: cases-3.0
+cases-3.0:
+	$(call cases_3_0_outputs,$(CASES_3_0)/outputs)
+	rm -rf $(CASES_3_0)/case
+	cp -r $(CASES_3_0)/outputs $(CASES_3_0)/case
+	python3 model/make_cases.py --release 1.4 --out $(CASES_3_0)/case kept_edges > $(CASES_3_0)/case.log
+	diff -rq tests/cases_3_0 $(CASES_3_0)/case > $(CASES_3_0)/case.txt; test $$? -eq 1
+	test "$$(cat $(CASES_3_0)/case.txt)" = "Files tests/cases_3_0/kept_edges.txt and $(CASES_3_0)/case/kept_edges.txt differ"
+	diff -r tests/cases_3_0 $(CASES_3_0)/outputs
+	ls tests/cases_3_0 | tee $(CASES_3_0)/compared.txt
+
 # The release lists' kept bad input: release 1.5 left out of the list of checks after sign-off, which must stop
 # make before any step runs
 .PHONY: release-lists-case
@@ -1135,14 +1158,14 @@ grep -E '$(3)' $(FLOORPLAN_CASES)/$(1).txt
 endef
 
 .PHONY: floorplan-cases
-ifeq ($(RELEASE),1.5)
-# Release 1.5's own, on the 4:1 plan: a die widened by 5%, over the bound, in_valid moved 5 um off the north edge,
-# in_data[0] moved three pins east (pin order) and work bank 2 turned to W
+ifneq ($(filter 1.5 3.0,$(RELEASE)),)
+# The own cases of releases 1.5 and 3.0, on the 4:1 plan: a die widened by 5%, over the bound, in_valid moved 5 um
+# off the north edge, in_data[0] moved three pins east (pin order) and work bank 2 turned to W
 floorplan-cases: $(BUILD)/7_global_place.odb
 	rm -rf $(FLOORPLAN_CASES)
 	mkdir -p $(FLOORPLAN_CASES)
-	$(call floorplan_case,wide,--scale-die 1.05,^FAIL  outline +$(FLOORPLAN_WIDE_OUTLINE_1.5))
-	grep -E '^FAIL  die area +$(FLOORPLAN_WIDE_AREA_1.5) um2' $(FLOORPLAN_CASES)/wide.txt
+	$(call floorplan_case,wide,--scale-die 1.05,^FAIL  outline +$(FLOORPLAN_WIDE_OUTLINE_$(RELEASE)))
+	grep -E '^FAIL  die area +$(FLOORPLAN_WIDE_AREA_$(RELEASE)) um2' $(FLOORPLAN_CASES)/wide.txt
 	$(call floorplan_case,pin_off_edge,--move-pin in_valid 0 -5,^FAIL  north pins +37 pins$(comma) misplaced: in_valid at)
 	$(call floorplan_case,pin_order,--move-pin in_data[0] 3.36 0,^FAIL  north pin order +in_data\[10\] where the plan has in_data\[0\])
 	$(call floorplan_case,bank_turned,--orient u_work_bank2.u_macro W,^FAIL  u_work_bank2.u_macro orientation +W \(wanted FS\))

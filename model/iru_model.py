@@ -2,11 +2,8 @@
 
 import numpy as np
 
-from twiddle import COS, SIN
+import twiddle
 
-POINTS = 512
-STAGES = 9
-CHIRP_LENGTH = POINTS
 MAX_GAPS = 8
 MAX_ITERATIONS = 5
 HIT_RUN_RELOAD = 64
@@ -18,9 +15,29 @@ DEFAULT_K_MAX = 24
 FLAG_RULES = {"1.0": "repaired", "1.1": "repaired", "1.2": "repaired", "1.3": "repaired", "1.4": "gap"}
 DEFAULT_RELEASE = "1.3"
 
-TWIDDLE_COS = np.array(COS, dtype=np.int64)
-TWIDDLE_SIN = np.array(SIN, dtype=np.int64)
-BITREV = np.array([int(f"{p:09b}"[::-1], 2) for p in range(POINTS)], dtype=np.int64)
+CHIRP_LENGTHS = twiddle.CHIRP_LENGTHS
+
+
+def configure(points=512):
+    """Rebind the tables that depend on the chirp length.
+
+    Other modules must read POINTS, STAGES, CHIRP_LENGTH, BITREV and the
+    twiddles through this module, not import them by value, or they keep the
+    length that was in force at their import.
+    """
+    global POINTS, STAGES, CHIRP_LENGTH, BITREV, TWIDDLE_COS, TWIDDLE_SIN
+    if points not in CHIRP_LENGTHS:
+        raise ValueError(f"no chirp length {points}")
+    POINTS = points
+    STAGES = points.bit_length() - 1
+    CHIRP_LENGTH = points
+    BITREV = np.array([int(f"{p:0{STAGES}b}"[::-1], 2) for p in range(points)], dtype=np.int64)
+    cosines, sines = twiddle.table(points)
+    TWIDDLE_COS = np.array(cosines, dtype=np.int64)
+    TWIDDLE_SIN = np.array(sines, dtype=np.int64)
+
+
+configure()
 
 # Register ring fields, most significant first
 RING_FIELDS = (
@@ -102,11 +119,11 @@ def rne_sat(value, shift, peaks=None):
 # Transforms
 
 def forward(real, imag, peaks=None):
-    """FFT(x) / 512, natural order in, bit-reversed order out."""
+    """FFT(x) / POINTS, natural order in, bit-reversed order out."""
     real = np.array(real, dtype=np.int64).reshape(POINTS)
     imag = np.array(imag, dtype=np.int64).reshape(POINTS)
     for stage in range(STAGES):
-        span = 256 >> stage
+        span = (POINTS >> 1) >> stage
         k = np.arange(span) << stage
         cos = TWIDDLE_COS[k]
         sin = TWIDDLE_SIN[k]
@@ -131,7 +148,7 @@ def inverse(real, imag, peaks=None):
     imag = np.array(imag, dtype=np.int64).reshape(POINTS)
     for stage in range(STAGES):
         span = 1 << stage
-        k = np.arange(span) << (8 - stage)
+        k = np.arange(span) << (STAGES - 1 - stage)
         cos = TWIDDLE_COS[k]
         sin = TWIDDLE_SIN[k]
         blocks_re = real.reshape(-1, 2, span)
@@ -180,6 +197,17 @@ def repair(stored_re, stored_im, gap, counts):
         bins_re, bins_im = keep_strongest(bins_re, bins_im, count)
         result_re, result_im = inverse(bins_re, bins_im)
     return result_re, result_im
+
+
+# Work banks
+
+def bank_address(index):
+    """Bank within a pair (the parity of the index bits) and word address of a sample index."""
+    index = np.asarray(index, dtype=np.int64)
+    parity = np.zeros_like(index)
+    for bit in range(STAGES):
+        parity ^= (index >> bit) & 1
+    return parity, index >> 1
 
 
 # Gaps

@@ -1,15 +1,18 @@
 """Checks of the reference model."""
 
+import math
+import sys
+from pathlib import Path
+
 import numpy as np
 import pytest
 
+import iru_model
 import make_cases
 import twiddle
-from make_cases import corner_chirp
 from iru_model import (
-    BITREV,
-    POINTS,
     IruModel,
+    bank_address,
     forward,
     inverse,
     join_sample,
@@ -20,20 +23,37 @@ from iru_model import (
     rne_sat,
     split_sample,
 )
+from make_cases import corner_chirp
 
-SAMPLES = np.arange(POINTS)
+ROOT = Path(__file__).resolve().parent.parent
+LENGTH_NAMES = {"POINTS", "STAGES", "CHIRP_LENGTH", "BITREV", "TWIDDLE_COS", "TWIDDLE_SIN"}
+
+
+@pytest.fixture(params=iru_model.CHIRP_LENGTHS, ids=lambda points: f"{points}")
+def points(request):
+    iru_model.configure(request.param)
+    yield request.param
+    iru_model.configure()
+
+
+def samples():
+    return np.arange(iru_model.POINTS)
 
 
 def tone(bin_index, amplitude, phase=0.0):
-    angle = 2 * np.pi * bin_index * SAMPLES / POINTS + phase
+    angle = 2 * np.pi * bin_index * samples() / iru_model.POINTS + phase
     return (np.round(amplitude * np.cos(angle)).astype(np.int64),
             np.round(amplitude * np.sin(angle)).astype(np.int64))
 
 
 def natural(real, imag):
-    spectrum = np.zeros(POINTS, dtype=complex)
-    spectrum[BITREV] = real + 1j * imag
+    spectrum = np.zeros(iru_model.POINTS, dtype=complex)
+    spectrum[iru_model.BITREV] = real + 1j * imag
     return spectrum
+
+
+def position_of(bin_index):
+    return int(np.flatnonzero(iru_model.BITREV == bin_index)[0])
 
 
 def run_chirps(model, chirps):
@@ -50,20 +70,107 @@ def words_of(real, imag):
     return [join_sample(r, i) for r, i in zip(real, imag)]
 
 
+# Chirp length
+
+def test_configure(points):
+    assert iru_model.STAGES == int(math.log2(points)) and iru_model.CHIRP_LENGTH == points
+    assert sorted(iru_model.BITREV.tolist()) == list(range(points))
+    assert iru_model.BITREV[1] == points // 2 and iru_model.BITREV[points // 2] == 1
+    assert len(iru_model.TWIDDLE_COS) == len(iru_model.TWIDDLE_SIN) == points // 2
+    for module in (make_cases, sys.modules[__name__]):
+        assert not LENGTH_NAMES & set(vars(module)), f"{module.__name__} holds its own copy of a length table"
+
+
+def test_configure_returns_to_512():
+    real, imag = tone(37, 9000, phase=0.4)
+    before = forward(real, imag)
+    iru_model.configure(1024)
+    iru_model.configure(512)
+    after = forward(real, imag)
+    assert all(np.array_equal(b, a) for b, a in zip(before, after))
+
+
+def test_configure_refuses_other_lengths():
+    for length in (256, 2048, 1000):
+        with pytest.raises(ValueError):
+            iru_model.configure(length)
+    assert iru_model.POINTS == 512
+
+
 # Twiddle table
 
-def test_twiddle_spot_values():
-    assert (twiddle.COS[0], twiddle.SIN[0]) == (32768, 0)
-    assert (twiddle.COS[128], twiddle.SIN[128]) == (0, 32768)
-    assert twiddle.COS[64] == twiddle.SIN[64] == 23170
-    assert len(twiddle.COS) == len(twiddle.SIN) == 256
+def test_twiddle_spot_values(points):
+    cosines, sines = twiddle.table(points)
+    quarter = points // 4
+    assert (cosines[0], sines[0]) == (32768, 0)
+    assert (cosines[quarter], sines[quarter]) == (0, 32768)
+    assert cosines[quarter // 2] == sines[quarter // 2] == 23170
+    assert len(cosines) == len(sines) == points // 2
 
 
-def test_twiddle_symmetry():
-    for k in range(1, 256):
-        assert twiddle.COS[k] == -twiddle.COS[256 - k]
-    for k in range(129):
-        assert twiddle.SIN[k] == twiddle.COS[128 - k]
+def test_twiddle_symmetry(points):
+    cosines, sines = twiddle.table(points)
+    half = points // 2
+    quarter = points // 4
+    for k in range(1, half):
+        assert cosines[k] == -cosines[half - k]
+    for k in range(quarter + 1):
+        assert sines[k] == cosines[quarter - k]
+
+
+def test_twiddle_rounding(points):
+    """Every entry is the nearest integer, and no entry sits near enough a half for the double to mislead."""
+    cosines, sines = twiddle.table(points)
+    for k, (cosine, sine) in enumerate(zip(cosines, sines)):
+        angle = 2 * math.pi * k / points
+        for entry, exact in ((cosine, 32768 * math.cos(angle)), (sine, 32768 * math.sin(angle))):
+            assert abs(entry - exact) <= 0.5
+            assert abs(abs(entry - exact) - 0.5) > 1e-3
+
+
+def test_twiddle_1024_holds_512():
+    long_cosines, long_sines = twiddle.table(1024)
+    cosines, sines = twiddle.table(512)
+    assert long_cosines[::2] == cosines and long_sines[::2] == sines
+    assert twiddle.COS == cosines and twiddle.SIN == sines
+
+
+@pytest.mark.parametrize("points, path", [(512, "rtl/iru_twiddle_rom.sv"), (1024, "rtl_3_0/iru_twiddle_rom.sv")])
+def test_twiddle_rom_committed(points, path):
+    assert (ROOT / path).read_text() == twiddle.rom_text(points)
+
+
+def test_twiddle_rom_layout(points):
+    cosines, sines = twiddle.table(points)
+    width = int(math.log2(points)) - 1
+    lines = twiddle.rom_text(points).splitlines()
+    assert lines[0] == "// Generated by model/twiddle.py. Do not edit."
+    assert f"  input  logic [{width - 1}:0]         index," in lines
+    entries = [line for line in lines if line.startswith(f"      {width}'d")]
+    assert len(entries) == points // 2
+    for k in (0, 1, points // 8, points // 2 - 1):
+        sign_cos = "-" if cosines[k] < 0 else ""
+        assert entries[k] == (f"      {width}'d{k}: begin twiddle_cos <= {sign_cos}17'sd{abs(cosines[k])}; "
+                              f"twiddle_sin <= 17'sd{sines[k]}; end")
+
+
+# Work banks
+
+def test_bank_mapping(points):
+    """The operands of every butterfly sit in different banks, and each bank holds one index per word."""
+    index = np.arange(points)
+    bank, word = bank_address(index)
+    assert set(zip(bank.tolist(), word.tolist())) == {(b, w) for b in (0, 1) for w in range(points // 2)}
+    assert np.array_equal(bank, np.array([bin(i).count("1") & 1 for i in range(points)]))
+    for stage in range(iru_model.STAGES):
+        for span in ((points >> 1) >> stage, 1 << stage):
+            first = index[(index % (2 * span)) < span]
+            assert np.all(bank_address(first)[0] != bank_address(first + span)[0])
+
+    # The first forward stage pairs samples n and n + points / 2, which sit
+    # in chirp-buffer words w and w + points / 4
+    chirp_word = index[:points // 2] >> 1
+    assert np.array_equal(((index[:points // 2] + points // 2) >> 1), chirp_word + points // 4)
 
 
 # Rounding
@@ -92,52 +199,168 @@ def test_rne_sat(value, shift, expected):
     assert int(rne_sat(value, shift)) == expected
 
 
+# Rounding bounds of the transforms
+#
+# Let e_s be what stage s adds to its outputs beyond the exact butterfly
+# applied to its actual inputs: the rounding, at most 1/2 in each part (sqrt 2
+# / 2 in modulus), and on the twiddled output |b| |W_q - W|, with W_q the ROM's
+# twiddle. The exact stages after s carry e_s to the output linearly.
+#
+# Forward: (a, b) -> ((a + b) / 2, (a - b) W / 2) never raises the largest
+# modulus, and has norm 1 / sqrt 2 on the whole vector. So every stage's
+# error reaches an output at most whole, and in RMS over the N outputs
+# shrunk by 2^((S - 1 - s) / 2). The inputs of stage s are below
+# m_s = m_0 |W_q|max^s + s sqrt 2 / 2.
+#
+# Inverse: (a, b) -> (a + b W*, a - b W*) doubles the largest modulus and
+# has norm sqrt 2. With K bins in, at most K 2^(s+1) outputs of stage s are
+# not zero, and an output of the transform takes one value from each block
+# of 2^(s+1), so at most min(K, 2^(S - 1 - s)) errors of stage s reach it.
+# The twiddle term is bounded through the largest modulus, at most the sum
+# of the kept bins' moduli plus the error so far.
+#
+# The bounds hold only without a clamp, which the tests check.
+
+def twiddle_errors():
+    cosines, sines = twiddle.table(iru_model.POINTS)
+    k = np.arange(len(cosines))
+    rom = (np.array(cosines) - 1j * np.array(sines)) / 32768
+    exact = np.exp(-2j * np.pi * k / iru_model.POINTS)
+    return np.max(np.abs(rom - exact)), np.max(np.abs(rom))
+
+
+def forward_bounds(real, imag):
+    """Largest and RMS modulus of the forward error against FFT(x) / N."""
+    stages = iru_model.STAGES
+    deviation, largest = twiddle_errors()
+    inputs = np.max(np.abs(np.asarray(real) + 1j * np.asarray(imag)))
+    worst = rms = 0.0
+    for stage in range(stages):
+        error = math.sqrt(0.5) + inputs * deviation
+        worst += error
+        rms += error * 2.0 ** (-(stages - 1 - stage) / 2)
+        inputs = inputs * largest + math.sqrt(0.5)
+    return worst, rms
+
+
+def inverse_bounds(real, imag):
+    """Largest and RMS modulus of the inverse error against the unscaled IFFT, for few bins."""
+    stages = iru_model.STAGES
+    points = iru_model.POINTS
+    deviation, _ = twiddle_errors()
+    spectrum = np.asarray(real) + 1j * np.asarray(imag)
+    bins = np.count_nonzero(spectrum)
+    reach = [min(bins, 2 ** (stages - 1 - stage)) for stage in range(stages)]
+    spread = [math.sqrt(min(points, bins * 2 ** (stage + 1))) * 2.0 ** ((stages - 1 - stage) / 2)
+              for stage in range(stages)]
+    total = np.sum(np.abs(spectrum))
+
+    # error = (sqrt 2 / 2 + deviation (total + worst)) per stage, worst = error * sum(reach)
+    error = (math.sqrt(0.5) + deviation * total) / (1 - deviation * sum(reach))
+    return error * sum(reach), error * sum(spread) / math.sqrt(points)
+
+
+def forward_error(real, imag):
+    peaks = []
+    spectrum = natural(*forward(real, imag, peaks))
+    assert max(peaks) <= 32767, "a clamp voids the bound"
+    difference = np.abs(spectrum - np.fft.fft(real + 1j * imag) / iru_model.POINTS)
+    return np.max(difference), np.sqrt(np.mean(difference ** 2))
+
+
+def inverse_error(bins_re, bins_im):
+    peaks = []
+    out_re, out_im = inverse(bins_re, bins_im, peaks)
+    assert max(peaks) <= 32767, "a clamp voids the bound"
+    exact = np.fft.ifft(natural(bins_re, bins_im)) * iru_model.POINTS
+    difference = np.abs(out_re + 1j * out_im - exact)
+    return np.max(difference), np.sqrt(np.mean(difference ** 2))
+
+
 # Transforms
 
-@pytest.mark.parametrize("bin_index", [0, 1, 5, 37, 128, 200, 255, 256, 300, 449, 511])
-def test_forward_single_tone(bin_index):
+TONE_BINS = {512: [0, 1, 5, 37, 128, 200, 255, 256, 300, 449, 511],
+             1024: [0, 1, 5, 37, 256, 300, 511, 512, 600, 777, 898, 1023]}
+
+
+@pytest.mark.parametrize("points, bin_index",
+                         [(points, bin_index) for points, bins in TONE_BINS.items() for bin_index in bins],
+                         indirect=["points"])
+def test_forward_single_tone(points, bin_index):
     real, imag = tone(bin_index, 16000, phase=0.3)
-    out_re, out_im = forward(real, imag)
-    exact = np.fft.fft(real + 1j * imag) / POINTS
-    spectrum = natural(out_re, out_im)
-    assert np.argmax(np.abs(spectrum)) == bin_index
-    assert np.max(np.abs(spectrum - exact)) < 2.0
+    worst, rms = forward_error(real, imag)
+    worst_bound, rms_bound = forward_bounds(real, imag)
+    assert np.argmax(np.abs(natural(*forward(real, imag)))) == bin_index
+    assert worst <= worst_bound and rms <= rms_bound
+    assert worst < 2.0
 
 
-def test_forward_two_tones_and_noise():
+def test_forward_two_tones_and_noise(points):
     rng = np.random.default_rng(7)
     real_a, imag_a = tone(20, 9000)
-    real_b, imag_b = tone(301, 4000, phase=1.0)
-    real = real_a + real_b + rng.integers(-200, 201, POINTS)
-    imag = imag_a + imag_b + rng.integers(-200, 201, POINTS)
-    spectrum = natural(*forward(real, imag))
-    exact = np.fft.fft(real + 1j * imag) / POINTS
-    assert np.max(np.abs(spectrum - exact)) < 2.0
+    real_b, imag_b = tone(points - 211, 4000, phase=1.0)
+    real = real_a + real_b + rng.integers(-200, 201, points)
+    imag = imag_a + imag_b + rng.integers(-200, 201, points)
+    worst, rms = forward_error(real, imag)
+    worst_bound, rms_bound = forward_bounds(real, imag)
+    assert worst <= worst_bound and rms <= rms_bound
+    assert worst < 2.0
 
 
-def test_inverse_of_forward():
+@pytest.mark.parametrize("seed", [3, 4, 5])
+def test_forward_random_against_dft(points, seed):
+    """Random samples of modulus up to 23,000, where no stage clamps."""
+    rng = np.random.default_rng(seed)
+    radius = 23000 * np.sqrt(rng.uniform(0, 1, points))
+    angle = rng.uniform(0, 2 * np.pi, points)
+    real = np.round(radius * np.cos(angle)).astype(np.int64)
+    imag = np.round(radius * np.sin(angle)).astype(np.int64)
+    worst, rms = forward_error(real, imag)
+    worst_bound, rms_bound = forward_bounds(real, imag)
+    assert worst <= worst_bound and rms <= rms_bound
+
+
+@pytest.mark.parametrize("count", [1, 3, 17])
+def test_inverse_sparse_against_dft(points, count):
+    """Kept sets of K bins, the last pair and the first pair among them."""
+    rng = np.random.default_rng(count)
+    chosen = [points - 1, 0, points // 2] + rng.choice(np.arange(1, points - 1), count, replace=False).tolist()
+    bins_re = np.zeros(points, dtype=np.int64)
+    bins_im = np.zeros(points, dtype=np.int64)
+    for bin_index in chosen[:count]:
+        bins_re[position_of(bin_index)] = rng.integers(-1800, 1801)
+        bins_im[position_of(bin_index)] = rng.integers(-1800, 1801)
+    worst, rms = inverse_error(bins_re, bins_im)
+    worst_bound, rms_bound = inverse_bounds(bins_re, bins_im)
+    assert worst <= worst_bound and rms <= rms_bound
+
+
+def test_inverse_of_forward(points):
     rng = np.random.default_rng(11)
     real_a, imag_a = tone(33, 12000)
-    real = real_a + rng.integers(-100, 101, POINTS)
-    imag = imag_a + rng.integers(-100, 101, POINTS)
+    real = real_a + rng.integers(-100, 101, points)
+    imag = imag_a + rng.integers(-100, 101, points)
     back_re, back_im = inverse(*forward(real, imag))
-    # Every bin carries up to half an LSB of rounding after the 1/512 scaling,
-    # and the unscaled inverse sums 512 of them.
-    assert np.sqrt(np.mean((back_re - real) ** 2 + (back_im - imag) ** 2)) < 16
-    assert np.max(np.abs(back_re - real)) < 64
+    # Every bin carries about half an LSB of rounding after the 1/N scaling,
+    # and the unscaled inverse sums N of them, so the error grows with sqrt N.
+    growth = math.sqrt(points / 512)
+    assert np.sqrt(np.mean((back_re - real) ** 2 + (back_im - imag) ** 2)) < 16 * growth
+    assert np.max(np.abs(back_re - real)) < 64 * growth
 
 
-def test_inverse_single_bin():
-    real = np.zeros(POINTS, dtype=np.int64)
-    imag = np.zeros(POINTS, dtype=np.int64)
-    position = int(np.flatnonzero(BITREV == 10)[0])
-    real[position] = 1000
+@pytest.mark.parametrize("bin_index", [10, -1])
+def test_inverse_single_bin(points, bin_index):
+    bin_index %= points
+    real = np.zeros(points, dtype=np.int64)
+    imag = np.zeros(points, dtype=np.int64)
+    real[position_of(bin_index)] = 1000
     out_re, out_im = inverse(real, imag)
-    exact = 1000 * np.exp(2j * np.pi * 10 * SAMPLES / POINTS)
-    assert np.max(np.abs(out_re + 1j * out_im - exact)) < 3.0
+    exact = 1000 * np.exp(2j * np.pi * bin_index * samples() / points)
+    worst, _ = inverse_bounds(real, imag)
+    assert np.max(np.abs(out_re + 1j * out_im - exact)) < min(3.0, worst)
 
 
-def test_full_scale_chirp_saturates():
+def test_full_scale_chirp_saturates(points):
     real, imag = (np.array(part) for part in zip(*map(split_sample, corner_chirp())))
     assert len(set(magnitude(r, i) for r, i in zip(real, imag))) == 1
     peaks = []
@@ -148,38 +371,52 @@ def test_full_scale_chirp_saturates():
 
     # Without the clamp a 16-bit word would wrap to the wrong sign, so check
     # that the strongest bin keeps the sign of the exact DFT.
-    exact = np.fft.fft(real + 1j * imag) / POINTS
+    exact = np.fft.fft(real + 1j * imag) / points
     spectrum = natural(out_re, out_im)
     strongest = np.argmax(np.abs(exact))
     assert np.sign(spectrum[strongest].real) == np.sign(exact[strongest].real)
     assert np.sign(spectrum[strongest].imag) == np.sign(exact[strongest].imag)
 
 
-def test_keep_ties_go_to_lower_bin():
-    real = np.zeros(POINTS, dtype=np.int64)
-    imag = np.zeros(POINTS, dtype=np.int64)
+def kept_after(real, imag, count):
+    kept_re, kept_im = keep_strongest(real, imag, count)
+    return sorted(iru_model.BITREV[np.flatnonzero((kept_re != 0) | (kept_im != 0))].tolist())
+
+
+def test_keep_ties_go_to_lower_bin(points):
+    real = np.zeros(points, dtype=np.int64)
+    imag = np.zeros(points, dtype=np.int64)
     for natural_bin, (r, i) in {7: (300, 0), 3: (0, -300), 400: (100, 200), 9: (500, 0)}.items():
-        position = int(np.flatnonzero(BITREV == natural_bin)[0])
-        real[position], imag[position] = r, i
-    kept_re, kept_im = keep_strongest(real, imag, 2)
-    kept_bins = sorted(BITREV[np.flatnonzero((kept_re != 0) | (kept_im != 0))].tolist())
-    assert kept_bins == [3, 9]
-    kept_re, kept_im = keep_strongest(real, imag, 3)
-    kept_bins = sorted(BITREV[np.flatnonzero((kept_re != 0) | (kept_im != 0))].tolist())
-    assert kept_bins == [3, 7, 9]
+        real[position_of(natural_bin)], imag[position_of(natural_bin)] = r, i
+    assert kept_after(real, imag, 2) == [3, 9]
+    assert kept_after(real, imag, 3) == [3, 7, 9]
+
+
+def test_keep_tie_across_index_bit_9():
+    """Bin 300 beats bin 724, whose lower nine bits and storage position are both lower."""
+    iru_model.configure(1024)
+    try:
+        assert 724 & 511 < 300 and position_of(724) < position_of(300)
+        real = np.zeros(1024, dtype=np.int64)
+        imag = np.zeros(1024, dtype=np.int64)
+        for natural_bin, (r, i) in {300: (250, -250), 724: (-500, 0), 1023: (900, 0)}.items():
+            real[position_of(natural_bin)], imag[position_of(natural_bin)] = r, i
+        assert kept_after(real, imag, 2) == [300, 1023]
+    finally:
+        iru_model.configure()
 
 
 # Gaps and flags
 
 def burst_chirp(starts, length=4, level=20000, background=1000):
-    real = np.full(POINTS, background, dtype=np.int64)
-    imag = np.zeros(POINTS, dtype=np.int64)
+    real = np.full(iru_model.POINTS, background, dtype=np.int64)
+    imag = np.zeros(iru_model.POINTS, dtype=np.int64)
     for start in starts:
         real[start:start + length] = level
     return words_of(real, imag)
 
 
-def test_gap_merge():
+def test_gap_merge(points):
     model = IruModel(24)
     model.ring_update(ring_pack(guard=4, iterations=1))
     quiet = burst_chirp([])
@@ -191,12 +428,13 @@ def test_gap_merge():
     assert closed.repaired_samples == 16 + 18 + 9 + 9
 
 
-def test_eight_gaps_pass_and_nine_flag():
+def test_eight_gaps_pass_and_nine_flag(points):
     model = IruModel(24)
     model.ring_update(ring_pack(guard=2))
     quiet = burst_chirp([])
-    eight = burst_chirp([40 * g + 20 for g in range(8)])
-    nine = burst_chirp([40 * g + 20 for g in range(9)])
+    spacing = 40 * points // 512
+    eight = burst_chirp([spacing * g + 20 for g in range(8)])
+    nine = burst_chirp([spacing * g + 20 for g in range(9)])
     _, chirp_eight, chirp_nine = run_chirps(model, [quiet, eight, nine])
     assert len(chirp_eight.gaps) == 8 and not chirp_eight.flagged
     assert chirp_eight.repaired_samples == 8 * 8
@@ -206,7 +444,7 @@ def test_eight_gaps_pass_and_nine_flag():
         assert all(chirp_nine.output[n][0] == 0 for n in range(first, last + 1))
 
 
-def test_repair_restores_tones():
+def test_repair_restores_tones(points):
     model = IruModel(24)
     model.ring_update(ring_pack(guard=3, iterations=5, k0=8, k1=8, k2=8, k3=8, k4=8))
     real_a, imag_a = tone(21, 6000)
@@ -215,10 +453,11 @@ def test_repair_restores_tones():
     imag = imag_a + imag_b
     hit_re = real.copy()
     hit_im = imag.copy()
+    late = 400 * points // 512
     hit_re[200:210] = hit_im[200:210] = 30000
-    hit_re[400:406] = hit_im[400:406] = -30000
+    hit_re[late:late + 6] = hit_im[late:late + 6] = -30000
     _, chirp = run_chirps(model, [words_of(real, imag), words_of(hit_re, hit_im)])
-    assert chirp.gaps == [(197, 212), (397, 408)]
+    assert chirp.gaps == [(197, 212), (late - 3, late + 8)]
     for first, last in chirp.gaps:
         for n in range(first, last + 1):
             out_re, out_im = split_sample(chirp.output[n][0])
@@ -227,11 +466,11 @@ def test_repair_restores_tones():
 
 # Detector
 
-def test_detector_worked_example():
+def test_detector_worked_example(points):
     model = IruModel(24)
     model.ring_update(ring_pack(threshold_multiple=0x40, threshold_floor=2048, guard=4))
-    real = np.full(POINTS, 1000, dtype=np.int64)
-    imag = np.zeros(POINTS, dtype=np.int64)
+    real = np.full(points, 1000, dtype=np.int64)
+    imag = np.zeros(points, dtype=np.int64)
     run_chirps(model, [words_of(real, imag)])
     assert model.detector.average == 16000
     assert model.detector.threshold(0x40, 2048) == 4000
@@ -244,10 +483,10 @@ def test_detector_worked_example():
     assert model.detector.average == 16000
 
 
-def test_detector_floor_zero_lock_up():
+def test_detector_floor_zero_lock_up(points):
     model = IruModel(24)
     model.ring_update(ring_pack(threshold_floor=0, guard=1, iterations=0))
-    silent = [0] * POINTS
+    silent = [0] * points
     real, imag = tone(40, 3000)
     chirps = run_chirps(model, [silent, words_of(real, imag), words_of(real, imag)])
     assert chirps[0].gaps == []
@@ -257,10 +496,10 @@ def test_detector_floor_zero_lock_up():
     assert [sample[0] for sample in chirps[2].output] == words_of(real, imag)
 
 
-def test_first_sample_after_core_reset():
-    real = np.full(POINTS, 1000, dtype=np.int64)
+def test_first_sample_after_core_reset(points):
+    real = np.full(points, 1000, dtype=np.int64)
     real[0] = 30000
-    imag = np.zeros(POINTS, dtype=np.int64)
+    imag = np.zeros(points, dtype=np.int64)
     for reset, first_is_hit in ((True, False), (False, True)):
         model = IruModel(24)
         run_chirps(model, [burst_chirp([])])
@@ -284,7 +523,7 @@ def offer_all(model, samples):
     return started, closed
 
 
-def test_early_last():
+def test_early_last(points):
     model = IruModel(24)
     words = words_of(*tone(12, 5000))
     started, closed = offer_all(model, [(words[n], n == 299) for n in range(300)])
@@ -293,14 +532,28 @@ def test_early_last():
     assert chirp.length == 300 and chirp.flagged
     assert all(sample[0] == 0 for sample in chirp.output[300:])
     assert all(sample[3] == 1 and sample[2] == 0 for sample in chirp.output)
-    assert [sample[1] for sample in chirp.output].index(1) == 511
+    assert [sample[1] for sample in chirp.output].index(1) == points - 1
 
 
-def test_late_and_missing_last():
+def test_last_on_sample_511_of_a_long_chirp():
+    iru_model.configure(1024)
+    try:
+        model = IruModel(17)
+        words = words_of(*tone(12, 5000))
+        _, closed = offer_all(model, [(words[n], n == 511) for n in range(512)])
+        assert closed[0].length == 512 and closed[0].flagged and len(closed[0].output) == 1024
+        _, closed = offer_all(model, [(word, n == 1023) for n, word in enumerate(words)])
+        assert closed[0].length == 1024 and not closed[0].flagged
+    finally:
+        iru_model.configure()
+
+
+def test_late_and_missing_last(points):
     model = IruModel(24)
     words = words_of(*tone(12, 5000))
+    last = points - 1
     started, closed = offer_all(model, [(word, False) for word in words])
-    assert started == [0] and closed[0].length == 512 and closed[0].flagged
+    assert started == [0] and closed[0].length == points and closed[0].flagged
 
     started, closed = offer_all(model, [(words[n], n == 2) for n in range(3)])
     assert started == [] and closed == []
@@ -308,23 +561,23 @@ def test_late_and_missing_last():
     started, closed = offer_all(model, [(word, False) for word in words])
     assert started == [1] and closed[0].flagged
 
-    started, closed = offer_all(model, [(word, n == 511) for n, word in enumerate(words)])
+    started, closed = offer_all(model, [(word, n == last) for n, word in enumerate(words)])
     assert started == [] and closed == []
 
-    started, closed = offer_all(model, [(word, n == 511) for n, word in enumerate(words)])
+    started, closed = offer_all(model, [(word, n == last) for n, word in enumerate(words)])
     assert started == [2] and not closed[0].flagged
 
 
-def test_ring_reset_keeps_core_settings():
+def test_ring_reset_keeps_core_settings(points):
     model = IruModel(24)
     model.ring_update(ring_pack(guard=7))
     model.ring_reset()
     words = words_of(*tone(12, 5000))
-    _, closed = offer_all(model, [(word, n == 511) for n, word in enumerate(words)])
+    _, closed = offer_all(model, [(word, n == points - 1) for n, word in enumerate(words)])
     assert closed[0].guard == 7
 
 
-def test_core_reset_drops_chirp():
+def test_core_reset_drops_chirp(points):
     model = IruModel(24)
     model.ring_update(ring_pack(guard=7))
     model.ring_reset()
@@ -334,9 +587,9 @@ def test_core_reset_drops_chirp():
 
     # The rest of the interrupted chirp arrives as a short chirp, with the
     # settings that the ring reset put back into the holding register
-    started, closed = offer_all(model, [(word, n == 511) for n, word in enumerate(words) if n >= 200])
+    started, closed = offer_all(model, [(word, n == points - 1) for n, word in enumerate(words) if n >= 200])
     assert started == [1]
-    assert closed[0].length == 312 and closed[0].flagged
+    assert closed[0].length == points - 200 and closed[0].flagged
     assert closed[0].guard == 4
 
 
@@ -356,21 +609,43 @@ def test_sample_split():
 
 # Cases
 
+def failed_checks(run, chirps):
+    return [description for description, test in run.checks if not test(chirps)]
+
+
 @pytest.mark.parametrize("release", ["1.3", "1.4"])
 @pytest.mark.parametrize("build", make_cases.RUNS + make_cases.NAMED_RUNS, ids=lambda build: build.__name__)
 def test_case_runs_cover_their_rows(build, release):
     run = build(24, release)
     _, chirps = make_cases.play(run, 24)
-    failed = [description for description, test in run.checks if not test(chirps)]
-    assert failed == []
+    assert failed_checks(run, chirps) == []
+
+
+# The committed cases: release 1.3's at 512 samples and release 3.0's at
+# 1,024, each at the K_MAX of its own top level. At 1,024 this also runs
+# every check of every run.
+COMMITTED_CASES = {512: ("tests/cases", "1.3", make_cases.RUNS),
+                   1024: ("tests/cases_3_0", "1.4", make_cases.RUNS + make_cases.NAMED_RUNS)}
+
+
+@pytest.mark.parametrize("points, build",
+                         [(points, build) for points, (_, _, builds) in COMMITTED_CASES.items() for build in builds],
+                         ids=lambda value: getattr(value, "__name__", str(value)), indirect=["points"])
+def test_committed_cases(points, build):
+    folder, release, _ = COMMITTED_CASES[points]
+    k_max = make_cases.read_k_max(*make_cases.K_MAX_SOURCES[points])
+    run = build(k_max, release)
+    records, chirps = make_cases.play(run, k_max)
+    assert failed_checks(run, chirps) == []
+    assert (ROOT / folder / f"{run.name}.txt").read_text() == make_cases.case_text(run, records, k_max)
 
 
 @pytest.mark.parametrize("k_max", [4, 17, 24])
-def test_kept_edges_one_bin_too_many(k_max):
+def test_kept_edges_one_bin_too_many(points, k_max):
     """Keeping the bin at rank K as well, as a lookup before the sorter has settled does, changes every chirp."""
     run = make_cases.kept_edges(k_max, "1.4")
     _, chirps = make_cases.play(run, k_max)
-    assert [description for description, test in run.checks if not test(chirps)] == []
+    assert failed_checks(run, chirps) == []
     for chirp in chirps:
         gap = np.array([sample[2] == 1 for sample in chirp.output])
         kept = np.stack(repair(*chirp.stored, gap, chirp.counts))
@@ -379,8 +654,8 @@ def test_kept_edges_one_bin_too_many(k_max):
 
 
 @pytest.mark.parametrize("k_max", [4, 17, 24])
-def test_kept_edges_key_bit_15(k_max):
-    """A sort key without magnitude bit 15 repairs the strong chirps differently and the edge chirps alike."""
+def test_kept_edges_key_bit_15(points, k_max):
+    """A sort key without magnitude bit 15 repairs the strong chirps differently and the others alike."""
     run = make_cases.kept_edges(k_max, "1.4")
     _, chirps = make_cases.play(run, k_max)
     changed = []
@@ -389,18 +664,20 @@ def test_kept_edges_key_bit_15(k_max):
         gap = np.array([sample[2] == 1 for sample in chirp.output])
         bins_re, bins_im = forward(*chirp.stored)
         kept = make_cases.ranked(chirp, without_bit_15=True)[0][:chirp.counts[0]]
-        kept_re = np.zeros(POINTS, dtype=np.int64)
-        kept_im = np.zeros(POINTS, dtype=np.int64)
+        kept_re = np.zeros(points, dtype=np.int64)
+        kept_im = np.zeros(points, dtype=np.int64)
         kept_re[kept] = bins_re[kept]
         kept_im[kept] = bins_im[kept]
         result = np.stack(inverse(kept_re, kept_im))
         output = np.array([split_sample(sample[0]) for sample in chirp.output]).T
         changed.append(bool(np.any(result[:, gap] != output[:, gap])))
-    assert changed == [False] * len(make_cases.EDGE_PLAN) + [True] * len(make_cases.MAGNITUDE_PLAN)
+    kept_chirps = len(make_cases.KEPT_PLAN) if points > 512 else 0
+    assert changed == ([False] * len(make_cases.edge_plan()) + [True] * len(make_cases.MAGNITUDE_PLAN)
+                       + [False] * kept_chirps)
 
 
 @pytest.mark.parametrize("release, flagged", [("1.3", 0), ("1.4", 6)])
-def test_flag_rule_in_bypassed_chirp(release, flagged):
+def test_flag_rule_in_bypassed_chirp(points, release, flagged):
     """Release 1.4 flags a bypassed chirp's gap samples, which leave as zero; release 1.3 flags none."""
     run = make_cases.Run("rule", 7, release)
     run.settings(iterations=0, guard=0)
