@@ -185,7 +185,7 @@ RELEASE_CHECKS_2.1 := ring-bench bench-test-mode wire-junctions floorplan-cases 
 RELEASE_CHECKS_1.5 := ring-bench bench-test-mode wire-junctions cases-1.4 floorplan-cases clock-lead-case chain-skew \
                       area-report area-compare port-compare sorter-loop
 RELEASE_CHECKS_3.0 := ring-bench bench-test-mode wire-junctions floorplan-cases clock-lead-case chain-skew \
-                      area-report area-compare sorter-loop model-512 cases-3.0
+                      area-report area-compare sorter-loop model-512 cases-3.0 sram-paths
 AFTER_SIGNOFF_1.0 :=
 AFTER_SIGNOFF_1.1 := power-breakdown idle-power
 AFTER_SIGNOFF_1.2 := power-breakdown idle-power
@@ -970,6 +970,33 @@ clock-report: $(BUILD)/$(FINAL).odb
 	BUILD=$(BUILD) FINAL=$(FINAL) REPORT=$(CHECK_OUT)/$(FINAL)_clock_tree.rpt $(PNR_RUN) $(CLOCK_REPORT_TCL) \
 	    > $(LOGS)/clock_tree_report.log 2>&1 || { tail -5 $(LOGS)/clock_tree_report.log; false; }
 	cat $(CHECK_OUT)/$(FINAL)_clock_tree.rpt
+
+# Release 3.0's SRAM read paths on the routed layout, a report: setup from the macros' data outputs at the slow
+# corner and hold at the fast corner, each with the hand-off parasitics of its own corner
+SRAM_PATHS := $(CHECK_OUT)/sram_paths
+
+.PHONY: sram-paths
+sram-paths: $(BUILD)/$(FINAL).odb
+	mkdir -p $(SRAM_PATHS)
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    test -s $(HANDOFF)/$(DESIGN)_$$corner.spef || exit 1; \
+	    FINAL=$(FINAL) CORNER=$$corner SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef REPORT=$(SRAM_PATHS)/$$corner.txt \
+	        $(PNR_RUN) $(FLOW_DIR)/sram_paths.tcl > $(SRAM_PATHS)/$$corner.log 2>&1 || { tail -5 $(SRAM_PATHS)/$$corner.log; exit 1; }; \
+	done
+	cat $(SRAM_PATHS)/slow_1p08V_125C.txt; tail -n +2 $(SRAM_PATHS)/fast_1p32V_m40C.txt
+
+# Power of release 3.0's first placed netlist, before closure: the database after the clock tree and timing repair,
+# unrouted, on the sustained workload, with its breakdown by unit
+PLACED_POWER_OUT := build/backend/placed_power$(SUFFIX)
+
+.PHONY: placed-power
+placed-power: $(BUILD)/12_repair_timing.odb
+	test "$(RELEASE)" = 3.0
+	mkdir -p build/home
+	HOME="$${HOME:-$(CURDIR)/build/home}" signoff run signoff/iru_3_0_placed.toml -j $(THREADS) -D build=$(BUILD) \
+	    --only power --out $(PLACED_POWER_OUT) 2>&1 | tee $(LOGS)/placed_power.log
+	grep -q '^PASS  power' $(LOGS)/placed_power.log
+	$(MAKE) power-breakdown POWER_RUN=$(PLACED_POWER_OUT)
 
 # Idle power of the release's sign-off configuration, from its list above
 IDLE_OUT := build/backend/idle$(SUFFIX)
