@@ -985,18 +985,19 @@ sram-paths: $(BUILD)/$(FINAL).odb
 	done
 	cat $(SRAM_PATHS)/slow_1p08V_125C.txt; tail -n +2 $(SRAM_PATHS)/fast_1p32V_m40C.txt
 
-# Power of release 3.0's first placed netlist, before closure: the database after the clock tree and timing repair,
-# unrouted, on the sustained workload, with its breakdown by unit
-PLACED_POWER_OUT := build/backend/placed_power$(SUFFIX)
+# Power of release 3.0's first routed netlist, before closure: the database after detailed routing and ahead of the
+# ECO stage, on the sustained workload, with its breakdown by unit. Sign-off's power check refuses the placed
+# database, since its extraction finds no routed net.
+EARLY_POWER_OUT := build/backend/early_power$(SUFFIX)
 
-.PHONY: placed-power
-placed-power: $(BUILD)/12_repair_timing.odb
+.PHONY: early-power
+early-power: $(BUILD)/14_detail_route.odb
 	test "$(RELEASE)" = 3.0
 	mkdir -p build/home
-	HOME="$${HOME:-$(CURDIR)/build/home}" signoff run signoff/iru_3_0_placed.toml -j $(THREADS) -D build=$(BUILD) \
-	    --only power --out $(PLACED_POWER_OUT) 2>&1 | tee $(LOGS)/placed_power.log
-	grep -q '^PASS  power' $(LOGS)/placed_power.log
-	$(MAKE) power-breakdown POWER_RUN=$(PLACED_POWER_OUT)
+	HOME="$${HOME:-$(CURDIR)/build/home}" signoff run signoff/iru_3_0_early_power.toml -j $(THREADS) -D build=$(BUILD) \
+	    --only power --out $(EARLY_POWER_OUT) 2>&1 | tee $(LOGS)/early_power.log
+	grep -q '^PASS  power' $(LOGS)/early_power.log
+	$(MAKE) power-breakdown POWER_RUN=$(EARLY_POWER_OUT)
 
 # Idle power of the release's sign-off configuration, from its list above
 IDLE_OUT := build/backend/idle$(SUFFIX)
