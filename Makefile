@@ -294,8 +294,8 @@ endif
 .PHONY: source
 source: $(SOURCE_MADE)
 
-# Sources of the release. Release 3.0's testbenches are 1,024-sample copies under tb_3_0/; the register
-# ring's testbench knows no chirp length and is shared.
+# Sources of the release. Release 3.0's top-level and test-mode testbenches are 1,024-sample copies under tb_3_0/;
+# the register ring's and the reset check's testbenches know no chirp length and are shared.
 TB_DIR := $(if $(filter 3.0,$(RELEASE)),tb_3_0,tb)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 RTL_DIR := $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
@@ -1173,6 +1173,8 @@ FLOORPLAN_WIDE_OUTLINE_2.1 = 1995.84 x 907.20 um$(comma) 2.200:1
 FLOORPLAN_WIDE_AREA_2.1 := 1,810,626
 FLOORPLAN_WIDE_OUTLINE_1.5 = 2698.92 x 642.60 um$(comma) 4.200:1
 FLOORPLAN_WIDE_AREA_1.5 := 1,734,326
+FLOORPLAN_WIDE_OUTLINE_3.0 = 3079.94 x 733.32 um$(comma) 4.200:1
+FLOORPLAN_WIDE_AREA_3.0 := 2,258,585
 FLOORPLAN_CASES := $(CHECK_OUT)/floorplan_cases
 comma := ,
 FLOORPLAN_CASE = python3 $(FLOW_DIR)/checks/floorplan.py --start $(BUILD)/6_scan.def --settings $(FLOW_DIR)/settings.tcl \
@@ -1231,9 +1233,9 @@ xcheck: $(SOURCE_MADE)
 	cp $(RTL_DIR)/iru_output.sv $(XCHECK_DIR)/case/
 	patch -s -p1 -d $(XCHECK_DIR)/case < $(XCHECK_CASE)
 	$(XCHECK_RUN) $(XCHECK_MODELS) $(patsubst $(RTL_DIR)/iru_output.sv,$(XCHECK_DIR)/case/iru_output.sv,$(RTL_FILES)) \
-	    $(TB_DIR)/iru_xcheck_tb.sv > $(XCHECK_DIR)/case.log 2>&1; \
+	    tb/iru_xcheck_tb.sv > $(XCHECK_DIR)/case.log 2>&1; \
 	    test $$? -eq 1 && grep -q 'out_valid is x' $(XCHECK_DIR)/case.log && grep '^XCHECK FAIL' $(XCHECK_DIR)/case.log
-	$(XCHECK_RUN) $(XCHECK_MODELS) $(RTL_FILES) $(TB_DIR)/iru_xcheck_tb.sv 2>&1 | tee $(XCHECK_DIR)/xcheck.log
+	$(XCHECK_RUN) $(XCHECK_MODELS) $(RTL_FILES) tb/iru_xcheck_tb.sv 2>&1 | tee $(XCHECK_DIR)/xcheck.log
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
 # Every bench run of design.json in four-state simulation, where an X that reaches a checked output fails.
