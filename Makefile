@@ -876,10 +876,14 @@ area-report: $(BUILD)/1_synth.v
 # for release 2.1, release 1.4 for release 1.5
 AREA_BEFORE_RELEASE := $(if $(filter 2.1,$(RELEASE)),2.0,$(if $(filter 1.5,$(RELEASE)),1.4,$(if $(filter 3.0,$(RELEASE)),1.5)))
 AREA_BEFORE := build/$(DESIGN)-$(AREA_BEFORE_RELEASE)
+# Release 1.5's netlist, against which release 3.0 is compared, holds the 256-word macros
+AREA_BEFORE_MACROS := $(if $(filter 3.0,$(RELEASE)),\
+    $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib))
+AREA_COMPARE = python3 scripts/area_report.py --liberty $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS) $(AREA_BEFORE_MACROS) --lef $(CELL_LEF)
 area-compare: $(BUILD)/1_synth.v
 	test -n "$(AREA_BEFORE_RELEASE)"
 	$(MAKE) GRADE= RELEASE=$(AREA_BEFORE_RELEASE) $(AREA_BEFORE)/1_synth.v
-	$(AREA_REPORT) --netlist $(BUILD)/1_synth.v --counts $(BUILD)/1_synth_counts.txt --label $(RELEASE) \
+	$(AREA_COMPARE) --netlist $(BUILD)/1_synth.v --counts $(BUILD)/1_synth_counts.txt --label $(RELEASE) \
 	    --compare $(AREA_BEFORE)/1_synth.v --compare-counts $(AREA_BEFORE)/1_synth_counts.txt \
 	    --compare-label $(AREA_BEFORE_RELEASE) \
 	    --title "Cell area of release $(RELEASE) by unit, against release $(AREA_BEFORE_RELEASE)" \

@@ -53,7 +53,7 @@ set spare_share 0.01
 
 # Scan chains. The last chain takes the ring_clk flops, and no chain may end on a synchronizer's first stage.
 set scan_chain_count 8
-set scan_forbidden_ends {*_sync.first_stage* *_reset_sync.stages[[]0[]]*}
+set scan_forbidden_ends {*_sync.first_stage* *_reset_sync.stages\\[0\\]*}
 set scan_column_width 20.0
 set scan_port_buffer sg13g2_buf_2
 
