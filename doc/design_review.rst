@@ -718,3 +718,91 @@ L8 that no fix was applied to. No RTL change was made: release 1.5 builds from r
        ``ring_in``'s pin buffer, named in the settings as ``ring_in_delay_cells``; the stage stops if a cell
        does not end up alone behind the one before it.
      - ``make chain-skew RELEASE=1.5`` (0.758 ns at the fast corner in the record run on a clean checkout of bd85898)
+
+Release 3.0, the long-chirp derivative
+--------------------------------------
+
+The plan of release 3.0 (*Viborg-IRU architecture plan*, Release 3.0 plan: a long-chirp derivative with
+512-word memories) was read, by reading only, against the kit's SRAM Liberty files, release 1.5's flow,
+clock-tree stage, records and power breakdown, the model, the benches and the Makefile before the work
+began. The die sizing (2,963.52 x 740.88 um for 478,000 um2 of cells with scan at 52%, a ceiling of about
+508,900 um2 under the bound of 2,250,000 um2), the macro area (619,084 um2), the band between the macro rows
+(335.5 um), the iteration (``10,383 + K`` cycles), a chirp's processing (about 53,040 cycles against 58,165
+of arrival), the bank mapping on ten-bit indices, the first forward stage and the Liberty access times were
+recomputed and agree. The reading gave M1 to M3 and the lesser points L10 and L11, each fixed in the plan
+(*Viborg-IRU design review of the architecture plan*, Review of the release 3.0 plan). No target of the
+specification was relaxed. The derivations are in *Viborg-IRU specification*, Release 3.0, the long-chirp
+derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The plan scaled release 1.5's power goal of 24.0 mW by cell area, but the work banks set the figure.
+       Release 1.5 at 142 MHz spends 7.51 mW of its 21.20 mW in the work-bank SRAMs. At 1,024 samples the
+       banks make 204,800 accesses per chirp in 59,000 cycles against 92,160 in 29,500 (1.11 times the
+       rate), at 36.0 pJ a read and 42.3 pJ a write against 26.0 and 33.4 pJ, so the banks alone take about
+       11.0 mW. The workload comes to about 24.7 mW with nothing else changed and about 25.8 mW with the
+       engine's longer busy time and the added cells, and the goal of 24.0 mW would fail.
+     - high
+     - The goal is derived from the macros' access energies and duty and set at 27.0 mW in release 3.0's
+       locked limits. A power run on the first routed netlist, ahead of the ECO stage, checks the estimate
+       before closure, since sign-off's power check refuses the placed database (its extraction finds no
+       routed net).
+     - ``make early-power``, with its breakdown by unit against the estimate;
+       sign-off's ``goals`` check (``power_mw`` at most 27.0 under the sustained workload at the typical
+       corner); ``make idle-power``
+   * - M2
+     - Release 1.5's clock-tree stage can only add buffers ahead of the SRAM branch, which shortens the
+       lead, and it stops when the lead ends more than 0.05 ns from its plan. Its unbuffered branch gave
+       0.676 ns (the recorded clock-lead case), so a plan of 0.8 ns stops the stage. With release 1.5's
+       lead of 0.5 ns, its routed read endpoint (+0.826 ns at 6.400 ns with a lead of 0.451 ns), scaled to
+       7.042 ns and the 512x64's access, gives about +0.19 ns. That is under the ECO stage's setup margin
+       of 0.3 ns, on endpoints that have no logic to repair.
+     - medium
+     - The lead is planned at 0.65 ns within 0.05 ns in both directions, which gives about +0.35 ns on
+       the reads. If release 3.0's unbuffered branch gives less than 0.60 ns, the branch is made faster
+       (its root moved or driven harder) and the plan is not lowered. The read data's hold at the fast
+       corner bounds the lead at about 2.0 ns. Open: at the low end of the band the estimate is +0.30 ns,
+       no more than the ECO margin.
+     - the clock-tree stage's stop outside 0.60 to 0.70 ns and its kept bad input, a plan of 0.9 ns, on
+       which the stage must stop and write no database (``make clock-lead-case``); ``make sram-paths`` on
+       the routed layout (setup of the read endpoints at the slow corner, hold of the read data at the fast
+       corner); sign-off's ``slack`` check
+   * - M3
+     - The Makefile builds the cases of releases 1.4, 2.0, 2.1 and 1.5 by running the model's case writer,
+       and the model and the twiddle script fixed 512 points at module level. A chirp-length parameter
+       therefore changes files that four released builds run, and a slip would change their cases
+       without a message. Release 1.5 also runs the test-mode testbench as an extra bench, the only bench
+       that kills the ring's reset-bypass mutant, and it expects ``out_last`` on sample 511, so on release
+       3.0's RTL it fails.
+     - high
+     - The model takes the chirp length as a parameter only under a byte-equal check: at 512 points every
+       released case file and the committed twiddle ROM are written again and held to sums made from
+       release 1.5's model. Release 3.0 has 1,024-sample copies of the top-level and test-mode testbenches
+       under ``tb_3_0/``, and shares the ring's testbench, which knows no chirp length.
+     - ``make model-512`` and its kept bad input, release 1.4's ``workload`` written at 1,024 points, which
+       must fail on that file alone; ``make bench-test-mode RELEASE=3.0`` and its bad input, the ring
+       synchronizer with its bypass stuck at 0; sign-off's ``bench`` check of ``iru-3.0``; a clean rebuild
+       of releases 1.0 to 2.1 and 1.5 with their final DEFs unchanged
+   * - L10
+     - The width of the macro-free east end, through which the sorting chain folds, was not yet stated for
+       the 512-word macros. The work-bank row is the longer of the two rows and sets it.
+     - low
+     - It is stated as about 1,216 um wide (the core's 2,943.36 um less the work-bank row's 1,727.04 um).
+     - the floorplan stage's report; ``make sorter-loop`` after placement and the sorter loop on the
+       routed layout
+   * - L11
+     - The iteration budget of 10,700 cycles had no stated origin.
+     - low
+     - It is stated as the 512-sample budget of 4,800 cycles scaled by the butterfly count (10,240 of
+       4,608), which gives 10,667, against an iteration of 10,400 cycles at ``K_MAX``.
+     - ``FIGURE iteration_cycles`` in run ``settings`` (at most 10,700 in the testbench) and
+       ``FIGURE chirp_cycles`` in run ``workload`` (below 59,000); sign-off's ``goals`` check
+       (``bench_iteration_cycles``, ``bench_chirp_cycles``)

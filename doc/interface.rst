@@ -20,6 +20,11 @@ port-compare RELEASE=1.5`` checks this on every bench run and on
 ``kept_edges``. Only the pin coordinates change (*Viborg-IRU integration
 notes*, Release 1.5).
 
+Release 3.0, for the SoC's long-range variant, has release 1.5's ports, names,
+widths, edges, register map and reset values at 142 MHz, with chirps of 1,024
+samples. What differs at the ports is listed under `Release 3.0, long
+chirps`_, and everything else in this document holds for it.
+
 Parameter
 ---------
 
@@ -51,8 +56,8 @@ Ports
      - 1
      -
      - north
-     - core clock, 156.25 MHz (142 MHz in release 1.2 and in release 1.5's
-       142 MHz grade)
+     - core clock, 156.25 MHz (142 MHz in release 1.2, in release 1.5's
+       142 MHz grade and in release 3.0)
    * - ``rst_n``
      - in
      - 1
@@ -82,7 +87,7 @@ Ports
      - 1
      - ``clk``
      - north
-     - the sample is the chirp's last (sample 511)
+     - the sample is the chirp's last (sample 511, 1,023 in release 3.0)
    * - ``out_valid``
      - out
      - 1
@@ -106,7 +111,7 @@ Ports
      - 1
      - ``clk``
      - south
-     - the sample is output sample 511
+     - the sample is output sample 511 (1,023 in release 3.0)
    * - ``out_repaired``
      - out
      - 1
@@ -459,3 +464,55 @@ Requests that meet
    * - output back-pressure at a chirp's last sample
      - the sample is held with ``out_last`` 1. The chirp's buffer is already
        free, so the next chirp is taken and processed meanwhile.
+
+Release 3.0, long chirps
+------------------------
+
+Release 3.0 runs ``clk`` at 142 MHz (7.042 ns) only, and its ports keep the
+names, widths, edges, clocks and budgets of the table above. The register
+ring, its fields, bit order and reset values, the update spacing, the resets
+and the requests that meet are unchanged, because no field holds a sample or
+bin position. ``K_MAX`` is 17. The bounds of Sample input that count cycles
+hold as they stand at 142 MHz: ``in_ready`` rises within 303 ns of the later
+release after a core reset, and in mid-chirp a sample is taken at most 12
+cycles after the one before.
+
+What the SoC sees differs in the chirp length and the processing time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 3.0
+   * - samples per chirp
+     - 512
+     - 1,024
+   * - ``in_last``
+     - with sample 511
+     - with sample 1,023
+   * - ``out_last``
+     - with output sample 511
+     - with output sample 1,023
+   * - early ``in_last`` on sample ``n``
+     - zero-filled to 512 samples, flagged
+     - zero-filled to 1,024 samples, flagged
+   * - sample 511 or 1,023 without ``in_last``
+     - closed with 512 samples, flagged, input discarded through the next
+       ``in_last``
+     - closed with 1,024 samples, flagged, input discarded through the next
+       ``in_last``
+   * - a chirp at 2.5 MS/s
+     - 29,082 cycles at 142 MHz
+     - 58,165 cycles
+   * - last output sample after the last input sample, five iterations,
+       ``out_ready`` high
+     - at most 29,500 cycles
+     - at most 59,000 cycles
+
+Every accepted chirp leaves as exactly 1,024 samples, in order. The output of
+a chirp starts once its last iteration has finished, and one iteration takes
+``10,383 + K`` cycles (10,400 at ``K_MAX``), so at one chirp every 59,000
+cycles ``in_ready`` is high whenever a sample comes. The outline, the pin
+coordinates and the figures for the SoC are in *Viborg-IRU integration notes*
+(Release 3.0: the long-range SoC).

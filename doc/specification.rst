@@ -20,7 +20,9 @@ The block is one flat hard macro named ``iru`` in IHP SG13G2, with about
 the footprint of release 1.2, which stays the 142 MHz grade, and release 1.4
 is release 1.3's layout with the flag rule of Read-out and flags changed in
 metal. Release 1.5 replaces both grades on the four-channel SoC with one
-smaller layout, signed off at each clock. What is seen at the ports and the
+smaller layout, signed off at each clock. Release 3.0 is a second macro for the
+long-range variant of the SoC, with chirps of 1,024 samples (`Release 3.0, the
+long-chirp derivative`_). What is seen at the ports and the
 register ring is specified in the interface document (*Viborg-IRU interface*).
 This document holds the arithmetic, the internal organization, the budgets and
 the physical plan.
@@ -38,7 +40,7 @@ Clocks, resets and modes
    * - ``clk``
      - ``clk``
      - 6.400 ns (156.25 MHz), 40 ns in ``shift``; 7.042 ns (142 MHz) in
-       release 1.2 and in release 1.5's 142 MHz grade
+       release 1.2, in release 1.5's 142 MHz grade and in release 3.0
      - everything but the register ring
    * - ``ring_clk``
      - ``ring_clk``
@@ -700,3 +702,355 @@ modes, port budgets and scan ports are release 1.4's. Its flow and both
 grades' constraints are under ``releases/1.5``, and nothing that releases 1.0
 to 2.1 build from has changed. *Viborg-IRU integration notes* (Release 1.5)
 gives the pin coordinates and what changed for the SoC.
+
+Release 3.0 is a second macro for the long-range variant of the SoC, with
+release 1.5's function on chirps of 1,024 samples. Its RTL is its own copy
+under ``rtl_3_0/``, begun from ``rtl_2_1/``, and its flow and constraints are
+under ``releases/3.0``. Nothing that releases 1.0 to 2.1 and 1.5 build from
+has changed, except that the reference model takes the chirp length as a
+parameter (`Release 3.0, the long-chirp derivative`_).
+
+Release 3.0, the long-chirp derivative
+--------------------------------------
+
+The long-range variant of the traffic-radar SoC samples 1,024 complex beat
+samples per chirp at the same 2.5 MS/s, and places four instances as 4:1
+strips between the decimation chain (north) and the range FFT (south), as the
+four-channel SoC does. Its core clock is 142 MHz. Release 3.0 is that macro:
+release 1.5's function with a chirp of 1,024 samples, built on the kit's
+512-word SRAMs and signed off at 7.042 ns only. Everything in this document
+holds for it with the changes below.
+
+What changes with the chirp length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A chirp is exactly 1,024 samples, and ``in_last`` comes with sample 1,023.
+  An early ``in_last`` zero-fills the buffer to sample 1,023, and a chirp whose
+  sample 1,023 comes without ``in_last`` is closed there and flagged, with the
+  framing rules otherwise as above. ``out_last`` comes with output sample
+  1,023.
+* The forward transform is ``X = FFT(x) / 1024`` in ten stages, each halving.
+  Forward stage ``s = 0 .. 9`` has span ``h = 512 >> s`` and
+  ``k = (p mod h) << s``, so the first stage pairs samples ``n`` and
+  ``n + 512``. The inverse transform has ten stages, unscaled and saturating,
+  with ``h = 1 << s`` and ``k = (p mod h) << (9 - s)``. Rounding, saturation
+  and the butterflies are as above.
+* Sample indices, bin indices, storage positions and the gap list's first and
+  last samples are ten bits. Storage position ``p`` holds bin
+  ``bitrev10(p)`` after the last forward stage.
+* A sorting element holds a 27-bit bin, magnitude (17 bits) and index (ten
+  bits). The order is unchanged: the larger magnitude is stronger, and at equal
+  magnitude the lower natural index. A real cosine at bin 300 puts nearly the
+  same magnitude into bin 724, and where the two tie, bin 300 must win although
+  the lower nine bits of 724 (212) are smaller.
+* Butterfly ``j`` (0 to 511) of the first inverse stage holds storage
+  positions ``2j`` and ``2j+1``, which are bins ``{0, bitrev9(j)}`` and
+  ``{1, bitrev9(j)}``. The kept-set lookup compares ``bitrev9(j)`` with the
+  lower nine bits of the held indices, and index bit 9 selects the operand.
+  Bins 300 and 812, for example, are the two operands of one butterfly, and a
+  held index of 812 keeps only the second.
+
+``K_MAX`` stays 17. It bounds the number of strong reflections that a chirp
+keeps, and that number does not grow with the chirp's length. K is also part
+of the function at the ports (a K field above 17 acts as 17), and the ring's K
+fields are unchanged.
+
+The ports, their names, widths and edges, the register ring's fields, bit
+positions and reset values, and the reset and mode rules are release 1.5's.
+No ring field holds a sample or bin position, so the register map needs no
+change. The detector, guard widening, the gap list of eight, backward blanking,
+the per-buffer settings, ties, rounding and both flags are unchanged.
+
+Memories and bank mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 2
+     - 784.48 x 191.34
+     - chirp buffers, 512 words of two samples
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 4
+     - 416.64 x 191.34
+     - work banks, 512 complex samples each
+
+The six macros cover 619,084 um2 (release 1.5: 384,315 um2). They sit behind
+wrappers of their own (``iru_sram_512x64``, ``iru_sram_512x32``) with the BIST
+inputs tied inactive, ``A_DLY`` tied to 1, and release 1.2's clock gates on
+the address, write data and read data registers.
+
+Within a bank pair, sample index ``i`` (ten bits) lives in bank
+``XOR(i[9:0])`` at word ``i[9:1]``. Each bank therefore holds 512 of the
+pair's 1,024 samples, and the two operands of every butterfly, which differ in
+one index bit, sit in different banks. The first forward stage reads
+chirp-buffer word ``w`` (samples ``2w`` and ``2w+1``) and word ``w+256``
+(samples ``2w+512`` and ``2w+513``) on alternate cycles, holds one word, and
+runs the butterflies ``(2w, 2w+512)`` and ``(2w+1, 2w+513)``. With ten stages
+in each direction the last forward stage writes pair P rather than Q:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Reads
+     - Writes
+   * - forward stage 0
+     - chirp buffer, and P for the merge from the second iteration on
+     - Q
+   * - forward stages 1 to 8
+     - Q, P, Q, ... alternately
+     - the other pair
+   * - forward stage 9
+     - Q
+     - P, and the bins to the sorting chain
+   * - inverse stage 0
+     - P, with every bin outside the kept set taken as zero
+     - Q
+   * - inverse stages 1 to 9
+     - Q, P, Q, ...
+     - P, Q, P, ...; the result ends in P
+   * - read-out
+     - chirp buffer and P
+     - output stream
+
+The twiddle ROM holds the 512 factors ``W_k = exp(-j 2 pi k / 1024)`` for
+``k = 0 .. 511``, with ``c_k = RNE(32768 cos(2 pi k / 1024))`` and
+``s_k = RNE(32768 sin(2 pi k / 1024))``, behind a nine-bit index. It is
+generated by ``python3 model/twiddle.py --points 1024
+rtl_3_0/iru_twiddle_rom.sv`` and committed with the model. Its even entries
+are the 512-point table.
+
+Cycle budget
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - 10 forward stages of 512 butterflies
+     - 5,120
+   * - 10 inverse stages of 512 butterflies
+     - 5,120
+   * - 20 stage turnarounds at L = 7
+     - 140
+   * - held word in the first forward stage
+     - 1
+   * - sort drain after the last forward stage
+     - K + 2
+   * - one iteration at ``K = K_MAX = 17``
+     - 10,400 of 10,700
+
+One iteration therefore takes ``10,383 + K`` cycles, and each pipeline stage
+beyond ``L = 7`` would cost 20 cycles. The budget of 10,700 cycles is the
+512-sample budget of 4,800 scaled by the butterfly count (4,800 x 10,240 /
+4,608 = 10,667), rounded up to whole hundreds.
+
+A chirp takes 409.6 us to arrive (1,024 samples at 2.5 MS/s), which is 58,165
+cycles at 7.042 ns, so one chirp every 59,000 cycles (415.5 us) is the
+sustained rate. Five iterations at ``K_MAX`` take 52,000 cycles and the
+read-out 1,024. With about a dozen cycles of start and output latency, as in
+release 1.5's recorded sign-off (24,294 cycles against 24,282), a chirp's processing time from its
+last input sample to its last output sample is about 53,040 cycles. That
+leaves about 5,960 cycles of the period for output back-pressure. The
+testbench prints the longest processing time as ``FIGURE chirp_cycles`` and
+one iteration at ``K_MAX`` as ``FIGURE iteration_cycles``.
+
+Clock and the SRAM clock lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 512-word macros are slower than the 256-word ones. The kit's Liberty gives
+these ``A_CLK`` to ``A_DOUT`` delays at the sharpest clock edge and the
+lightest load (the rising arc at the slow corner, which is the longer, and the
+falling arc at the fast corner, which is the shorter):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - slow_1p08V_125C (ns)
+     - fast_1p32V_m55C (ns)
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 5.13
+     - 1.84
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 5.15
+     - 1.85
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 6.38
+     - 2.30
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 6.42
+     - 2.32
+
+At 6.400 ns the 512x64's read access alone is longer than the period, and the
+models carry no minimum cycle time that timing would flag, so release 3.0 is
+not offered at 156.25 MHz. At 7.042 ns the access leaves 0.63 ns of the period
+at the slow corner, which the uncertainty, the on-chip variation and the
+register's setup more than use up without a lead of the SRAM clock.
+
+The read data are registered at the macro pins with no logic in front of the
+register, so these endpoints have nothing that timing repair could speed up.
+Their setup slack is estimated from release 1.5's routed read endpoint, which
+had +0.826 ns at 6.400 ns with a lead of 0.451 ns in its record run
+(``runs/release_1_5.rst``, path classes and clock tree). At 7.042 ns the period
+gives 0.642 ns more, the 512x64's longer access takes 1.05 x (6.4165 - 5.1510)
+= 1.33 ns with the late derate, and each nanosecond of lead gives 1.05 ns back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock lead (ns)
+     - Estimated worst read slack, slow corner (ns)
+   * - 0.50 (release 1.5's plan)
+     - +0.19
+   * - 0.60
+     - +0.30
+   * - 0.65
+     - +0.35
+   * - 0.70
+     - +0.40
+
+The ECO stage on the routed database repairs setup to a margin of 0.3 ns, and
+with 0.5 ns of lead the read endpoints would stand under it with no logic to
+repair. The lead is therefore planned at 0.65 ns and held within 0.05 ns of the
+plan in both directions. Note that the low end of that band meets the ECO
+margin with no room to spare.
+
+The lead is bounded above by the hold of the read data at the fast corner. The
+data leave the macro no sooner than 0.95 x 2.30 = 2.19 ns after its clock, and
+the register needs them held for the hold uncertainty of 0.05 ns and its own
+hold (at most 0.10 ns for ``sg13g2_sdfrbpq_1``), so the lead at the fast
+corner may grow to about 2.0 ns. The lead also helps the hold at the SRAM
+inputs. The data and mask pins have a hold time of up to 1.05 ns at the slow
+corner (0.91 ns on the 512x32, 0.85 ns on the address) and 0.41 ns at the fast
+one, and the lead adds to the launching flip-flop's clock-to-output of about
+0.37 ns at the slow corner. With 0.65 ns the slow corner's hold is nearly met
+without delay cells, so fewer are needed than in release 1.5.
+
+The clock-tree stage can only shorten the lead, by putting buffers ahead of
+the SRAM branch, and release 1.5's branch gave 0.676 ns with none (its
+``make clock-lead-case`` in the same record). If release
+3.0's unbuffered branch gives less than 0.60 ns, the branch is made faster (its
+root moved or driven harder) and the plan is not lowered.
+
+Die and floorplan
+~~~~~~~~~~~~~~~~~
+
+The die is a 4:1 strip sized at 52% start utilization of release 3.0's own
+netlist with scan, as in release 1.5: core margins of 10.08 um (x) and
+11.34 um (y), rows of 3.78 um and sites of 0.48 um. The expected 478,000 um2
+of cells with scan and the macros' 619,084 um2 need a core of 2,109,777 um2. The
+die height that gives it is 740.17 um, which rounds to 190 rows, so the core is
+2,943.36 x 718.20 um and the die 2,963.52 x 740.88 um (2,195,613 um2) at 51.90%
+start utilization. The bound of 2,250,000 um2 holds up to about 508,900 um2 of
+cells with scan after rounding (a die of 2,993.76 x 748.44 um), and the next
+row would take the die to 2,263,159 um2.
+
+The band between the two macro rows is 718.20 - 2 x 191.34 = 335.52 um
+(release 1.5: 382.36 um), and the pin channels take 30 um of it on each side.
+The four work banks and their gaps of 20.16 um span 1,727.04 um, so the
+macro-free east end is about 1,216 um wide. The SRAM buses of both rows share
+the narrower band, so congestion is read at global route before the band or
+the halos are settled.
+
+The floorplan is release 1.5's, derived by its scripts for the taller macros.
+The chirp buffers sit along the north edge from the west end (R0) and the work
+banks along the south edge (MX). The engine, writer, detector and sequencer
+fill the band, the sorting chain folds east through the macro-free end next to
+the engine's kept-set lookup and the last work bank, and the ring sits at the
+east end. The pins follow release 1.5's plan, placed anew: ``in_*``, ``clk``
+and ``rst_n`` on the north edge one halo east of the chirp buffers, ``out_*``
+on the south edge one halo east of the work banks, and the ring and scan ports
+on the east edge. The grid, clock gates, scan chains and spare cells follow
+release 1.5's rules.
+
+Power
+~~~~~
+
+The work banks set the power figure, not the cell area. Release 1.5 draws
+21.20 mW at 142 MHz under the sustained workload, 7.51 mW of it in the
+work-bank SRAMs (``runs/power/release_1_5_142_workload.rst``, from its
+recorded sign-off). Release 3.0 makes 20 stages x 2,048 accesses x 5 iterations
+= 204,800 bank accesses per chirp in 59,000 cycles, against 18 x 1,024 x 5
+= 92,160 in 29,500, which is 1.11 times the rate. Half the accesses are reads
+and half writes. The typical-corner energies of the 512x32 are 36.0 pJ a read
+and 42.3 pJ a write, against 26.0 and 33.4 pJ for the 256x32, so an access
+costs 1.32 times as much.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Estimate (mW)
+   * - release 1.5 at 142 MHz, sustained workload
+     - 21.20
+   * - work banks, 7.51 x 1.11 x 1.32 = 11.0 mW
+     - +3.5
+   * - FFT engine busy 90% of the period rather than 82%
+     - +0.6
+   * - added cells (wider counters, addresses and indices, kept-set compares,
+       the larger twiddle ROM)
+     - +0.55
+   * - release 3.0
+     - 25.8
+
+The goal is at most 27.0 mW. The estimate rests on the typical-corner models
+and on release 1.5's activity. If the added cells switched like release 1.5's
+average flip-flop and logic cell, they would take about 1.1 mW and the total
+would be 26.3 mW. A power run on the first routed netlist, ahead of the ECO
+stage, checks the estimate before closure.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - setup and hold
+     - every corner and mode, 5% on-chip variation, 210 ps setup and 50 ps hold
+       uncertainty, ``clk`` at 7.042 ns
+   * - ``ring_clk`` and scan shift
+     - 40 ns (25 MHz)
+   * - sample ports
+     - 2.8 ns in and out, ``in_*`` on the north edge, ``out_*`` on the south
+   * - ring ports
+     - 18 ns in and out, east edge
+   * - results
+     - bit for bit equal to the reference model at 1,024 samples
+   * - routing
+     - signals on Metal1 to Metal5, nothing on TopMetal2
+   * - static IR drop
+     - at most 3% per rail
+   * - DRC and LVS
+     - 0 markers, LVS clean
+   * - scan and clock gating
+     - full scan on eight chains, clock gates on every idle register group
+   * - one iteration (``iteration_cycles``)
+     - at most 10,700 cycles
+   * - one chirp (``chirp_cycles``)
+     - at most 59,000 cycles, with every chirp of the sustained workload
+       repaired in five iterations
+   * - power
+     - at most 27.0 mW under the sustained workload at the typical corner,
+       idle power recorded
+   * - cells with scan
+     - at most 500,000 um2 in synthesis
+   * - die
+     - at most 2,250,000 um2, 4:1 at 52% start utilization
+   * - cell count
+     - at most 53,000
+
+The locked limits ``signoff/iru_3_0.limits.toml`` hold the timing, ports,
+layers, IR drop, cell count and the four goals (both cycle figures, the die
+area and power), and the die bound is also in the floorplan settings and the
+floorplan check. The fast corner's hold margin and the ring skew tolerance are
+reported beside release 1.5's.

@@ -610,6 +610,134 @@ since release 1.5's RTL is release 2.1's as it is. ``kept_edges`` runs on the RT
 gate-simulated, and like the test-mode testbench it counts for coverage and mutants in a recorded run but does
 not bind at a release, where the locked bench alone binds.
 
+Release 3.0, the long-chirp derivative
+--------------------------------------
+
+Release 3.0 has its own RTL under ``rtl_3_0/``, release 1.5's with chirps of
+1,024 samples, and its own cases and benches. Its functional verification is
+therefore run afresh at the new length, and a released build must not notice
+that the model now knows two lengths.
+
+The model's chirp length
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model takes the chirp length as a parameter (``--points`` of
+``model/make_cases.py`` and ``model/twiddle.py``, 512 by default). Releases 1.4,
+2.0, 2.1 and 1.5 build their cases from ``model/``, so at 512 the model must
+give every released case file and the committed twiddle ROM byte for byte.
+``make model-512`` writes release 1.3's and 1.4's cases, release 2.1's
+``kept_edges`` and the twiddle ROM with the default commands, compares them
+with ``tests/cases`` and the ROMs of ``rtl/`` and ``rtl_2_1/``, and holds all
+24 files to the sums in ``tests/model_512.sha256``. Those sums were made from
+release 1.5's model, before it took the parameter. The check must first fail
+on its kept bad input, release 1.4's ``workload`` written at 1,024 points, and
+it must fail on that file alone. It is one of release 3.0's release checks.
+
+``python3 -m pytest -q model`` runs the model's own tests at both lengths. At
+1,024 points the transform is held to a floating-point DFT on single tones, on
+two tones with noise and on random chirps, and the inverse on sparse spectra.
+The twiddle tables are checked for rounding and symmetry at both lengths, the
+1,024-point table must hold the 512-point one at its even entries, and each
+committed ROM must equal the one that the model writes. The bank mapping must
+give every bank and word of a pair exactly once, and the ties across index bit
+9 and ``in_last`` on sample 511 of a long chirp have tests of their own.
+
+Cases and benches
+~~~~~~~~~~~~~~~~~
+
+Release 3.0's cases are written by ``python3 model/make_cases.py --release 1.4
+--points 1024 --out tests/cases_3_0``. They follow release 1.4's flag rule and
+contain the eleven bench runs and ``kept_edges``. ``make cases-3.0
+RELEASE=3.0`` writes them again into the build and requires them to equal
+``tests/cases_3_0`` byte for byte, after a copy with ``kept_edges`` written
+at 512 points has failed it on that file alone. Note that without ``--out`` the writer replaces the
+locked 512-sample cases in ``tests/cases``.
+
+The runs keep their names and purpose, and the cases add the edges that the
+longer chirp brings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Edges at 1,024 samples
+   * - ``fast_input``
+     - gaps at samples 0 and 1,023, and lone hits at samples 511 and 512 and a
+       burst over 510 to 513, so that gaps cross the middle of the chirp and
+       chirp-buffer words 255 and 256, where the first forward stage's halves
+       meet
+   * - ``framing``
+     - eight gaps and nine gaps reaching the second half, ``in_last`` early
+       (on samples 511 and 1,022 among others), late and missing
+   * - ``settings``
+     - iterations 0, 5, 6 and 7, K of 0 and of 17, and ``K_MAX`` of 17
+   * - ``arithmetic``
+     - tones with known kept bins, the full-scale chirp, and a tie between
+       bins 300 and 724, which differ in index bit 9 (the tie must go to 300)
+   * - ``kept_edges``
+     - the strongest bin in the last pair (bins 511 and 1,023), bin 0 or 512 at
+       rank K, kept bins at 0, 512 and 1,023, and bins whose magnitude needs
+       bit 15 of the key, with K of 4 and 17
+
+The top-level testbench and the test-mode testbench are 1,024-sample copies
+under ``tb_3_0/``. The top-level copy expects exactly 1,024 samples a chirp
+with ``out_last`` on sample 1,023, sends the workload at one chirp every
+59,000 cycles, requires ``iteration_cycles`` of at most 10,700 and
+``chirp_cycles`` below 59,000, and holds ``out_last`` in ``backpressure`` for
+26,000 cycles (two iterations of at most 10,700). Its watchdog ends a run after
+200,000 cycles without progress, and a ``+cases=`` setting names the case
+folder, ``tests/cases_3_0`` by default. The test-mode copy sends 1,024-sample
+chirps at 7.042 ns. The register ring's testbench knows no chirp length, so
+release 3.0 runs the same one as the other releases.
+
+``workload`` sends eight chirps at one per 59,000 cycles with samples at
+2.5 MS/s, five iterations with every K at ``K_MAX``, eight gaps at guard 15 in
+every other chirp and gaps in both halves of every chirp. No chirp may be
+dropped and no input sample held off. It prints ``FIGURE chirp_cycles``, and
+``settings`` prints ``FIGURE iteration_cycles``.
+
+Sign-off's ``iru-3.0`` runs the twelve bench runs with release 3.0's cases on
+the RTL and in gate simulation of the synthesized and final netlists, and
+measures coverage and mutants as for the other products. ``kept_edges`` and
+the test-mode testbench run as its extra benches. ``make bench-test-mode
+RELEASE=3.0`` must first fail on the ring synchronizer with its bypass stuck at
+0 (``tests/cases/reset_bypass_ring_stuck.patch``, applied to release 3.0's
+RTL). Release 2.1's assertions ``lookup_after_settling`` in the sorter and
+``lookup_after_kept_ranks`` in the engine are carried over, together with the
+engine's ``one_access_per_bank``. Release 3.0 has no earlier release at its
+ports, so no port comparison is run.
+
+Checks of the layout
+~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 runs release 1.5's project checks on its own layout, each after its
+bad input has failed: the ring testbench, the test-mode testbench, the
+wire-junction rule, the floorplan check and its bad inputs made from the run's
+placed DEF (with the die bound of 2,250,000 um2), the clock tree stage's stop
+on a plan of 0.9 ns (``make clock-lead-case``), the hand-off read-back, the
+skew that ``ring_out`` to the next ``ring_in`` tolerates, the cell area by unit
+and its comparison with release 1.5's netlist, the sorter loop after placement
+and the Makefile's lists keyed by release. It adds the following:
+
+* the SRAM clock lead, which the clock tree stage itself holds to its plan of
+  0.65 ns within 0.05 ns in both directions (the stage stops otherwise, and
+  ``make clock-lead-case`` is its bad input);
+* ``make sram-paths``, a report of the worst setup slack of the SRAM read data
+  endpoints at the slow corner and their hold at the fast corner on the routed
+  layout, each with the hand-off parasitics of its corner;
+* ``make early-power``, sign-off's power check on the first routed netlist
+  under the sustained workload, ahead of the ECO stage, with its breakdown by
+  unit, held to the estimate of *Viborg-IRU specification* (Release 3.0, the
+  long-chirp derivative) and the goal of 27.0 mW before closure. The power
+  check refuses the placed database, whose extraction finds no routed net, so
+  the routed database before the ECO stage is the earliest that it can judge;
+* the sorter loop's slack on the routed layout, read from the path classes
+  with sign-off's slow parasitics, beside the figures after placement, since
+  the held indices are one bit wider and feed the kept-set lookup.
+
+Power, idle power and the path classes follow the sign-off run as for release
+1.5.
+
 Interface corrected by a run
 ----------------------------
 
