@@ -59,9 +59,11 @@ PNR_NETLIST = echo 'write_verilog $@' | $(PNR_RUN) -db $< /dev/stdin
 # Equivalence of the netlist after global placement with the RTL, scan held off by the job's constants.
 # scan_out leaves the reference and a copy of the netlist, since stitched chains drive it where the RTL
 # ties it to zero. The reference is written anew for that, with the same reading of the RTL as synthesis.
-# The job file names the libraries as copied into in/lib.
+# The job file names the libraries as copied into in/lib, and EQCHECK_PLACED_EDIT turns its macro names into a
+# release's own.
 EQCHECK_PLACED_DIR = $(realpath $(BUILD))/eqcheck_placed
 EQCHECK_LIBS = $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
+EQCHECK_PLACED_EDIT ?= -e ''
 
 define EQUIVALENCE_PLACED_RUN
 rm -rf $(EQCHECK_PLACED_DIR)
@@ -73,7 +75,7 @@ sed -z -E -e 's/([(,][[:space:]]*)scan_out[[:space:]]*,/\1/' -e 's/,[[:space:]]*
     $(BUILD)/7_global_place.v > $(EQCHECK_PLACED_DIR)/in/7_global_place.v
 cp -r $(BUILD)/1_synth_stages $(EQCHECK_PLACED_DIR)/in/stages
 cp $(EQCHECK_LIBS) $(EQCHECK_PLACED_DIR)/in/lib/
-{ cat tools/eqcheck_placed.yaml; echo "threads: $(THREADS)"; } > $(EQCHECK_PLACED_DIR)/job.yaml
+{ sed $(EQCHECK_PLACED_EDIT) tools/eqcheck_placed.yaml; echo "threads: $(THREADS)"; } > $(EQCHECK_PLACED_DIR)/job.yaml
 cd $(EQCHECK_PLACED_DIR) && $(EQCHECK_RUN) job.yaml 2>&1 | tee eqcheck.log
 endef
 
