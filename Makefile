@@ -254,6 +254,11 @@ ECO_BASE_RELEASE := $(if $(filter 1.4,$(RELEASE)),1.3,1.0)
 ECO_BASE_BUILD := $(if $(filter 1.4,$(RELEASE)),build/$(DESIGN),$(BASE_BUILD))
 LAYOUT_BASE := $(if $(filter 1.1 1.4,$(RELEASE)),$(ECO_BASE_BUILD),$(BUILD))
 
+# Release 3.0's equivalence job names its own macros
+ifeq ($(RELEASE),3.0)
+EQCHECK_PLACED_EDIT := -e 's/RM_IHPSG13_1P_256x/RM_IHPSG13_1P_512x/g'
+endif
+
 include tools/tools.mk
 
 # Release 1.4's sources: a copy of rtl/ and the testbench with the patch of eco/, and its bench cases from the
