@@ -134,3 +134,18 @@ iru-2.1,setup_slack_ns,0.251942
 iru-2.1,synth_cells,24714
 iru-2.1,timed_endpoints,17266
 iru-2.1,wire_length_um,1.6188e+06
+iru-3.0,bench_chirp_cycles,53036
+iru-3.0,bench_iteration_cycles,10400
+iru-3.0,cell_area_um2,499590
+iru-3.0,core_area_um2,2.07018e+06
+iru-3.0,die_area_um2,2.15103e+06
+iru-3.0,excepted_endpoints,994
+iru-3.0,exceptions,12
+iru-3.0,hold_slack_ns,0.101646
+iru-3.0,max_delays_ns,7
+iru-3.0,period_ns,7.042
+iru-3.0,power_mw,25.5928
+iru-3.0,setup_slack_ns,0.194468
+iru-3.0,synth_cells,25333
+iru-3.0,timed_endpoints,17698
+iru-3.0,wire_length_um,1.67332e+06

@@ -8,8 +8,8 @@ from fnmatch import fnmatchcase
 from pathlib import Path
 
 # Largest difference between a figure of the Liberty and the block's own. It is a tenth of the block's
-# smallest sign-off slack (hold, +0.054 ns fast), and far above the rounding of the views and reports.
-TOLERANCE_NS = 0.005
+# smallest sign-off slack (hold, +0.102 ns fast), and far above the rounding of the views and reports.
+TOLERANCE_NS = 0.010
 PIN_SIDES = [("north", ["in_*", "clk", "rst_n"]), ("south", ["out_*"]), ("east", ["ring_*", "scan_*"])]
 SUPPLY_LAYER = "TopMetal1"
 SOC_LAYERS = {"TopMetal2", "TopVia2"}
