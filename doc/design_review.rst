@@ -757,7 +757,9 @@ derivative.
        routed net).
      - ``make early-power``, with its breakdown by unit against the estimate;
        sign-off's ``goals`` check (``power_mw`` at most 27.0 under the sustained workload at the typical
-       corner); ``make idle-power``
+       corner); ``make idle-power``. Result on bf3b528: 25.58 mW before the ECO stage, 25.59 mW at
+       sign-off with 11.65 mW in the work-bank SRAMs, 2.60 mW idle (*Release 3.0: the long-chirp
+       derivative*)
    * - M2
      - Release 1.5's clock-tree stage can only add buffers ahead of the SRAM branch, which shortens the
        lead, and it stops when the lead ends more than 0.05 ns from its plan. Its unbuffered branch gave
@@ -774,7 +776,10 @@ derivative.
      - the clock-tree stage's stop outside 0.60 to 0.70 ns and its kept bad input, a plan of 0.9 ns, on
        which the stage must stop and write no database (``make clock-lead-case``); ``make sram-paths`` on
        the routed layout (setup of the read endpoints at the slow corner, hold of the read data at the fast
-       corner); sign-off's ``slack`` check
+       corner); sign-off's ``slack`` check. Result on bf3b528: an 8x root gave 0.584 ns in a first trial,
+       so the root is a 16x buffer, and the lead is 0.670 ns with no buffer ahead of the branch; the read
+       endpoints have +0.361 ns and more at the slow corner and their hold +1.888 ns and more at the fast
+       corner
    * - M3
      - The Makefile builds the cases of releases 1.4, 2.0, 2.1 and 1.5 by running the model's case writer,
        and the model and the twiddle script fixed 512 points at module level. A chirp-length parameter
@@ -790,7 +795,9 @@ derivative.
      - ``make model-512`` and its kept bad input, release 1.4's ``workload`` written at 1,024 points, which
        must fail on that file alone; ``make bench-test-mode RELEASE=3.0`` and its bad input, the ring
        synchronizer with its bypass stuck at 0; sign-off's ``bench`` check of ``iru-3.0``; a clean rebuild
-       of releases 1.0 to 2.1 and 1.5 with their final DEFs unchanged
+       of releases 1.0 to 2.1 and 1.5 with their final DEFs unchanged. Result: all 24 outputs equal to
+       their sums after the bad input failed on its one file; the test-mode copy failed on the patched RTL
+       and passed on release 3.0's; the re-check is in *Release 3.0: the long-chirp derivative*
    * - L10
      - The width of the macro-free east end, through which the sorting chain folds, was not yet stated for
        the 512-word macros. The work-bank row is the longer of the two rows and sets it.

@@ -861,3 +861,103 @@ hold in kind, and release 1.5's GDS densities were not measured.
 The block was signed off without fill. At 156.25 MHz the setup margin is +0.310 ns at the slow corner and
 the hold margin +0.110 ns at the fast one (release 1.4: +0.302 ns and +0.069 ns). At 142 MHz they are
 +0.952 ns and +0.110 ns (release 1.2: +0.453 ns and +0.060 ns).
+
+Release 3.0: the long-range SoC
+-------------------------------
+
+Release 3.0 is the macro of the long-range SoC, which places four copies as 4:1 strips between the
+decimation chain (north) and the range FFT (south) and runs ``clk`` at 142 MHz. It has release 1.5's ports,
+register map, clocks, modes, port budgets, pin plan by edge and order, ring chaining and scan ports, and it
+takes chirps of 1,024 samples (*Viborg-IRU interface*, Release 3.0, long chirps). ``make handoff
+RELEASE=3.0`` writes its views into ``build/handoff-3.0/`` as for the releases above, with the constraints
+of 142 MHz (``releases/3.0/constraints``, ``clk`` at 7.042 ns). The figures below come from its record run
+on a clean checkout of commit bf3b528 and the read-back of its views in the same run (*Release 3.0: the
+long-chirp derivative*).
+
+Outline and pins. The die is 2,933.28 um wide and 733.32 um tall (2,151,033 um2), 6,111 tracks by 1,746,
+so a copy keeps its pins on the SoC's tracks when its origin stands on a multiple of 0.48 um in x and
+0.42 um in y. Pin shapes, layers and the order on each edge are release 1.5's. The pins' centres, from the
+final DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Release 3.0
+     - Release 1.5
+   * - ``in_data[*]``, ``in_last``, ``in_ready``, ``in_valid`` (35 pins)
+     - north
+     - x 1,619.52 to 1,652.16 um, 0.96 um apart
+     - the same
+   * - ``clk``, ``rst_n``
+     - north
+     - x 1,706.88 and 1,773.12 um
+     - the same
+   * - ``out_*`` (37 pins)
+     - south
+     - x 1,757.28 to 1,791.84 um, 0.96 um apart
+     - the same
+   * - ``scan_in[0]`` to ``scan_in[5]``
+     - east
+     - y 2.10, 2.94, 3.78, 4.62, 5.88, 6.72 um
+     - y 2.10 to 5.88 um
+   * - ``scan_out[7]``, ``[3]``, ``[5]``, ``[4]``, ``[0]``, ``[2]``, ``[6]``, ``[1]``
+     - east
+     - y 357.84, 360.36, 364.14, 364.98, 366.66, 367.50, 372.12, 376.32 um
+     - y 313.74 to 329.70 um
+   * - ``ring_in``, ``scan_en``
+     - east
+     - y 468.30 and 512.82 um
+     - y 410.34 and 449.40 um
+   * - ``ring_shift``, ``ring_update``, ``ring_clk``, ``ring_out``, ``ring_rst_n``, ``scan_mode``
+     - east
+     - y 569.10, 587.58, 590.10, 600.60, 609.42, 621.60 um
+     - y 498.54 to 544.74 um
+   * - ``scan_in[6]``, ``scan_in[7]``
+     - east
+     - y 730.38 and 731.22 um
+     - y 640.08 and 640.50 um
+
+East pins stand at x 2,932.92 um, the north pins at y 732.96 um and the south pins at y 0.36 um. The
+chirp buffers take the north edge from the west end to x 1,599 um and the work banks the south edge to
+x 1,737 um, and no pin sits above a macro.
+
+Clocks. The tree starts at the north ``clk`` pin. The SRAMs' branch, rooted on a 16x buffer beside it,
+leads the registers' mean arrival by 0.670 ns at the slow corner (release 1.5: 0.451 ns), because the
+512x64's read access (6.42 ns at the slow corner with the lightest load) leaves only 0.62 ns of the 7.042 ns
+period by the kit's models, less than the uncertainty, the OCV and the register's setup take without a
+lead. Sign-off's mean arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` (ns)
+     - ``ring_clk`` (ns)
+   * - slow_1p08V_125C
+     - 1.461 (release 1.5: 1.414)
+     - 0.893 (0.854)
+   * - typ_1p20V_25C
+     - 0.937 (0.896)
+     - 0.562 (0.539)
+   * - fast_1p32V_m40C
+     - 0.630 (0.603)
+     - 0.377 (0.363)
+
+Register ring. From the hand-off models (``make chain-skew RELEASE=3.0``, with no wire between copies), the
+next copy's ``ring_clk`` may be later than this copy's by at most 0.755 ns at the fast corner (release 1.5:
+0.758 ns) and earlier by at most 37.553 ns at the slow corner. ``ring_in`` passes release 1.5's two delay
+cells behind its pin buffer.
+
+Scan and spares. Chains 0 to 6 hold 559 or 560 flops each and chain 7 the 131 ``ring_clk`` flops, 4,049
+scan flops in all, so a full scan load takes 560 shifts. 40 spare groups of 320 cells stand on the lattice
+of release 1.5 (``build/iru-3.0/9_spare_cells.rpt``).
+
+Power and IR. The IR analysis assumes the SoC straps of the releases above, whose crossings with the block's
+TopMetal1 straps are 266 for VDD and 273 for VSS (``signoff/iru_3_0.power.toml``). Under the sustained
+workload at the typical corner the block draws 25.59 mW (goal 27.0 mW), 11.65 mW of it in the four work-bank
+SRAMs, and 2.60 mW idle, and the static drop is 0.070% on the worse rail. Four copies draw 102.4 mW.
+
+The block was signed off without fill, with a setup margin of +0.194 ns at the slow corner and a hold margin
+of +0.102 ns at the fast one (release 1.5 at 142 MHz: +0.952 ns and +0.110 ns).
