@@ -205,6 +205,40 @@ no name once Tcl has parsed the list, so no chain end was ever moved for it, and
 1.5 passed only because their last ring flop lay elsewhere. Release 3.0's pattern escapes the brackets, and
 chain 7 now ends on ``stages[1]``. The released flows were left as they are.
 
+Release runs and re-check
+-------------------------
+
+The release run on a clean checkout of the release commit fe113a6 (tag ``v3.0``, ``make signoff RELEASE=3.0
+THREADS=6 SIGNOFF_FLAGS=--release``, empty ``HOME``) gave ``SIGNOFF PASS iru-3.0: 30 passed`` with nothing
+open. ``lock`` (``0 of 20 locked files are missing or changed``), all four goals and ``record`` (17 of 17)
+passed, every project check of the same run passed, and the final DEF is byte-equal to the record run's
+(``deecee2cf99e``).
+
+Releases 1.5 (both grades), 2.1, 2.0, 1.4, 1.3, 1.2, 1.1 and 1.0 were built and signed off on one clean
+checkout of 5f4aa97, after the model took the chirp length, with the layouts at their own thread counts
+(6 for release 1.5, 7 for the others) and ``make signoff RELEASE=x THREADS=4``. Each gave ``SIGNOFF PASS``
+with ``record`` 17 of 17 and every project check passing, the final DEFs of 1.3, 1.4, 1.5, 2.0 and 2.1 are
+byte-equal to the released ones, and those of 1.0 to 1.2 are at their recorded hashes:
+
+======= ============================ ===============
+Release Final DEF                    Sign-off
+======= ============================ ===============
+1.0     ``cf8b8bfc2910``             PASS, 30 checks
+1.1     ``f3e37bc3eb4d``             PASS, 31 checks
+1.2     ``92ca68957107``             PASS, 31 checks
+1.3     ``051645645829``             PASS, 31 checks
+1.4     ``63599e4fee91``             PASS, 31 checks
+2.0     ``d8514740cb02``             PASS, 30 checks
+2.1     ``e99c609d6b7a``             PASS, 30 checks
+1.5     ``da095eea27f4``             PASS, 30 checks at both grades
+======= ============================ ===============
+
+Between 5f4aa97 and the release commit the commands that ``make signoff`` and ``make ci`` run for those
+releases (``make -n``) differ in one line only: the equivalence job after placement is copied by
+``sed -e ''`` in place of ``cat``, which writes the same file. The landing check on a clean clone of
+fe113a6 with an empty ``HOME`` passed its 4 steps in 16 min 12 s (release 1.5's ``make ci`` 355 s, 2.1's
+312 s and 3.0's 303 s), beside two sign-off runs.
+
 Not run or open
 ---------------
 

@@ -90,3 +90,6 @@ trial_3_0_standin,5f4aa97,11_clock_tree,,,,,,,"release 1.5's netlist with the 51
 trial_3_0_first_rtl,5f4aa97,15_final,0.300,,0.104,0,0,,"the first synthesis of release 3.0's RTL on its flow at four threads: lead 0.670 ns, no overflow after global route (+0.262 ns), router violations 0, setup +0.300 and hold +0.104 ns fast on the flow's extraction; make early-power on its 14_detail_route gave 25.615 mW; the power check refused 12_repair_timing, whose extraction found no routed net"
 record_3_0_first,4df913d,signoff --record,,,,,,,"make signoff RELEASE=3.0 THREADS=6 SIGNOFF_FLAGS=--record on a clean checkout: SIGNOFF FAIL iru-3.0, crossings, since scan chain 7 ended on u_ring_reset_sync.stages[0]; the forbidden-end pattern [[]0[]] of the settings matched no name; the area comparison lacked release 1.5's macro libraries and the idle configuration was missing"
 record_3_0,bf3b528,signoff --record,0.194,0.000,0.102,0,0,499590,"make signoff RELEASE=3.0 THREADS=6 SIGNOFF_FLAGS=--record on a clean checkout with an empty HOME: SIGNOFF PASS iru-3.0 with 29 checks; power 25.59 mW, idle 2.60 mW, IR 0.070%, die 2,933.28 x 733.32 um; every project check passed but handoff-readback, whose func and shift setup at the fast corner differed by 5.1 ps against a tolerance of 5 ps; with the tolerance at a tenth of the smallest sign-off slack (10 ps) the read-back passed on the same views (599 checks); early-power 25.583 mW"
+release_3_0,fe113a6,signoff --release,0.194,0.000,0.102,0,0,499590,"make signoff RELEASE=3.0 THREADS=6 SIGNOFF_FLAGS=--release on a clean checkout with an empty HOME: SIGNOFF PASS iru-3.0 with 30 checks and nothing open; lock of 20 files, every goal and record 17 of 17 passed; every project check passed, the hand-off read-back's 599 checks among them; final DEF equal to the record run's (deecee2cf99e)"
+landing_check_3_0,fe113a6,.ci/run,,,,,,,"the landing check on a clean clone with an empty HOME: 4 of 4 steps passed in 16 min 12 s (make ci 355 s for release 1.5, RELEASE=2.1 312 s, RELEASE=3.0 303 s, eight threads, beside two sign-off runs)"
+release_recheck_3_0,5f4aa97,signoff,,,,,,,"make signoff RELEASE=x THREADS=4 for 1.5 (both grades), 2.1, 2.0, 1.0, 1.3, 1.2, 1.4 and 1.1 on one clean checkout with an empty HOME, layouts built first at 6 threads for 1.5 and 7 for the others: SIGNOFF PASS each (30, 30, 30, 30, 30, 31, 31, 31 and 31 checks) with lock and record 17 of 17 and every project check passing; final DEFs of 1.3, 1.4, 1.5, 2.0 and 2.1 equal to the released ones, 1.0 to 1.2 at their recorded hashes"
