@@ -227,6 +227,13 @@ backward blanking adds one cycle. A hit rewrites at most eight words (guard 15),
 so in mid-chirp a sample is taken at most 12 cycles after the one before (76.8 ns
 at 156.25 MHz, 84.5 ns at 142 MHz).
 
+Between chirps, the first sample discarded after sample 511 without ``in_last``
+is taken at most 14 cycles after sample 511. The first sample of a chirp is
+taken at most 14 cycles after the sample before, plus one cycle for each zero
+word after an early ``in_last``. While both chirp buffers are in use, it is
+taken at most 12 cycles after the chirp two before offers its ``out_last``
+sample, if that is later.
+
 At the planned rate of 2.5 MS/s (one sample every 62.5 cycles on average at
 156.25 MHz, 56.8 at 142 MHz, and a chirp in 32,000 and 29,082 cycles)
 ``in_ready`` is high whenever a sample comes. Samples may also come back to
@@ -269,10 +276,14 @@ simulation until the first chirp has left).
      - 1 on every sample of a flagged chirp, which is passed through with its
        gap samples zero and no repair
 
-The output of a chirp starts once its last iteration has finished, so its
-latency follows the settings and not the data. With five iterations and
-``out_ready`` high, the last output sample leaves at most 29,500 cycles after
-the last input sample.
+When the chirp before has left and ``out_ready`` is high, the first sample can
+be transferred at the 13th ``clk`` edge after the one that transferred the
+chirp's last input sample, plus one cycle for each word written after it (the
+rewrites of a hit on the last sample, up to eight, and the zero words of an
+early ``in_last``), plus the cycles of its iterations (none for a flagged chirp
+or ``iterations`` 0). With five iterations, ``out_ready`` high and the chirp
+before already read out, the last output sample leaves at most 29,500 cycles
+after the last input sample.
 
 Register ring
 -------------
@@ -380,20 +391,25 @@ register keeps its value for a later update.
      - always taken
 
 These figures hold with ``clk`` at 156.25 MHz and at 142 MHz, since a faster
-``clk`` only shortens the core's share of the handshake. A ``ring_update`` in the first 10
-``ring_clk`` cycles after ``rst_n`` is released may also be ignored, because
-the core's own fetch uses the handshake then. From the 11th edge after the
-release on, an update that also comes 10 or more cycles after the last taken
-update is always taken, whatever was under way at the release. An update whose
-transfer is still under way at the release serves as the core's fetch, so it
-does not hold the ring for a second handshake. Release 1.0 gave a window of 13
-cycles when an update was under way at the release.
+``clk`` only shortens the core's share of the handshake. A ``ring_update`` in
+the first 10 ``ring_clk`` cycles after ``rst_n`` is released may also be
+ignored, because the core's own fetch uses the handshake then. When the fetch
+waits for a ring reset to end, the ring serves it after ``ring_rst_n`` rises,
+and a ``ring_update`` in the first 14 ``ring_clk`` cycles after that may be
+ignored. After either window, an update that also comes 10 or more cycles after
+the last taken update is always taken, whatever was under way at the release.
+An update whose transfer is still under way at the release serves as the core's
+fetch, so it does not hold the ring for a second handshake. Release 1.0 gave a
+window of 13 cycles when an update was under way at the release.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` may be asserted at any time, for at least four
-cycles of their own clock, with that clock running.
+cycles of their own clock, with that clock running. ``ring_clk`` may stop
+while ``ring_rst_n`` is high. An update is still in the staging register within
+100 ns of its edge, but the ring stays busy, and the fetch after a core reset
+waits, until ``ring_clk`` runs again.
 
 Core reset alone (``rst_n``)
   The chirp that is arriving and the chirp that is being processed or read out
@@ -450,13 +466,15 @@ Requests that meet
      - the core receives the whole transfer or none of it
    * - release of the core reset during a ring reset
      - ``in_ready`` stays low until the ring has left its reset and served the
-       fetch, and the core takes the reset values
+       fetch, and the core takes the reset values. An update may be ignored
+       for 14 ``ring_clk`` cycles after ``ring_rst_n`` rises (Update).
    * - input sample and a backward rewrite of the chirp buffer
      - the rewrite goes first, and ``in_ready`` is low until it is done
    * - read-out of chirp c and processing of chirp c+1
      - processing of c+1 waits until the read-out has read the last word of c,
-       because both use the work banks. Up to eight samples of c may still be
-       waiting to leave when c+1 starts.
+       because both use the work banks. Up to nine samples of c (eight in the
+       output store and one in the output register) may still be waiting to
+       leave when c+1 starts.
    * - output back-pressure and arrival
      - the read-out waits, the buffers fill, and ``in_ready`` stays low at the
        next chirp's first sample until the read-out frees a buffer. No sample
@@ -474,8 +492,9 @@ ring, its fields, bit order and reset values, the update spacing, the resets
 and the requests that meet are unchanged, because no field holds a sample or
 bin position. ``K_MAX`` is 17. The bounds of Sample input that count cycles
 hold as they stand at 142 MHz: ``in_ready`` rises within 303 ns of the later
-release after a core reset, and in mid-chirp a sample is taken at most 12
-cycles after the one before.
+release after a core reset, in mid-chirp a sample is taken at most 12 cycles
+after the one before, and between chirps the bounds of 14 and 12 cycles hold
+with sample 1,023 in place of 511.
 
 What the SoC sees differs in the chirp length and the processing time:
 
@@ -506,13 +525,13 @@ What the SoC sees differs in the chirp length and the processing time:
      - 29,082 cycles at 142 MHz
      - 58,165 cycles
    * - last output sample after the last input sample, five iterations,
-       ``out_ready`` high
+       ``out_ready`` high, the chirp before already read out
      - at most 29,500 cycles
      - at most 59,000 cycles
 
-Every accepted chirp leaves as exactly 1,024 samples, in order. The output of
-a chirp starts once its last iteration has finished, and one iteration takes
-``10,383 + K`` cycles (10,400 at ``K_MAX``), so at one chirp every 59,000
-cycles ``in_ready`` is high whenever a sample comes. The outline, the pin
-coordinates and the figures for the SoC are in *Viborg-IRU integration notes*
-(Release 3.0: the long-range SoC).
+Every accepted chirp leaves as exactly 1,024 samples, in order. Its first
+output sample follows the rule of `Sample output`_, and one iteration takes
+``10,383 + K`` cycles (10,381 at ``K = 0``, 10,400 at ``K_MAX``), so at one
+chirp every 59,000 cycles ``in_ready`` is high whenever a sample comes. The
+outline, the pin coordinates and the figures for the SoC are in *Viborg-IRU
+integration notes* (Release 3.0: the long-range SoC).

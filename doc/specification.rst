@@ -89,9 +89,9 @@ A chirp goes through these steps:
    chirp is flagged or the count is 0.
 #. The read-out merges the stored chirp with the last inverse result and sends
    512 samples on the output stream. The chirp buffer is released as soon as
-   the read-out has fetched its last word, which can be up to eight samples
-   before they leave, so the next chirp may start while the output store
-   drains.
+   the read-out has fetched its last word, when up to nine samples (eight in
+   the output store and one in the output register) have still to leave, so
+   the next chirp may start while the output store drains.
 
 Units
 -----
@@ -440,11 +440,11 @@ stable while the core copies it. No other signal crosses between the domains.
 Cycle budget
 ------------
 
-One iteration takes ``4,609 + 18 L + K + 2`` cycles, where ``L`` is the
-turnaround between two stages: the number of cycles from the last read of a
-stage until the first read of the next, beyond the 256 butterflies. The 4,609
-cycles are 18 stages of 256 butterflies and the held word of the first forward
-stage.
+One iteration takes ``4,609 + 18 L + K + 2`` cycles, or ``4,609 + 18 L`` at
+``K = 0``, where ``L`` is the turnaround between two stages: the number of
+cycles from the last read of a stage until the first read of the next, beyond
+the 256 butterflies. The 4,609 cycles are 18 stages of 256 butterflies and the
+held word of the first forward stage.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +460,7 @@ stage.
    * - held word in the first forward stage
      - 1
    * - sort drain and scatter after the last turnaround
-     - K + 2
+     - K + 2, none at K = 0
    * - one iteration at L = 8 and K = 32
      - 4,787 of 4,800
    * - one iteration of the RTL at L = 7 and K = 16
@@ -471,8 +471,9 @@ a read and a write in one bank in the same cycle. ``L = 8`` is therefore a hard
 limit, and each pipeline stage beyond it costs 18 cycles an iteration.
 
 The RTL has ``L = 7``: three cycles of bank read latency, the operand register
-and the three stages of the butterfly. The butterfly registers its two product
-sums before the final add and rounding, because the multiply, the add and the
+and the three stages of the butterfly, so its iteration takes ``4,737 + K``
+cycles, or 4,735 at ``K = 0``. The butterfly registers its two product sums
+before the final add and rounding, because the multiply, the add and the
 saturation do not fit one cycle at the slow corner.
 
 Five iterations take at most 23,935 cycles and the read-out 512 more. A chirp
@@ -681,9 +682,10 @@ are bins ``{0, bitrev8(j)}`` and ``{1, bitrev8(j)}``, and the engine compares
 cycle before the operands are registered, beside the banks' registered data.
 The first inverse stage still issues ``K_t + 2`` cycles after the last
 forward write (at once for ``K_t = 0``), once the sorter has announced rank
-``K_t - 1``, so an iteration stays ``4,737 + K_t`` cycles (4,754 at ``K_MAX``
-= 17) and every port carries the same values in the same cycles as in release
-2.0. The sorter's clock stays on, and its indices stay as they settled, until
+``K_t - 1``, so an iteration stays ``4,737 + K_t`` cycles (4,735 at
+``K_t = 0``, 4,754 at ``K_MAX`` = 17) and every port carries the same values
+in the same cycles as in release 2.0. The sorter's clock stays on, and its
+indices stay as they settled, until
 the first inverse stage hands over. Ties, rounding, saturation, the gap merge,
 ``K_t = 0``, ``iterations = 0``, flagged chirps, resets, test mode and
 back-pressure are unchanged. ``runs/release_2_1.rst`` records the release,
@@ -843,14 +845,14 @@ Cycle budget
    * - held word in the first forward stage
      - 1
    * - sort drain after the last forward stage
-     - K + 2
+     - K + 2, none at K = 0
    * - one iteration at ``K = K_MAX = 17``
      - 10,400 of 10,700
 
-One iteration therefore takes ``10,383 + K`` cycles, and each pipeline stage
-beyond ``L = 7`` would cost 20 cycles. The budget of 10,700 cycles is the
-512-sample budget of 4,800 scaled by the butterfly count (4,800 x 10,240 /
-4,608 = 10,667), rounded up to whole hundreds.
+One iteration therefore takes ``10,383 + K`` cycles, or 10,381 at ``K = 0``,
+and each pipeline stage beyond ``L = 7`` would cost 20 cycles. The budget of
+10,700 cycles is the 512-sample budget of 4,800 scaled by the butterfly count
+(4,800 x 10,240 / 4,608 = 10,667), rounded up to whole hundreds.
 
 A chirp takes 409.6 us to arrive (1,024 samples at 2.5 MS/s), which is 58,165
 cycles at 7.042 ns, so one chirp every 59,000 cycles (415.5 us) is the

@@ -198,11 +198,12 @@ cycle, which shows that chirp 2 was processed during the hold.
 In ``workload`` every output sample is compared, no chirp may be dropped, and
 no input sample may be held off at all, since ``in_ready`` must be high
 whenever a sample comes at the planned rate. Every chirp must take the same
-time to its first output, because the latency follows the settings, and the
-longest processing time must stay below 29,500 cycles. The run prints one line
-per chirp (iterations, K, guard, gaps and times), the longest chirp time, an
-upper bound on the iteration time (the latency over five iterations) and the
-longest input hold-off.
+time to its first output, because every chirp runs five iterations at ``K_MAX``
+and none writes a word after its last sample (*Viborg-IRU interface*, Sample
+output), and the longest processing time must stay below 29,500 cycles. The run
+prints one line per chirp (iterations, K, guard, gaps and times), the longest
+chirp time, an upper bound on the iteration time (the latency over five
+iterations) and the longest input hold-off.
 
 Each case of ``reset_race`` loads the old settings, shifts in the new ones and
 pulses ``ring_update`` at an edge chosen so that the reset edge falls at the
